@@ -1,0 +1,958 @@
+======================
+Paju-RTU specification
+======================
+
+Design
+======
+
+Paju-RTU is the ray traversal unit of one shader core. The shader core hands it
+rays, and for each ray it walks a seven-wide bounding volume hierarchy (BVH) of
+merged node blocks held in the L1, tests the triangles of the leaves that the
+ray reaches, and returns the nearest hit with a status. The block formats are
+those of the reference paper "Memory-Efficient Bounding Volume Hierarchies with
+Merged Nodes for Hardware Ray Tracing" (Sections 3.1, 3.2, 4.1 and 4.2), with the
+bit positions fixed below. Every GPU carries 64 instances, one beside each
+shader core, and the core's load-store unit and L1 sit in a notch cut from our
+outline.
+
+A ray enters at the ray port and takes one of 64 ray slots. Its record is
+written to the ray-state macros, and its root block index becomes the only
+entry of its stack. From then on the ray goes round the node-visit loop. The
+scheduler grants it, its top stack entry is popped, and the entry names either a
+node block or a primitive block. A node block is read from the node cache (8 KB,
+two-way, filled from the L1), its seven child boxes are tested against the ray,
+and the children that the ray hits are pushed with the nearest on top. A
+primitive block is fetched from the L1 into one of the two buffer slots of the
+triangle intersector, which tests its triangles in order and keeps the nearest
+hit. When the stack is empty, the result goes out at the hit port and the slot
+is freed.
+
+The block is hardened flat, as one level named ``paju_rtu``, in ASAP7 at
+900 MHz (1.111 ns) at SS, 0.63 V and 100 C. It has about 50,000 placed cells
+and ten SRAM macros. At this size a partition would add abstracts, budgets and
+a flat-timing step without shortening a run enough to pay for them. The ports,
+registers and reset behaviour seen from outside are specified in the interface
+specification, and the integrator's obligations in the integration notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Modules
+     - Function
+   * - Scheduler
+     - ``rtu_scheduler``
+     - Ray intake, 64 ray slots and their free list, per-ray state (stack
+       pointer, phase, status, top-entry type), one grant per cycle, oldest
+       first with woken rays ahead
+   * - Ray store
+     - ``rtu_ray_store``
+     - The two ray-state macros and the arbitration of their single port
+       between intake, node loop, intersector and hit output
+   * - Stack
+     - ``rtu_stack``
+     - The two stack macros, pop and whole-word push, overflow detection
+   * - Node cache
+     - ``rtu_node_cache``
+     - Tags, data, way select, LRU, miss table, fill, flush
+   * - Fetch
+     - ``rtu_fetch``
+     - Request arbitration between node misses and primitive blocks, return
+       steering, owed-return record
+   * - Node test
+     - ``rtu_node_test`` with ``rtu_ray_xform``, ``rtu_box_test``,
+       ``rtu_box_tester``, ``rtu_hit_sort``
+     - Ray transform into the node's frame, four box testers, merged filter and
+       sort by entry distance
+   * - Triangle intersector
+     - ``rtu_tri_isect`` with ``rtu_fp_fma``, ``rtu_fp_add``, ``rtu_fp_div``
+     - Two primitive-block buffer slots, block check, FP32 ray-triangle test
+       at one triangle every 16 cycles
+   * - Hit output
+     - ``rtu_hit_out``
+     - Result queue to the hit port
+   * - Register file
+     - ``rtu_apb_regs``
+     - APB3 slave in apb_clk and its crossings into core_clk
+   * - Wrappers
+     - ``rtu_sram_64x256``, ``rtu_sram_256x128``, ``rtu_sram_64x28``,
+       ``rtu_clock_gate``, ``rtu_sync``, ``rtu_reset_sync``
+     - The only modules that name kit cells or macros
+
+Every module is in its own file, ``rtl/<module>.v``. Inside the design every
+register uses the synchronous active-high reset of its own clock domain, or no
+reset at all for data pipeline registers and the held data of the crossings.
+
+Data formats
+============
+
+Bit ranges are written in Verilog order, so [31:0] is the least significant
+word. F32 is IEEE single precision. Block indices are 31 bits wide everywhere
+(root, base indices, stack entries), and a 32-bit field that carries an index
+uses bit 31 to flag a format error.
+
+Ray record
+----------
+
+A ray takes 512 bits in its slot, split over the two ray-state macros so that
+the node loop reads only one of them. The A word holds what the node loop and
+the intersector read on every visit, and the B word what only the intersector
+and the hit output need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bits
+     - Ray A (traversal word)
+     - Ray B (hit word)
+   * - [31:0]
+     - origin x
+     - direction x
+   * - [63:32]
+     - origin y
+     - direction y
+   * - [95:64]
+     - origin z
+     - direction z
+   * - [127:96]
+     - reciprocal direction x
+     - ray tag
+   * - [159:128]
+     - reciprocal direction y
+     - root block index
+   * - [191:160]
+     - reciprocal direction z
+     - primitive ID of the nearest hit (0xFFFFFFFF while none)
+   * - [223:192]
+     - tmin
+     - u of the nearest hit (0 while none)
+   * - [255:224]
+     - tmax, the running nearest hit distance (starts at the input tmax)
+     - v of the nearest hit (0 while none)
+
+All fields are F32 except the tag, the root and the primitive ID. The block
+does not compute the reciprocal itself. The shader core supplies it, and the
+box test and the triangle test use the fields as given.
+
+Node block
+----------
+
+A node block is 64 bytes (512 bits) and arrives in one fetch beat. It holds up
+to seven children in a shared quantization frame. Each axis has an anchor and an
+extent exponent, and each child has six 8-bit planes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Field
+   * - [23:0], [47:24], [71:48]
+     - Anchor x, y, z in 1-8-15 ([23] sign, [22:15] exponent with bias 127,
+       [14:0] fraction). Exponent 0 is zero whatever the fraction. Exponent
+       255 is an ordinary exponent, since an anchor has no infinity.
+   * - [79:72], [87:80], [95:88]
+     - Extent exponent e of x, y, z (the axis scale is 2^(e-127))
+   * - [96+48c +: 48], c = 0 to 6
+     - Planes of child c: [7:0] lo x, [15:8] hi x, [23:16] lo y,
+       [31:24] hi y, [39:32] lo z, [47:40] hi z, unsigned 0 to 255
+   * - [438:432]
+     - Leaf mask (bit c set: child c points to a primitive block)
+   * - [445:439]
+     - Merged mask
+   * - [477:446]
+     - Internal base index
+   * - [509:478]
+     - Leaf base index
+   * - [511:510]
+     - Spare, ignored
+
+A plane q of axis a lies at A + q x 2^(e-127) in world space, where A is the
+anchor of the axis. Child c is empty when its lo x plane is above its hi x
+plane. An empty child is never hit and takes no block index.
+
+Internal children point to node blocks and leaf children to primitive blocks.
+Each type is numbered on its own. We walk the non-empty children of one type in
+increasing c. The first gets offset 0, and each later one gets the previous
+offset if its merged bit is set, else the previous offset plus 1. A merged bit on
+the first non-empty child of a type is ignored. The child's block index is
+(base[30:0] + offset) mod 2^31, with the base of its type.
+
+For example, take a node whose child 6 is empty, leaf mask 0x30 and merged mask
+0x04. The internal children 0, 1, 2 and 3 get offsets 0, 1, 1 and 2, because
+child 2 is merged with child 1. The leaf children 4 and 5 get offsets 0 and 1.
+Children 1 and 2 are two boxes that bound one node block, and a ray that hits
+both visits that block once (see Node visit).
+
+Primitive block
+---------------
+
+A primitive block is 128 bytes and arrives in two beats, beat 0 holding bits
+[511:0] and beat 1 bits [1023:512].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - Base primitive ID
+   * - [35:32]
+     - Vertex count (1 to 9)
+   * - [39:36]
+     - Triangle count (0 to 8)
+   * - [40+12k +: 12], k = 0 to 7
+     - Triangle k: [3:0] corner 0, [7:4] corner 1, [11:8] corner 2, each a
+       local vertex number
+   * - [159:136]
+     - Spare, ignored
+   * - [160+96j +: 96], j = 0 to 8
+     - Vertex j: [31:0] x, [63:32] y, [95:64] z, F32
+
+The primitive ID of triangle k is (base + k) mod 2^32. A block is malformed when
+its vertex count is above 9, its triangle count above 8, or a triangle
+k below the triangle count has a corner number at or above the vertex count.
+Note that a vertex count of 0 is malformed as soon as the block has a triangle,
+and a triangle count of 0 is legal and hits nothing.
+
+Block addresses
+---------------
+
+Addresses at the fetch port are block addresses in 64-byte units. A node block
+with index i is at NODE_BASE + i, and a primitive block with index i at
+PRIM_BASE + 2i, both mod 2^32. NODE_BASE and PRIM_BASE are registers of the
+register file (see the interface specification, APB registers).
+
+Stack
+-----
+
+A stack entry is 32 bits. Bit 31 is the type (1 for a primitive block, 0 for a
+node block) and bits [30:0] the block index. Each ray has 32 entries, and its
+stack pointer SP counts the entries held (0 to 32).
+
+Four entries share one 128-bit word of a stack macro. Entry n is in word n>>2,
+lane n&3, at bits [32*lane +: 32] of the word. Word w of a ray is in bank w[0] at
+macro address {slot[5:0], w[2:1]}, so each ray owns four addresses in each of the
+two 256x128 macros and consecutive words alternate between the banks.
+
+The macros have no write mask, so every push writes whole words. A visit always
+starts with a pop, and the pop reads the word that holds the top entry. The push
+of the same visit builds its first word from that word and the new entries,
+and writes any further words with new entries only. Lanes above the new top of
+a word written this way carry no meaning. A push therefore never writes a word
+that its own visit did not read, which is what keeps the entries below the top
+intact. With the popped entry at lane 3 and seven children pushed, a visit
+writes three words, which is the most it can write.
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - MISS
+     - Traversal finished and no triangle was hit
+   * - 1
+     - HIT
+     - Traversal finished with a hit
+   * - 2
+     - OVERFLOW
+     - A push would have taken the stack above 32 entries
+   * - 3
+     - FORMAT
+     - The root, a base index or a primitive block was malformed
+
+A result always carries the ray's running values. t is the running tmax (the
+input tmax when nothing was hit), the primitive ID is 0xFFFFFFFF and u and v
+are 0 when nothing was hit. OVERFLOW and FORMAT return the values at the time
+of the error, which may include a hit found before it.
+
+Traversal
+=========
+
+This chapter gives what every ray computes, with timing aside. The reference
+model computes exactly this, and the block must match it bit for bit in every
+status, t, primitive ID, u and v, and in the number of node and primitive
+visits. Rays do not interact, so the order in which rays are served changes no
+result.
+
+Intake
+------
+
+A ray whose root has bit 31 set completes at once with status FORMAT and is
+never traversed. Any other ray is given {0, root[30:0]} as its only stack entry
+(SP = 1), tmax starts at the input tmax, and no hit is recorded.
+
+Visit loop
+----------
+
+A ray pops its top entry (SP is decremented) and visits the block that the entry
+names. A node entry leads to a node visit and a primitive entry to a primitive
+visit. After a visit that did not end the ray, the ray is done if SP is 0,
+else it pops again. Each pop counts as one node visit or one primitive visit.
+
+Node visit
+~~~~~~~~~~
+
+The node block is fetched through the node cache, and the seven children are
+box-tested (see Box test). The surviving entries are found as follows.
+
+1. Only hit children are kept. Each gets its stack entry, with the type from the
+   leaf mask and the index from the rule of Node block.
+2. Merged filter. Among hit children with the same entry, only the nearest is
+   kept (smallest tnear, and for equal tnear the smaller child number). This is
+   how a merged block is visited once per ray.
+3. The survivors are sorted by tnear, nearest first, with equal tnear ordered by
+   smaller child number. Let k be their number.
+4. If any hit child's base index (of its own type) has bit 31 set, the ray ends
+   with FORMAT and nothing is pushed.
+5. Otherwise, if SP + k > 32, the ray ends with OVERFLOW and nothing is pushed.
+6. Otherwise the k entries are pushed farthest first, so the nearest ends on top
+   and is popped next.
+
+Step 4 is checked before step 5, so a visit that is malformed and would also
+overflow ends with FORMAT. A node visit with no hit pushes nothing.
+
+Primitive visit
+~~~~~~~~~~~~~~~
+
+The primitive block is fetched (it is never cached) and checked. A malformed
+block ends the ray with FORMAT, and none of its triangles is tested. Otherwise
+triangles 0 to count-1 are tested in order against the running tmax (see Triangle
+test). Each hit replaces tmax, the primitive ID, u and v, so a later triangle of
+the same block must be strictly nearer to replace an earlier one.
+
+Completion
+~~~~~~~~~~
+
+A ray that is done without an error returns HIT if a triangle hit was ever
+recorded for it and MISS otherwise. A ray that ended with an error returns that
+status. Every accepted ray returns exactly one result.
+
+The block does not look for cycles in the BVH. A node whose subtree leads back
+to itself keeps its ray resident until the stack overflows or, when the loop
+does not grow the stack, until a core reset. Scenes must therefore be acyclic.
+
+Box test
+========
+
+The box test decides which children a ray hits and gives each hit child its
+entry distance tnear, which is the sort key. It is conservative: whenever the
+exact real-number slab test on the same F32 inputs hits a box, this test hits it
+too. The model and the RTL compute it identically, bit for bit. The results are
+in the 1-8-15 format, and the ray is carried into the node's frame in a wider
+format so that the transform itself cannot overflow.
+
+Formats and rounding
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Name
+     - Fields
+     - Values
+   * - F32
+     - 1-8-23
+     - IEEE single. An input with exponent 0 is taken as zero of its sign
+       (denormals are zero).
+   * - W
+     - 1-10-15, bias 511
+     - Exponent 0 is zero and exponent 1023 is infinity. No NaN is ever
+       stored. The significand has 16 bits.
+   * - Q
+     - 1-8-15, bias 127
+     - Exponent 0 is zero. Exponent 255 with fraction 0 is infinity. There
+       are no denormals.
+
+RD(x) rounds x toward minus infinity into the target format and RU(x) toward
+plus infinity. An exactly representable value is never changed. Every operation
+below is computed exactly and rounded once.
+
+Ray transform
+-------------
+
+For each node and axis, with anchor A and scale s = 2^(e-127), the ray is
+carried into the frame of the planes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Value
+     - Definition
+   * - o'lo, o'hi
+     - RD_W((o - A) / s) and RU_W((o - A) / s), from the F32 origin o and the
+       anchor A, exactly
+   * - r'lo, r'hi
+     - RD_W(rcp x s) and RU_W(rcp x s). An infinite rcp gives an infinity of
+       its sign.
+
+An axis whose origin is infinite or NaN, or whose rcp is NaN, does not cull. All
+its entry planes are minus infinity and its exit planes plus infinity.
+
+Plane distances
+---------------
+
+For child c and axis a, with planes q_lo and q_hi:
+
+* d_lo = RD_W(q_lo - o'hi) for the lo plane, and d_hi = RU_W(q_hi - o'lo) for
+  the hi plane.
+* When the sign bit of rcp is clear, the lo plane is the entry plane and the hi
+  plane the exit plane. When it is set, the roles swap. The sign bit decides for
+  zeros as well.
+* An entry plane gives tE = RD_Q(d x rsel), with rsel = r'lo when the sign bit of
+  d is clear and r'hi when it is set. An exit plane gives tX = RU_Q(d x rsel),
+  with rsel = r'hi when the sign bit of d is clear and r'lo when it is set.
+
+The choice of rsel makes each product the smallest (entry) or largest (exit)
+that the interval of r' allows, so the rounding never narrows the slab.
+
+Special values are handled as follows:
+
+* A product 0 x infinity is NaN. An entry NaN becomes minus infinity and an exit
+  NaN plus infinity, so that axis does not cull the child.
+* Above the largest Q, RD_Q of a positive value gives the largest Q and RU_Q
+  gives plus infinity. Negative values are symmetric.
+* Below 2^-126, RD_Q of a positive value gives +0 and RU_Q gives 2^-126. For a
+  negative value above -2^-126, RD_Q gives -2^-126 and RU_Q gives -0.
+
+Hit and sort key
+----------------
+
+tnear = max(tE_x, tE_y, tE_z, RD_Q(tmin)) and tfar = min(tX_x, tX_y, tX_z,
+RU_Q(tmax)), where tmax is the running tmax of the ray. A child is hit when it is
+not empty and tnear <= tfar. All comparisons on Q treat -0 and +0 as equal. A
+NaN tmin or tmax makes no child hit, and tmin and tmax are denormal-as-zero
+like every F32 input. The 24-bit Q value of tnear is the sort key of the hit
+sort.
+
+Why the transform is wide
+-------------------------
+
+Computing each plane as (q - o') x r' keeps an infinite reciprocal exact. A zero
+direction component gives rcp = infinity, and a plane away from the origin then
+gives a signed infinity, as in F32. The multiply-add form q x (s x rcp) + a would
+subtract two infinities for every plane of that axis instead.
+
+The transformed origin, however, can be far larger than any distance. Take a
+flat node with anchor 0, all y planes 0 and a y extent exponent of -126 (stored
+e = 1), and a ray with origin y = 4 and direction y = -0.5 (rcp y = -2). The
+true distance to the plane is 8. In the frame of the node, o'y = 4 / 2^-126 =
+2^128 and r'y = -2^-125. With a 1-8-15 transform, o'y is above the largest
+1-8-15 value and becomes infinity, d becomes minus infinity, and tE becomes plus
+infinity, so the box is culled although the ray hits it. In W the same values
+are exact, and tE = tX = RD_Q(-2^128 x -2^-125) = 8, which is the true distance.
+
+W is wide enough for every input. The difference o - A is below 2^130 in
+magnitude and s is at least 2^-127, so o' stays below 2^257. A nonzero o - A is
+at least 2^-149 in magnitude (both operands are multiples of it) and s is at most
+2^128, so a nonzero o' is at least 2^-277. The magnitude of r' lies between
+2^-253 and 2^256. W covers 2^-510 to 2^512, so the only infinities
+in W come from infinite inputs. The products d x rsel are rounded straight into
+Q, whose clamping rules are given above.
+
+Triangle test
+=============
+
+The triangle test is FP32 with round to nearest even and fused multiply-add, in
+the Moller-Trumbore form. The model and the RTL compute it bit for bit alike.
+
+Arithmetic rules
+----------------
+
+* A denormal input is taken as zero of its sign.
+* A result whose magnitude, rounded with an unbounded exponent, is below 2^-126
+  becomes zero of its sign.
+* Overflow gives infinity, and every NaN result is 0x7FC00000.
+* fma(a, b, c) rounds a x b + c once. Zero signs follow IEEE 754 in round to
+  nearest.
+* -(x*y) below is the negated rounded product.
+
+Operation order
+---------------
+
+For origin o, direction d and vertices v0, v1, v2, in this order:
+
+1. e1 = v1 - v0, e2 = v2 - v0, s = o - v0, componentwise.
+2. p.x = fma(d.y, e2.z, -(d.z*e2.y)), p.y = fma(d.z, e2.x, -(d.x*e2.z)),
+   p.z = fma(d.x, e2.y, -(d.y*e2.x)).
+3. q.x = fma(s.y, e1.z, -(s.z*e1.y)), q.y = fma(s.z, e1.x, -(s.x*e1.z)),
+   q.z = fma(s.x, e1.y, -(s.y*e1.x)).
+4. det = fma(e1.z, p.z, fma(e1.y, p.y, e1.x*p.x)) and
+   un = fma(s.z, p.z, fma(s.y, p.y, s.x*p.x)).
+5. vn = fma(d.z, q.z, fma(d.y, q.y, d.x*q.x)) and
+   tn = fma(e2.z, q.z, fma(e2.y, q.y, e2.x*q.x)).
+6. inv = 1/det, correctly rounded.
+7. t = tn*inv, u = un*inv, v = vn*inv and w = u + v.
+
+The triangle is hit when det is not zero (of either sign), none of det, t, u, v
+and w is NaN, and u >= 0, v >= 0, w <= 1.0, t >= tmin and t < tmax, where tmax
+is the running tmax. Comparisons treat -0 and +0 as equal. A hit with t equal to
+the running tmax does not replace it, so among equal distances the earlier
+triangle in traversal order is kept.
+
+Schedule
+--------
+
+One triangle takes 10 additions (the nine differences of step 1 and w), 27
+multiplies and fused multiply-adds, and one reciprocal. The intersector starts a
+triangle every 16 cycles on a fixed schedule over two pipelined FMA units, one
+adder and an iterative divider, so several triangles are in flight at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Operations per triangle
+     - Slots per 16 cycles
+     - Use
+   * - FMA units (2, pipelined)
+     - 27
+     - 32
+     - 84%
+   * - Adder (1)
+     - 10
+     - 16
+     - 63%
+   * - Divider (1, iterative)
+     - 1
+     - 1
+     - 100%
+
+The divider must therefore accept a new operand at least every 16 cycles. The
+FMA unit also serves the plain multiplies as fma(a, b, -0), which keeps the
+product's zero sign. A job is one ray against one primitive block. Jobs run in
+order, and the result of a job writes the ray's A and B words back whole. This
+is safe because a ray is in exactly one unit at a time.
+
+Two buffer slots hold primitive blocks. A slot is reserved before the block is
+requested and freed when the job's result has been taken, so a primitive return
+always finds its slot and is never held off (design review R8).
+
+Node cache
+==========
+
+The node cache holds 8 KB of node blocks: two ways of 64 sets of 64-byte blocks.
+A block address splits into the set, bits [5:0], and the tag, bits [31:6]. Each
+way has a tag macro and two data macros, the low and high halves of the block.
+Valid bits are kept in flops so that a flush clears them in one cycle, and one
+LRU bit per set, also in flops, picks the victim. Primitive blocks are never
+cached.
+
+Lookup and fill
+---------------
+
+A lookup reads both tags and all four data macros of the set at once and selects
+the way whose valid tag matches. On a miss the ray waits for a fill. The miss
+table has 16 entries, and the entry number is the ID of the node fetch. A miss to
+a block that already has an entry joins it and sends no second request. A fill
+writes the tag and both data halves of the victim way and wakes the rays waiting
+on the entry, which look up again. Woken rays take priority in the scheduler.
+
+Three rules keep a race between a lookup and a fill safe.
+
+* A lookup that read the tags before a fill of its block and compares after it
+  would miss a block that has just arrived. The address of a completed fill
+  stays matchable for the cycles from tag read to miss check, and such a lookup
+  is replayed instead of requesting the block again.
+* A fill checks the set's tags and writes nothing if its block is already there,
+  so a block is never in both ways of a set.
+* A filled way is kept out of the victim choice until its waiters have replayed,
+  so a third miss to the same set cannot evict it first.
+
+Flush
+-----
+
+A flush, started through the FLUSH register, clears every valid bit and marks
+every outstanding node fetch stale before it is acknowledged. A stale return
+writes nothing into the cache and wakes its waiters, which look up again and, on
+a miss, request the block again. Rays accepted after a flush has completed
+therefore see only data fetched after it. Without the stale marking, a fetch
+issued before the flush would put the old block back into the cache after it
+(design review S2).
+
+Memories
+========
+
+Every macro is single-ported, one read or one write per cycle, and read data
+appear after the clock edge of the read, so a read costs one cycle before its
+output is registered. The macros have no write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 54
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - Ray state
+     - fakeram7_64x256
+     - 2
+     - Address is the ray slot. One macro holds the A words and one the B
+       words.
+   * - Stacks
+     - fakeram_256x128
+     - 2
+     - Bank is word bit 0 and address is {slot, word bits 2 and 1}. Each ray
+       has eight words of four entries.
+   * - Cache data
+     - fakeram7_64x256
+     - 4
+     - Way 0 low, way 0 high, way 1 low, way 1 high. Address is the set.
+   * - Cache tags
+     - fakeram7_64x28
+     - 2
+     - One per way. Address is the set, and the word holds the 26-bit tag in
+       bits [25:0].
+
+The kit ships only a blackbox for the fakeram macros, so each of the three macro
+kinds has a behavioural model of our own in tb/, with the macro's name and pins.
+The ten macros have 1,932 address, data and control inputs between them.
+
+.. include:: loop.rst
+
+Throughput and sizing
+=====================
+
+The requirement is one node block every 2 cycles with 24 rays resident and all
+lookups hitting, and at most 16 cycles from a pop to the same ray's next pop.
+
+A node block has seven children, and each box tester tests one child per cycle,
+so with N testers a node occupies them for ceil(7/N) cycles. The sizing
+parameter BOX_TESTERS is N, and we build N = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - N
+     - Cycles per node
+     - Verdict
+   * - 3
+     - 3
+     - Misses one node every 2 cycles.
+   * - 4
+     - 2
+     - Meets it. Children 0 to 3 are tested in the first cycle and 4 to 6 in
+       the second.
+   * - 5, 6
+     - 2
+     - No faster than 4, so the extra testers would serve no function.
+   * - 7
+     - 1
+     - The testers could take a node every cycle, but every node also needs a
+       ray A read, a tag and data read and a stack read, and the fills, pushes
+       and intake share the same single-port macros. The loop cannot issue a
+       node every cycle, so three testers would stand idle.
+
+At one node every 2 cycles each single-port macro has two access slots per
+node. One is taken by the node's own read, and the other is left for fills,
+pushes, intake, the intersector and the hit output, as the loop chapter assigns
+them. With a pop-to-pop time of L cycles, L/2 rays keep the loop full (8 at the
+16-cycle limit). The other resident rays are waiting on fills, at the
+intersector or at the output, and a leaf pop is granted between node pops so
+that it does not take a node slot (design review S4).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 1.111 ns (900 MHz), 10 ns in scan shift
+     - Everything but the register file's APB side
+   * - apb_clk
+     - 5.0 ns (200 MHz), 10 ns in scan shift
+     - The register file's APB side
+
+The two clocks are asynchronous. Setup uncertainty is 33 ps and hold uncertainty
+8 ps, at SS and at FF, with 5% OCV on cells and nets and 10% on the SRAMs, whose
+views are typical only.
+
+Resets
+------
+
+Each domain has its own active-low reset, core_rst_n and apb_rst_n. Each passes
+through a reset synchronizer (``rtu_reset_sync``, two flops) and then acts
+synchronously, because no ASAP7 scan flop has an asynchronous reset. In
+test_mode the synchronizer passes the raw reset through, so that scan controls
+it. A third signal, both_rst, is high in core_clk while both synchronized resets
+are asserted. It clears only the owed-return record and the fetch-return beat
+phase.
+
+A core reset alone drops every resident ray without a result, invalidates the
+cache, and clears the miss table, the stack pointers, the primitive buffer and
+the hit queue. ray_in_ready, hit_out_valid, fetch_req_valid and fetch_rsp_ready
+are low while it is asserted. The L1 still answers every request that it had
+accepted, so the record of owed returns (one bit for each of the 128 IDs) and
+the return port's beat phase survive the reset. A return whose ID was owed from
+before the reset is accepted and dropped, and that ID is not issued again until
+its stale return has been dropped (design review R2). After the reset the core
+asks the register file to replay NODE_BASE and PRIM_BASE and takes no ray until
+both have arrived.
+
+An APB reset alone returns the registers to their reset values and drops a
+write in flight. The core keeps the values it already took and runs on.
+
+Both resets together clear the owed-return record as well. They are allowed only
+while the L1 is also reset, because an L1 that keeps running would still send
+returns for the forgotten IDs, and an old return would then reach a new ray
+(design review S3). A shader core that resets the block alone asserts the two
+resets one at a time.
+
+Crossings
+---------
+
+The register file crosses NODE_BASE, PRIM_BASE, the flush request and the
+error clear into core_clk by a four-phase request and acknowledge. The core
+takes the held data only on a rising edge of its synchronized request, and the
+held data have no reset, so a reset on either side can never be taken as a
+write (design review R3). The error bits are sticky in core_clk and each is
+synchronized into apb_clk for reading. Every synchronizer is an ``rtu_sync``,
+whose first stage is named ``meta``. Each crossing path is bounded by a
+set_max_delay of one core_clk period, with the hold check removed, and the reset
+inputs are bounded in the same way.
+
+Modes
+-----
+
+The timing modes are ``func`` and ``shift``. In ``shift``, scan_en and
+test_mode are 1, both clocks run at 100 MHz and the eight scan chains shift.
+Capture runs at functional timing. Every flop is a scan flop except the first
+stages of the synchronizers. A chain keeps to one clock domain, or crosses it
+through a lockup latch. The chains are stitched in layout, and scan_out is tied
+low in the RTL.
+
+Clock gates are ICGx1 cells behind ``rtu_clock_gate``, on every pipeline stage,
+buffer and ray-table group that has an enable. Their test enable is driven from
+scan_en, so every gated flop is clocked during shift.
+
+Floorplan
+=========
+
+The outline is L-shaped. Its bounding rectangle is W wide and H = W/2 high, and
+its upper-right quarter (x > W/2, y > H/2) is removed for the load-store unit
+and the L1. What remains is an H x H square on the left and an H x H/2 leg under
+the notch. The notch edges are the square's right edge above y = H/2 and the
+leg's top edge, and they meet at the inside corner.
+
+Area
+----
+
+The outline is fixed from the measured cell area when the RTL is frozen. The
+first estimate below is what the floorplan is planned on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - First estimate
+     - Area (um2)
+   * - Standard cells, the planned 50,000 with a fifth added for repair and
+       hold buffers
+     - 60,000 at 0.12 um2
+     - 7,200
+   * - 6 fakeram7_64x256, 33.25 x 46.8 um
+     -
+     - 9,337
+   * - 2 fakeram_256x128, 16.72 x 84 um
+     -
+     - 2,809
+   * - 2 fakeram7_64x28, 14.63 x 6 um
+     -
+     - 176
+   * - Total at 52% utilization
+     -
+     - 37,540
+
+The L covers 1.5 H^2, so H = sqrt(37,540 / 1.5), about 158 um, and W about
+316 um. Utilization counts cells, taps and macros over the L-shaped core, and it
+is computed by our own script, because the sign-off figure uses the bounding box.
+
+Macros
+------
+
+The kit's macro pins all lie on M4 along one long edge (the left edge in R0),
+and M1 to M4 are blocked over the whole macro. The macros are therefore placed
+only in R0 and MY, never turned by 90 degrees, so that their pins stay on M4
+tracks and face the logic that uses them. Two macros stand as a facing pair with
+their pins toward each other across a channel of at least 10 um. A pair of
+64x256 macros is then 76.5 x 46.8 um and the stack pair 43.4 x 84 um. The leg is
+only about 79 um tall, so two rows of 64x256 macros cannot stand in it, and the
+84 um stack macros fit only in the square.
+
+The stack and cache data macros stand in one row along the bottom edge, flush
+with it, so that no sliver of rows is left under them and the node-visit loop
+lies along one strip. From the left, with about 4 um between pairs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - x (um)
+     - Bottom row (first estimate)
+   * - 0 to 30
+     - Bottom-edge pins (APB, clocks, resets, test) and the register file
+   * - 30 to 74
+     - The stack pair, with the pop and push logic at the top of its channel
+   * - 78 to 154
+     - Cache data pair of the low halves of both ways, with that half's way
+       select in its channel
+   * - 158 to 234
+     - Cache data pair of the high halves, in the leg
+   * - 234 to 316
+     - Triangle intersector and its block buffer, in the leg under the notch
+       edge
+
+The loop's strip (ray transform, box testers and hit sort) lies above the cache
+pairs and around the inside corner, with the tag macros at the mouths of the
+cache channels. The ray-state pair stands above the stack pair (y from about 95
+to 142) with its channel opening down onto the strip, because ray A is read at
+the pop and needed only at the ray transform. The scheduler and the miss table
+are in the centre of the square, and intake and the hit queue lie along the left
+edge behind the ray ports. The row needs about 240 um before the intersector, so
+it fits any outline that the estimate can give.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - Side
+   * - Ray input, hit output
+     - Left edge
+   * - Fetch request
+     - Vertical notch edge
+   * - Fetch return
+     - Leg's top edge over the cache and the intersector, and the vertical
+       notch edge near the inside corner
+   * - APB, clocks, resets, test
+     - Bottom edge, left of the macro row
+
+If the die cannot be a polygon, the notch carries a hard placement blockage and
+routing obstructions on every layer.
+
+Power grid
+==========
+
+Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps
+over the rows and over the macros (whose supply pins are on M4), M7 straps, and
+M8 and M9 straps, which stand for the shader core's grid. The block's supply
+pins are on M9. No power crosses the notch.
+
+Static IR drop is at most 3% per rail at the workload's power. The SRAM views
+carry no power, so 3 mW is added for each 64x256 and 256x128 macro and 0.5 mW
+for each 64x28, 25 mW in all. M8 and M9 need a resistance set for the flow's own
+analysis. The 3% is measured from the block's M9 pins, and the shader core's
+grid above them has its own share (see the integration notes).
+
+Clock tree
+----------
+
+core_clk enters at the bottom edge left of the macro row, beside the register
+file. The SRAM clock pins are taken off the register tree and balanced to it
+with a designed offset that covers the macros' 50 ps hold time, so that their
+1,932 inputs do not each need hold buffers (design review R12).
+
+Verification
+============
+
+The reference model in model/ defines every result. It is bit-exact in the box
+test and the triangle test and counts node and primitive visits per ray. Its
+property test checks the conservative rule of the box test against an exact
+real-number slab test, including zero direction components, origins on planes,
+extreme extent exponents and the flat node of Why the transform is wide. The
+model also generates the test scenes in tests/cases/ and the unit-test vectors.
+
+Each unit has its own tests in tests/unit/, run against model vectors. The
+self-checking top-level testbench is written from this specification, not from
+the RTL. It drives the ports with an L1 model that answers every accepted request
+exactly once after a random delay and in any order between IDs, checks every
+result by tag against the model, and checks that every ray completes exactly
+once. It also checks that no fetch ID is requested twice while owed and that
+fetch_rsp_valid is never held off by fetch_rsp_ready (zero cycles expected).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it exercises
+   * - workload
+     - 24 rays resident on cache hits with few leaves. Prints
+       node_interval_cycles and gives the activity for power.
+   * - visit
+     - Single rays through a three-level tree on a warm cache. Prints
+       node_visit_cycles.
+   * - misses
+     - A scene larger than the cache, random L1 delays and return order,
+       back-pressure on every port, leaves, triangle hits and merged blocks
+   * - stress
+     - Deep stacks and overflow, axis-parallel and degenerate rays, base
+       index and root with bit 31 set, malformed primitive blocks
+   * - r1
+     - Stack pointer at lane offsets 1, 2 and 3 with multi-hit nodes
+   * - flat
+     - The flat node of Why the transform is wide
+   * - core_reset
+     - core_rst_n alone in mid-traffic with a node return and a primitive
+       return held across it, then new rays, one offered in the first cycle
+       after the reset
+   * - apb_reset
+     - apb_rst_n alone after odd and even numbers of writes and in
+       mid-handshake, with an APB write in the first cycle after it
+   * - flush
+     - A flush during traffic with node fetches outstanding and the memory
+       changed before it
+   * - apb
+     - Register map, reset values, unmapped addresses, error bits and their
+       clear
+   * - race
+     - Lookups one cycle before and in the same cycle as a fill of their
+       block, and three misses to one set
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Measured in
+   * - node_interval_cycles
+     - at most 2
+     - workload, over the window with 24 rays resident
+   * - node_visit_cycles
+     - at most 16
+     - visit, from latency differences between rays of different depth
+
+Leaf work parks rays at the intersector at one triangle every 16 cycles, so the
+workload scene has rays that reach few leaves. Sign-off runs every bench run on
+the RTL and on the netlists, and holds the benches to mutant detection (26 of 30
+mutants over all modules and 14 of 20 in control logic) and, from RTL freeze on,
+to 90% line and branch coverage. Our own scripts add a scan shift simulation
+through every chain and a short four-state simulation (Icarus) in which no
+control output is unknown after reset.
