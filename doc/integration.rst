@@ -1,0 +1,154 @@
+==========================
+Paju-RTU integration notes
+==========================
+
+Paju-RTU is a hard block placed once in every shader core. It is L-shaped, and
+the shader core's load-store unit and L1 sit in the notch at its upper right, so
+that the fetch pins face the L1 across the two notch edges. The block talks to
+the L1 through the fetch request and return ports, to the shader core through
+the ray and hit ports, and to the configuration bus through APB3. The ports and
+registers are specified in the interface specification. These notes list what
+the shader core must do around the block.
+
+L1 obligations
+==============
+
+The L1 must:
+
+* answer every fetch request that it accepted exactly once, with the request's
+  ID, and keep doing so across a core reset of the block alone;
+* return a primitive block (ID bit 6 set) as two beats, beat 0 first, with no
+  beat of another return between them;
+* return nothing for an ID that it has not accepted, and never answer an ID
+  twice;
+* hold a return while fetch_rsp_ready is low, which happens only while the
+  block's core reset is asserted;
+* accept that fetch_req_valid drops without a transfer when the block's core
+  reset is asserted.
+
+Returns for different IDs may come in any order and after any delay. The block
+never holds off a return out of reset, so the L1 does not need a return buffer
+for it.
+
+Resets
+======
+
+core_rst_n and apb_rst_n are active low and asynchronous, and each is
+synchronized inside the block. Both clocks must run while either reset is
+asserted, and each reset must be held for at least 8 cycles of its own clock.
+
+The shader core may reset either domain of the block alone at any time, with
+traffic in flight. The block then keeps its record of owed fetches and drops the
+returns that answer requests made before the reset. The two resets may be
+asserted together only while the L1 is reset too, because the block then
+forgets every owed fetch, and a late return from a running L1 could be taken for
+a new request with the same ID. When the shader core resets the block and not
+its L1, it asserts the two resets one at a time.
+
+After an APB reset alone the registers read their reset values, while the core
+keeps the bases it already holds. Software writes NODE_BASE and PRIM_BASE again
+after any APB reset. After a core reset alone the block fetches the bases from
+the register file by itself before it takes the next ray.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - core_clk
+     - 900 MHz
+     - Enters at the bottom edge left of the macro row. Every core_clk port
+       is registered at the boundary.
+   * - apb_clk
+     - 200 MHz
+     - Asynchronous to core_clk. Only the register file's APB side runs on it.
+
+Both clocks run at 100 MHz in scan shift. The port budgets count from the mean
+clock arrival at the block's port registers. The shader core's registers on the
+other side of each port must be clocked at that same arrival, or the difference
+comes out of the external delay. The external delays are 40% of the period at the ray and hit
+ports, 45% at the fetch ports and 50% of the APB period, with a BUFx4 driver
+and a 10 fF load assumed at each port.
+
+Pins and outline
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Side
+   * - ray_in_*, hit_out_*
+     - Left edge
+   * - fetch_req_*
+     - Vertical notch edge
+   * - fetch_rsp_*
+     - Leg's top edge over the cache and the intersector, and the vertical
+       notch edge near the inside corner
+   * - apb_*, clocks, resets, scan_en, test_mode, scan_in, scan_out
+     - Bottom edge, left of the macro row
+
+The outline is a W x W/2 rectangle with its upper-right quarter removed. The
+first estimate is W = 316 um and H = 158 um, and the final size is the one in
+the hand-off LEF. If the die is drawn as the full rectangle, the notch carries
+a placement blockage and routing obstructions on every layer, so the shader core
+may use the notch freely.
+
+Power
+=====
+
+The block's supply pins are on M9. Its M8 and M9 straps stand for the shader
+core's grid and are meant to be joined to it. No power crosses the notch. Signals
+use M1 to M7 only.
+
+The block's limit of 3% static IR drop per rail is measured from its own M9
+pins. The drop in the shader core's grid above those pins adds to it, so the
+shader core must budget its own share on top of the block's. The SRAM views carry
+no power, and the block's analysis assumes 3 mW for each 64x256 and 256x128
+macro and 0.5 mW for each 64x28 (25 mW for the ten macros).
+
+Scan and test
+=============
+
+The block has full scan in eight chains (scan_in[7:0] to scan_out[7:0]) that
+shift at 100 MHz with scan_en and test_mode high. Capture runs at functional
+timing. Every flop is scannable except the first stages of the synchronizers,
+and a chain that crosses between clock domains does so through a lockup latch.
+In test_mode the reset synchronizers pass the raw reset pins through, so the
+tester controls both resets. scan_en also drives the test enable of every clock
+gate. In functional operation both scan_en and test_mode must be tied low.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout
+   * - LEF
+     - Abstract with the L-shaped outline, pins and obstructions
+   * - Liberty
+     - Timing models at SS (0.63 V, 100 C) and FF
+   * - Netlist
+     - Final routed netlist, with scan
+   * - SPEF
+     - Extracted parasitics of the final layout
+   * - SDC
+     - Constraints of the func and shift modes
+   * - Vt and leakage report
+     - Cell counts by Vt flavour and TT leakage before and after the leakage
+       recovery
+
+The Makefile builds every view from a clean checkout. The SRAM views of the kit
+are typical only, so timing through the macros at SS and FF is an estimate, and
+the block's own analysis adds 10% OCV on them.
