@@ -1,0 +1,20 @@
+// Single-port SRAM wrapper around the fakeram_256x128 macro
+module rtu_sram_256x128 (
+  input          clk,
+  input          ce,
+  input          we,
+  input  [7:0]   addr,
+  input  [127:0] wdata,
+  output [127:0] rdata
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
