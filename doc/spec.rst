@@ -661,9 +661,9 @@ parameter BOX_TESTERS is N, and we build N = 4.
        node every cycle, so three testers would stand idle.
 
 At one node every 2 cycles each single-port macro has two access slots per
-node. One is taken by the node's own read, and the other is left for fills,
-pushes, intake, the intersector and the hit output, as the loop chapter assigns
-them. With a pop-to-pop time of L cycles, L/2 rays keep the loop full (8 at the
+node, and the node's own reads take one slot on each macro that they use. The
+loop chapter assigns the other slots to fills, pushes, leaf pops, intake, the
+intersector and the hit output. With a pop-to-pop time of L cycles, L/2 rays keep the loop full (8 at the
 16-cycle limit). The other resident rays are waiting on fills, at the
 intersector or at the output, and a leaf pop is granted between node pops so
 that it does not take a node slot (design review S4).
@@ -874,9 +874,9 @@ Clock tree
 ----------
 
 core_clk enters at the bottom edge left of the macro row, beside the register
-file. The SRAM clock pins are taken off the register tree and balanced to it
-with a designed offset that covers the macros' 50 ps hold time, so that their
-1,932 inputs do not each need hold buffers (design review R12).
+file. The SRAM clock pins have a tree of their own, balanced against the
+register tree with a designed offset that covers the macros' 50 ps hold time, so
+that their 1,932 inputs do not each need hold buffers (design review R12).
 
 Verification
 ============
