@@ -7,24 +7,19 @@ the shader core's load-store unit and L1 sit in the notch at its upper right, so
 that the fetch pins face the L1 across the two notch edges. The block talks to
 the L1 through the fetch request and return ports, to the shader core through
 the ray and hit ports, and to the configuration bus through APB3. The ports and
-registers are specified in the interface specification. These notes list what
-the shader core must do around the block.
+registers are specified in the interface specification.
 
 L1 obligations
 ==============
 
-The L1 must:
-
-* answer every fetch request that it accepted exactly once, with the request's
-  ID, and keep doing so across a core reset of the block alone;
-* return a primitive block (ID bit 6 set) as two beats, beat 0 first, with no
-  beat of another return between them;
-* return nothing for an ID that it has not accepted, and never answer an ID
-  twice;
-* hold a return while fetch_rsp_ready is low, which happens only while the
-  block's core reset is asserted;
-* accept that fetch_req_valid drops without a transfer when the block's core
-  reset is asserted.
+The L1 answers every fetch request that it accepted exactly once, with the
+request's ID, and it keeps doing so across a core reset of the block alone. It
+returns a primitive block (ID bit 6 set) as two beats, beat 0 first, with no beat
+of another return between them. It never answers an ID twice, and never returns
+an ID that it has not accepted. It holds a return while fetch_rsp_ready is low,
+which happens only while the block's core reset is asserted. When that reset is
+asserted, fetch_req_valid can drop before a transfer, and that request is then
+never made.
 
 Returns for different IDs may come in any order and after any delay. The block
 never holds off a return out of reset, so the L1 does not need a return buffer

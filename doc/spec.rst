@@ -162,7 +162,7 @@ extent exponent, and each child has six 8-bit planes.
      - Planes of child c: [7:0] lo x, [15:8] hi x, [23:16] lo y,
        [31:24] hi y, [39:32] lo z, [47:40] hi z, unsigned 0 to 255
    * - [438:432]
-     - Leaf mask (bit c set: child c points to a primitive block)
+     - Leaf mask (bit c is set when child c points to a primitive block)
    * - [445:439]
      - Merged mask
    * - [477:446]
@@ -348,7 +348,7 @@ Box test
 ========
 
 The box test decides which children a ray hits and gives each hit child its
-entry distance tnear, which is the sort key. It is conservative: whenever the
+entry distance tnear, which is the sort key. It is conservative, so whenever the
 exact real-number slab test on the same F32 inputs hits a box, this test hits it
 too. The model and the RTL compute it identically, bit for bit. The results are
 in the 1-8-15 format, and the ray is carried into the node's frame in a wider
@@ -546,7 +546,8 @@ always finds its slot and is never held off (design review R8).
 Node cache
 ==========
 
-The node cache holds 8 KB of node blocks: two ways of 64 sets of 64-byte blocks.
+The node cache holds 8 KB of node blocks in two ways of 64 sets of 64-byte
+blocks.
 A block address splits into the set, bits [5:0], and the tag, bits [31:6]. Each
 way has a tag macro and two data macros, the low and high halves of the block.
 Valid bits are kept in flops so that a flush clears them in one cycle, and one
