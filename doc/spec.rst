@@ -91,9 +91,9 @@ Data formats
 ============
 
 Bit ranges are written in Verilog order, so [31:0] is the least significant
-word. F32 is IEEE single precision. Block indices are 31 bits wide everywhere
-(root, base indices, stack entries), and a 32-bit field that carries an index
-uses bit 31 to flag a format error.
+word. F32 is IEEE single precision. Block indices are 31 bits wide everywhere. The
+root and the two base indices are 32-bit fields whose bit 31 flags a format
+error, and a stack entry uses its bit 31 for the block type.
 
 Ray record
 ----------
