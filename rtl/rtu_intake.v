@@ -1,0 +1,80 @@
+// Ray intake: the ray port's register and the first write of a new ray into its slot
+module rtu_intake (
+  input          clk,
+  input          rst,
+  input          test_en,
+
+  input          ray_in_valid,
+  output         ray_in_ready,
+  input  [95:0]  ray_in_origin,
+  input  [95:0]  ray_in_dir,
+  input  [95:0]  ray_in_rcp,
+  input  [31:0]  ray_in_tmin,
+  input  [31:0]  ray_in_tmax,
+  input  [31:0]  ray_in_root,
+  input  [31:0]  ray_in_tag,
+
+  input          cfg_ready,
+  input          free_valid,
+  input          bank0_free,
+
+  output         request,
+  input          write,
+  output [255:0] ray_a,
+  output [255:0] ray_b,
+  output [30:0]  root,
+  output         root_format
+);
+
+  reg  ready_q;
+  reg  full_q;
+  wire capture = ray_in_valid & ready_q;
+  wire full_next = (full_q & ~write) | capture;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      full_q <= 1'b0;
+    end else begin
+      ready_q <= cfg_ready & free_valid & ~full_next;
+      full_q <= full_next;
+    end
+  end
+
+  // port register
+  wire        gclk;
+  reg  [95:0] origin_q;
+  reg  [95:0] dir_q;
+  reg  [95:0] rcp_q;
+  reg  [31:0] tmin_q;
+  reg  [31:0] tmax_q;
+  reg  [31:0] root_q;
+  reg  [31:0] tag_q;
+
+  rtu_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  always @(posedge gclk) begin
+    origin_q <= ray_in_origin;
+    dir_q <= ray_in_dir;
+    rcp_q <= ray_in_rcp;
+    tmin_q <= ray_in_tmin;
+    tmax_q <= ray_in_tmax;
+    root_q <= ray_in_root;
+    tag_q <= ray_in_tag;
+  end
+
+  assign ray_in_ready = ready_q;
+  assign request = full_q & free_valid & bank0_free;
+
+  // no hit yet: primitive ID all ones, u and v zero
+  assign ray_a = {tmax_q, tmin_q, rcp_q, origin_q};
+  assign ray_b = {32'd0, 32'd0, 32'hffffffff, root_q, tag_q, dir_q};
+  assign root = root_q[30:0];
+  assign root_format = root_q[31];
+
+endmodule

@@ -1,0 +1,175 @@
+// Miss table of the node cache: 16 entries, one per node fetch ID. An entry is allocated by a miss,
+// joined by later misses to its block, sent by the fetch unit, and filled (or dropped when stale) by
+// its return, which wakes its waiters. It then counts down one owed lookup per waiter, keeping the
+// way it filled out of victim choice, and frees when the count reaches zero.
+module rtu_miss_table (
+  input         clk,
+  input         rst,
+  input         test_en,
+
+  // lookup check, cycle 3
+  input  [31:0] check_addr,
+  output        check_filling,
+  output        check_open,
+  output [3:0]  check_open_entry,
+  output        check_free,
+  output [3:0]  check_free_entry,
+  input         do_join,
+  input         do_alloc,
+  input         owe_done,
+  input  [3:0]  owe_entry,
+
+  // node return
+  input         fill_valid,
+  input  [3:0]  fill_entry,
+  output        fill_live,
+  output        fill_stale,
+  output [31:0] fill_addr,
+  output [1:0]  fill_pinned,
+  input         fill_wrote,
+  input         fill_way,
+
+  output        wake_valid,
+  output [3:0]  wake_entry,
+
+  // request to the fetch unit
+  output        request_valid,
+  output [3:0]  request_entry,
+  output [31:0] request_addr,
+  input         request_taken,
+
+  input  [15:0] owed,
+  input         flush
+);
+
+  localparam [1:0] FREE    = 2'd0;
+  localparam [1:0] REQUEST = 2'd1;
+  localparam [1:0] OWED    = 2'd2;
+  localparam [1:0] REPLAY  = 2'd3;
+
+  wire [1:0]  state [0:15];
+  wire [15:0] stale;
+  wire [15:0] wrote;
+  wire [15:0] way;
+  wire [6:0]  waiters [0:15];
+  wire [31:0] addr [0:15];
+
+  wire [15:0] open;
+  wire [15:0] free;
+  wire [15:0] pending;
+  wire [15:0] pin0;
+  wire [15:0] pin1;
+
+  wire [5:0] fill_set = addr[fill_entry][5:0];
+
+  genvar e;
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : g_entry
+      assign open[e] = ((state[e] == REQUEST) | (state[e] == OWED)) & ~stale[e] & (addr[e] == check_addr);
+      assign free[e] = (state[e] == FREE) & ~owed[e];
+      assign pending[e] = (state[e] == REQUEST);
+      wire holds = (state[e] == REPLAY) & wrote[e] & (waiters[e] != 7'd0) & (addr[e][5:0] == fill_set);
+      assign pin0[e] = holds & ~way[e];
+      assign pin1[e] = holds & way[e];
+    end
+  endgenerate
+
+  function [3:0] lowest;
+    input [15:0] bits;
+    integer j;
+    begin
+      lowest = 4'd0;
+      for (j = 15; j >= 0; j = j - 1)
+        if (bits[j])
+          lowest = j[3:0];
+    end
+  endfunction
+
+  assign check_filling = fill_live & open[fill_entry];
+  assign check_open = |open;
+  assign check_open_entry = lowest(open);
+  assign check_free = |free;
+  assign check_free_entry = lowest(free);
+
+  assign fill_live = fill_valid & (state[fill_entry] == OWED);
+  assign fill_stale = stale[fill_entry];
+  assign fill_addr = addr[fill_entry];
+  assign fill_pinned = {|pin1, |pin0};
+
+  assign wake_valid = fill_live;
+  assign wake_entry = fill_entry;
+
+  assign request_valid = |pending;
+  assign request_entry = lowest(pending);
+  assign request_addr = addr[request_entry];
+
+  wire [3:0] alloc_entry = check_free_entry;
+  wire [3:0] join_entry = check_open_entry;
+
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : g_update
+      wire alloc_here = do_alloc & (alloc_entry == e);
+      wire join_here = do_join & (join_entry == e);
+      wire owe_here = owe_done & (owe_entry == e);
+      wire fill_here = fill_live & (fill_entry == e);
+      wire take_here = request_taken & (request_entry == e);
+
+      // address, written only by the allocation
+      wire gclk;
+      reg [31:0] addr_q;
+
+      rtu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (alloc_here),
+        .test_en (test_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        addr_q <= check_addr;
+      end
+
+      assign addr[e] = addr_q;
+
+      reg [1:0] state_q;
+      reg       stale_q;
+      reg       wrote_q;
+      reg       way_q;
+      reg [6:0] waiters_q;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          state_q <= FREE;
+        end else if (alloc_here) begin
+          state_q <= REQUEST;
+          stale_q <= 1'b0;
+          waiters_q <= 7'd1;
+        end else begin
+          if (take_here)
+            state_q <= OWED;
+          if (fill_here)
+            state_q <= REPLAY;
+          if ((state_q == REPLAY) & (waiters_q == 7'd0))
+            state_q <= FREE;
+          if (flush & (state_q == OWED))
+            stale_q <= 1'b1;
+          if (join_here)
+            waiters_q <= waiters_q + 7'd1;
+          if (owe_here)
+            waiters_q <= waiters_q - 7'd1;
+          if (fill_here)
+            wrote_q <= fill_wrote;
+          if (fill_here)
+            way_q <= fill_way;
+        end
+      end
+
+      assign state[e] = state_q;
+      assign stale[e] = stale_q;
+      assign wrote[e] = wrote_q;
+      assign way[e] = way_q;
+      assign waiters[e] = waiters_q;
+    end
+  endgenerate
+
+endmodule

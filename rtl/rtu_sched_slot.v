@@ -1,0 +1,137 @@
+// State record of one ray slot, clocked only when an event names the slot
+module rtu_sched_slot (
+  input        clk,
+  input        rst,
+  input        test_en,
+
+  input        intake,
+  input        intake_format,
+  input        grant,
+  input        grant_leaf,
+  input        pop,
+  input        pop_below_leaf,
+  input        lookup,
+  input  [2:0] lookup_code,
+  input  [3:0] lookup_entry,
+  input        wake,
+  input  [3:0] wake_entry,
+  input        push,
+  input        push_done,
+  input  [1:0] push_error,
+  input  [4:0] push_top,
+  input        push_top_leaf,
+  input  [6:0] push_tail_mask,
+  input  [6:0] push_tail_leaf,
+  input        result,
+  input        result_format,
+  input        result_hit,
+  input        release_slot,
+
+  output       is_free,
+  output       is_ready,
+  output       is_done,
+  output [4:0] top,
+  output       top_leaf,
+  output [6:0] tail_leaf,
+  output [3:0] entry,
+  output       woken,
+  output       owes_lookup,
+  output [1:0] status
+);
+
+  localparam [2:0] FREE  = 3'd0;
+  localparam [2:0] READY = 3'd1;
+  localparam [2:0] LOOP  = 3'd2;
+  localparam [2:0] WAIT  = 3'd3;
+  localparam [2:0] LEAF  = 3'd4;
+  localparam [2:0] DONE  = 3'd5;
+
+  localparam [2:0] LOOKUP_HIT    = 3'd0;
+  localparam [2:0] LOOKUP_CANCEL = 3'd1;
+  localparam [2:0] LOOKUP_REPLAY = 3'd2;
+  localparam [2:0] LOOKUP_WAIT   = 3'd3;
+
+  localparam [1:0] ERROR_FORMAT = 2'b11;
+
+  reg [2:0] phase;
+  reg [4:0] top_q;
+  reg       empty_q;
+  reg       top_leaf_q;
+  reg [6:0] tail_q;
+  reg [3:0] entry_q;
+  reg       woken_q;
+  reg       owes_q;
+  reg       hit_q;
+  reg [1:0] error_q;
+
+  wire woken_up = wake & (phase == WAIT) & (entry_q == wake_entry);
+  wire active = intake | grant | pop | lookup | woken_up | push | result | release_slot;
+
+  wire gclk;
+
+  rtu_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (active | rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  always @(posedge gclk) begin
+    if (rst) begin
+      phase <= FREE;
+    end else if (intake) begin
+      phase <= intake_format ? DONE : READY;
+      top_q <= 5'd0;
+      empty_q <= 1'b0;
+      top_leaf_q <= 1'b0;
+      woken_q <= 1'b0;
+      owes_q <= 1'b0;
+      hit_q <= 1'b0;
+      error_q <= intake_format ? ERROR_FORMAT : 2'b00;
+    end else if (grant) begin
+      phase <= grant_leaf ? LEAF : LOOP;
+    end else if (pop) begin
+      top_q <= top_q - 5'd1;
+      empty_q <= (top_q == 5'd0);
+      top_leaf_q <= pop_below_leaf;
+    end else if (lookup) begin
+      if (lookup_code != LOOKUP_HIT)
+        phase <= (lookup_code == LOOKUP_WAIT) ? WAIT : READY;
+      if (lookup_code == LOOKUP_WAIT)
+        entry_q <= lookup_entry;
+      if (lookup_code != LOOKUP_CANCEL)
+        owes_q <= 1'b0;
+      if (lookup_code != LOOKUP_CANCEL)
+        woken_q <= (lookup_code == LOOKUP_REPLAY);
+    end else if (woken_up) begin
+      phase <= READY;
+      woken_q <= 1'b1;
+      owes_q <= 1'b1;
+    end else if (push) begin
+      phase <= push_done ? DONE : READY;
+      top_q <= push_top;
+      top_leaf_q <= push_top_leaf;
+      tail_q <= (tail_q & ~push_tail_mask) | (push_tail_leaf & push_tail_mask);
+      error_q <= push_error;
+    end else if (result) begin
+      phase <= (result_format | empty_q) ? DONE : READY;
+      hit_q <= hit_q | result_hit;
+      if (result_format)
+        error_q <= ERROR_FORMAT;
+    end else if (release_slot) begin
+      phase <= FREE;
+    end
+  end
+
+  assign is_free = (phase == FREE);
+  assign is_ready = (phase == READY);
+  assign is_done = (phase == DONE);
+  assign top = top_q;
+  assign top_leaf = top_leaf_q;
+  assign tail_leaf = tail_q;
+  assign entry = entry_q;
+  assign woken = woken_q;
+  assign owes_lookup = owes_q;
+  assign status = (error_q != 2'b00) ? error_q : {1'b0, hit_q};
+
+endmodule

@@ -1,0 +1,366 @@
+// The scheduler keeps the state of the 64 ray slots and grants one pop per cycle: node pops in even
+// cycles and leaf pops in odd cycles. The pick is registered in two levels, groups of eight first and
+// then the eight group candidates, with woken rays ahead and otherwise circular order from the
+// allocation pointer. A reservation table per stack bank holds the read and push slots of the
+// visits in flight, and a ray whose read or first push write would collide is held back.
+module rtu_scheduler (
+  input         clk,
+  input         rst,
+  input         test_en,
+
+  // intake write of a new ray
+  input         intake_valid,
+  input  [5:0]  intake_slot,
+  input         intake_format,
+
+  // leaf pop committed in cycle 2
+  input         pop_valid,
+  input  [5:0]  pop_slot,
+  input         pop_below_leaf,
+
+  // lookup outcome in cycle 3
+  input         lookup_valid,
+  input  [5:0]  lookup_slot,
+  input  [2:0]  lookup_code,
+  input  [3:0]  lookup_entry,
+
+  // fill of a miss entry
+  input         wake_valid,
+  input  [3:0]  wake_entry,
+
+  // push in cycle 12
+  input         push_valid,
+  input  [5:0]  push_slot,
+  input         push_done,
+  input  [1:0]  push_error,
+  input  [4:0]  push_top,
+  input         push_top_leaf,
+  input  [6:0]  push_tail_mask,
+  input  [6:0]  push_tail_leaf,
+
+  // intersector result written back
+  input         result_valid,
+  input  [5:0]  result_slot,
+  input         result_format,
+  input         result_hit,
+
+  // hit output has read a done ray
+  input         release_valid,
+  input  [5:0]  release_slot,
+
+  input  [1:0]  buf_busy,
+
+  output        grant_valid,
+  output        grant_leaf,
+  output [5:0]  grant_slot,
+  output [4:0]  grant_top,
+  output        grant_tail_below,
+  output        grant_owes,
+  output [3:0]  grant_entry,
+  output        grant_buf,
+
+  output        bank0_free,
+
+  output        free_valid,
+  output [5:0]  free_slot,
+
+  output        done_valid,
+  output [5:0]  done_slot,
+  output [1:0]  done_status
+);
+
+  // slot events
+  wire [63:0] intake_hit = intake_valid ? (64'd1 << intake_slot) : 64'd0;
+  wire [63:0] pop_hit = pop_valid ? (64'd1 << pop_slot) : 64'd0;
+  wire [63:0] lookup_hit = lookup_valid ? (64'd1 << lookup_slot) : 64'd0;
+  wire [63:0] push_hit = push_valid ? (64'd1 << push_slot) : 64'd0;
+  wire [63:0] result_hit_slot = result_valid ? (64'd1 << result_slot) : 64'd0;
+  wire [63:0] release_hit = release_valid ? (64'd1 << release_slot) : 64'd0;
+
+  reg        grant_valid_q;
+  reg        grant_leaf_q;
+  reg  [5:0] grant_slot_q;
+  reg  [4:0] grant_top_q;
+  reg        grant_tail_q;
+  reg        grant_owes_q;
+  reg  [3:0] grant_entry_q;
+  reg        grant_buf_q;
+
+  wire [63:0] grant_hit = grant_valid_q ? (64'd1 << grant_slot_q) : 64'd0;
+
+  wire [63:0] slot_free;
+  wire [63:0] slot_ready;
+  wire [63:0] slot_done;
+  wire [4:0]  slot_top [0:63];
+  wire [63:0] slot_top_leaf;
+  wire [6:0]  slot_tail [0:63];
+  wire [3:0]  slot_entry [0:63];
+  wire [63:0] slot_woken;
+  wire [63:0] slot_owes;
+  wire [1:0]  slot_status [0:63];
+
+  genvar i;
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : g_slot
+      rtu_sched_slot u_slot (
+        .clk            (clk),
+        .rst            (rst),
+        .test_en        (test_en),
+        .intake         (intake_hit[i]),
+        .intake_format  (intake_format),
+        .grant          (grant_hit[i]),
+        .grant_leaf     (grant_leaf_q),
+        .pop            (pop_hit[i]),
+        .pop_below_leaf (pop_below_leaf),
+        .lookup         (lookup_hit[i]),
+        .lookup_code    (lookup_code),
+        .lookup_entry   (lookup_entry),
+        .wake           (wake_valid),
+        .wake_entry     (wake_entry),
+        .push           (push_hit[i]),
+        .push_done      (push_done),
+        .push_error     (push_error),
+        .push_top       (push_top),
+        .push_top_leaf  (push_top_leaf),
+        .push_tail_mask (push_tail_mask),
+        .push_tail_leaf (push_tail_leaf),
+        .result         (result_hit_slot[i]),
+        .result_format  (result_format),
+        .result_hit     (result_hit),
+        .release_slot   (release_hit[i]),
+        .is_free        (slot_free[i]),
+        .is_ready       (slot_ready[i]),
+        .is_done        (slot_done[i]),
+        .top            (slot_top[i]),
+        .top_leaf       (slot_top_leaf[i]),
+        .tail_leaf      (slot_tail[i]),
+        .entry          (slot_entry[i]),
+        .woken          (slot_woken[i]),
+        .owes_lookup    (slot_owes[i]),
+        .status         (slot_status[i])
+      );
+    end
+  endgenerate
+
+  // turn and allocation pointer
+  reg       leaf_turn;
+  reg [5:0] pointer;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      leaf_turn <= 1'b0;
+      pointer <= 6'd0;
+    end else begin
+      leaf_turn <= ~leaf_turn;
+      if (intake_valid)
+        pointer <= intake_slot + 6'd1;
+    end
+  end
+
+  // bank reservations, entry k is the edge that ends the cycle k from now
+  reg  [12:0] reserved0;
+  reg  [12:0] reserved1;
+
+  wire       grant_node = grant_valid_q & ~grant_leaf_q;
+  wire       grant_bank = grant_top_q[2];
+  wire [2:0] grant_word = grant_top_q[4:2];
+  wire       grant_second = grant_word <= 3'd6;
+  wire       grant_third = grant_top_q[1] & (grant_word <= 3'd5);
+
+  wire [12:0] first_write = grant_node ? 13'b0010000000000 : 13'd0;
+  wire [12:0] second_write = (grant_node & grant_second) ? 13'b0100000000000 : 13'd0;
+  wire [12:0] third_write = (grant_node & grant_third) ? 13'b1000000000000 : 13'd0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reserved0 <= 13'd0;
+      reserved1 <= 13'd0;
+    end else begin
+      reserved0 <= (reserved0 >> 1) | (grant_bank ? second_write : (first_write | third_write));
+      reserved1 <= (reserved1 >> 1) | (grant_bank ? (first_write | third_write) : second_write);
+    end
+  end
+
+  // the grant in the register reads this cycle and has not yet entered the table
+  assign bank0_free = ~reserved0[0] & ~(grant_valid_q & ~grant_bank);
+
+  wire [1:0] read_busy = {reserved1[2], reserved0[2]};
+  wire [1:0] write_busy = {grant_node & grant_third & grant_bank, grant_node & grant_third & ~grant_bank};
+
+  // level 1: one candidate per group of eight, of the kind granted next cycle
+  wire        pick_leaf = ~leaf_turn;
+  wire [63:0] eligible;
+
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : g_eligible
+      wire bank = slot_top[i][2];
+      wire node_ok = ~slot_top_leaf[i] & ~read_busy[bank] & ~write_busy[bank];
+      wire leaf_ok = slot_top_leaf[i] & ~read_busy[bank];
+      assign eligible[i] = slot_ready[i] & ~grant_hit[i] & (pick_leaf ? leaf_ok : node_ok);
+    end
+  endgenerate
+
+  wire [7:0] group_valid;
+  wire [7:0] group_woken;
+  wire [2:0] group_index [0:7];
+  wire [4:0] group_top [0:7];
+  wire [7:0] group_tail;
+  wire [7:0] group_owes;
+  wire [3:0] group_entry [0:7];
+  reg        group_leaf;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_group
+      wire       pick_valid;
+      wire [2:0] pick_index;
+      wire       pick_woken;
+      wire [5:0] slot = {i[2:0], pick_index};
+      wire [4:0] top = slot_top[slot];
+      wire [6:0] tail = slot_tail[slot];
+      wire [2:0] below_word = top[4:2] - 3'd1;
+      wire       below = (top[4:2] != 3'd0) & tail[below_word];
+
+      rtu_pick8 u_pick (
+        .request   (eligible[8*i +: 8]),
+        .prefer    (eligible[8*i +: 8] & slot_woken[8*i +: 8]),
+        .start     (pointer[2:0]),
+        .valid     (pick_valid),
+        .index     (pick_index),
+        .preferred (pick_woken)
+      );
+
+      reg       valid_q;
+      reg       woken_q;
+      reg [2:0] index_q;
+      reg [4:0] top_q;
+      reg       tail_q;
+      reg       owes_q;
+      reg [3:0] entry_q;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= pick_valid;
+        end
+        woken_q <= pick_woken;
+        index_q <= pick_index;
+        top_q <= top;
+        tail_q <= below;
+        owes_q <= slot_owes[slot];
+        entry_q <= slot_entry[slot];
+      end
+
+      assign group_valid[i] = valid_q;
+      assign group_woken[i] = woken_q;
+      assign group_index[i] = index_q;
+      assign group_top[i] = top_q;
+      assign group_tail[i] = tail_q;
+      assign group_owes[i] = owes_q;
+      assign group_entry[i] = entry_q;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    group_leaf <= pick_leaf;
+  end
+
+  // level 2: the grant
+  wire       final_valid;
+  wire [2:0] final_group;
+  wire       final_woken;
+
+  rtu_pick8 u_final (
+    .request   (group_valid),
+    .prefer    (group_valid & group_woken),
+    .start     (pointer[5:3]),
+    .valid     (final_valid),
+    .index     (final_group),
+    .preferred (final_woken)
+  );
+
+  // a leaf grant reserves a primitive buffer slot, which buf_busy shows a little later
+  reg  [1:0] reserved_buf_1;
+  reg  [1:0] reserved_buf_2;
+  wire [1:0] new_reserve = (grant_valid_q & grant_leaf_q) ? (grant_buf_q ? 2'b10 : 2'b01) : 2'b00;
+  wire [1:0] buf_free = ~buf_busy & ~reserved_buf_1 & ~reserved_buf_2;
+  wire       grant_next = final_valid & (~group_leaf | (|buf_free));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reserved_buf_1 <= 2'b00;
+      reserved_buf_2 <= 2'b00;
+      grant_valid_q <= 1'b0;
+    end else begin
+      reserved_buf_1 <= new_reserve;
+      reserved_buf_2 <= reserved_buf_1;
+      grant_valid_q <= grant_next;
+    end
+    grant_leaf_q <= group_leaf;
+    grant_slot_q <= {final_group, group_index[final_group]};
+    grant_top_q <= group_top[final_group];
+    grant_tail_q <= group_tail[final_group];
+    grant_owes_q <= group_owes[final_group];
+    grant_entry_q <= group_entry[final_group];
+    grant_buf_q <= ~buf_free[0];
+  end
+
+  assign grant_valid = grant_valid_q;
+  assign grant_leaf = grant_leaf_q;
+  assign grant_slot = grant_slot_q;
+  assign grant_top = grant_top_q;
+  assign grant_tail_below = grant_tail_q;
+  assign grant_owes = grant_owes_q;
+  assign grant_entry = grant_entry_q;
+  assign grant_buf = grant_buf_q;
+
+  // next free slot, circular from the pointer
+  wire [63:0] free_upper = slot_free & ({64{1'b1}} << pointer);
+  wire [63:0] free_pool = (|free_upper) ? free_upper : slot_free;
+  reg  [5:0]  free_first;
+  integer     k;
+
+  always @(*) begin
+    free_first = 6'd0;
+    for (k = 63; k >= 0; k = k - 1)
+      if (free_pool[k])
+        free_first = k[5:0];
+  end
+
+  // lowest done slot
+  reg [5:0] done_first;
+  integer   m;
+
+  always @(*) begin
+    done_first = 6'd0;
+    for (m = 63; m >= 0; m = m - 1)
+      if (slot_done[m])
+        done_first = m[5:0];
+  end
+
+  reg       free_valid_q;
+  reg [5:0] free_slot_q;
+  reg       done_valid_q;
+  reg [5:0] done_slot_q;
+  reg [1:0] done_status_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_valid_q <= 1'b0;
+      done_valid_q <= 1'b0;
+    end else begin
+      free_valid_q <= |slot_free;
+      done_valid_q <= |slot_done;
+    end
+    free_slot_q <= free_first;
+    done_slot_q <= done_first;
+    done_status_q <= slot_status[done_first];
+  end
+
+  assign free_valid = free_valid_q;
+  assign free_slot = free_slot_q;
+  assign done_valid = done_valid_q;
+  assign done_slot = done_slot_q;
+  assign done_status = done_status_q;
+
+endmodule
