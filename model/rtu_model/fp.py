@@ -227,3 +227,12 @@ def fp32_le(a, b):
     if key_a is None or key_b is None:
         return False
     return key_a <= key_b
+
+
+def fp32_from_fraction(value):
+    """Nearest F32 of an exact fraction, with the same flush and overflow rules."""
+    if value == 0:
+        return 0
+    sign = 1 if value < 0 else 0
+    magnitude = -value if sign else value
+    return round_ratio(sign, magnitude.numerator, magnitude.denominator)
