@@ -308,10 +308,12 @@ APB3
      - Set with apb_pready for an unmapped address
 
 The slave follows APB3. Registers are 32 bits wide and there are no byte
-strobes. A read ends in its first access cycle. A write to NODE_BASE, PRIM_BASE,
-FLUSH or ERROR holds apb_pready low until its crossing handshake has completed,
-so the next access already sees the write taken by the core. Other writes end in
-their first access cycle.
+strobes. The APB inputs and outputs are registered at the boundary like every
+other port, so every access has at least one wait state. A read, and a write to
+ID or to an address outside the map, ends in its second access cycle. A write to
+NODE_BASE, PRIM_BASE, FLUSH or ERROR holds apb_pready low until its crossing
+handshake has completed, so the next access already sees the write taken by the
+core.
 
 APB registers
 -------------
@@ -339,12 +341,12 @@ APB registers
      - FLUSH
      - Write bit 0 = 1 starts a flush. Read bit 0 is 1 while a flush is in
        progress.
-     - 0
+     - 0 (core reset)
      - Node cache flush
    * - 0x00C
      - ERROR
      - Read. Write 1 to clear a bit.
-     - 0
+     - 0 (core reset)
      - Bit 0 is set when a ray ends with OVERFLOW, bit 1 when a ray ends with
        FORMAT
    * - 0x010
@@ -366,8 +368,10 @@ more after that result was accepted sees the bit.
 
 A write of 1 to FLUSH ends when the core has taken the request, and the core
 takes it only when no earlier flush is in progress. Every such write therefore
-gives its own flush, which starts after the write. FLUSH reads 1 from the end of
-the write until the flush has completed. A write of 0 starts nothing.
+gives its own flush, which starts after the write. The flush itself takes a
+single core_clk cycle, so FLUSH usually reads 0 again by the time the write has
+ended. Rays offered after the write has ended see only blocks fetched after the
+flush. A write of 0 to FLUSH starts nothing.
 
 Test
 ====
@@ -478,8 +482,7 @@ ends stays offered and is taken when ray_in_ready rises.
 APB reset alone
 ---------------
 
-NODE_BASE, PRIM_BASE and the FLUSH and ERROR views return to their reset
-values, and a write in flight is dropped. The core keeps the bases that it
+NODE_BASE and PRIM_BASE return to 0, and a write in flight is dropped. The core keeps the bases that it
 took, so after an APB reset alone the registers read 0 while the core runs on
 the old values. Software must write both bases again before it relies on them.
 A write dropped in flight has either reached the core or not, and a flush that
@@ -531,8 +534,8 @@ Where requests meet
        return writes nothing into the cache and wakes its waiters, which look
        up again and request the block again under a new ID.
    * - Rays resident during a flush
-     - May use a block read before or after the flush. Rays accepted after
-       FLUSH reads 0 again see only blocks fetched after the flush.
+     - May use a block read before or after the flush. Rays offered after the
+       FLUSH write has ended see only blocks fetched after the flush.
    * - A base written while rays are resident
      - Addresses formed after the core takes the value use it. Rays resident
        at the change may use either base on each visit, and their results are

@@ -560,20 +560,26 @@ Lookup and fill
 A lookup reads both tags and all four data macros of the set at once and selects
 the way whose valid tag matches. On a miss the ray waits for a fill. The miss
 table has 16 entries, and the entry number is the ID of the node fetch. A miss to
-a block that already has an entry joins it and sends no second request. A fill
-writes the tag and both data halves of the victim way and wakes the rays waiting
-on the entry, which look up again. Woken rays take priority in the scheduler.
+a block that already has an open entry joins it and sends no second request. A
+fill writes the tag and both data halves of its victim way and wakes the rays
+waiting on the entry, which look up again. Woken rays take priority in the
+scheduler. The victim is an invalid way if the set has one, else the LRU way.
 
 Three rules keep a race between a lookup and a fill safe.
 
-* A lookup that read the tags before a fill of its block and compares after it
-  would miss a block that has just arrived. The address of a completed fill
-  stays matchable for the cycles from tag read to miss check, and such a lookup
-  is replayed instead of requesting the block again.
-* A fill checks the set's tags and writes nothing if its block is already there,
-  so a block is never in both ways of a set.
+* A lookup that read the tags just before a fill of its block and compares while
+  the fill is written would miss a block that has just arrived. It is replayed
+  instead, and hits when it looks up again. A lookup whose tag read falls in the
+  fill's own cycle gives way to the fill and is replayed too.
+* A block enters the cache only through the fill of its own miss entry, and a
+  second miss to the block joins that entry, so a fill never finds its block
+  already in the set and a block is never in both ways.
 * A filled way is kept out of the victim choice until its waiters have replayed,
-  so a third miss to the same set cannot evict it first.
+  so a third miss to the same set cannot evict it first. When both ways of the
+  set are held this way, the fill writes nothing and its waiters miss and
+  request the block again.
+
+The loop chapter gives the cycles of the lookup, the fill and the miss table.
 
 Flush
 -----
@@ -619,7 +625,7 @@ output is registered. The macros have no write mask.
      - fakeram7_64x28
      - 2
      - One per way. Address is the set, and the word holds the 26-bit tag in
-       bits [25:0].
+       bits [25:0]. The valid bits are in flops.
 
 The kit ships only a blackbox for the fakeram macros, so each of the three macro
 kinds has a behavioural model of our own in tb/, with the macro's name and pins.
@@ -664,10 +670,14 @@ parameter BOX_TESTERS is N, and we build N = 4.
 At one node every 2 cycles each single-port macro has two access slots per
 node, and the node's own reads take one slot on each macro that they use. The
 loop chapter assigns the other slots to fills, pushes, leaf pops, intake, the
-intersector and the hit output. With a pop-to-pop time of L cycles, L/2 rays keep the loop full (8 at the
-16-cycle limit). The other resident rays are waiting on fills, at the
-intersector or at the output, and a leaf pop is granted between node pops so
-that it does not take a node slot (design review S4).
+intersector and the hit output. Node grants are made in even cycles and leaf
+grants in odd cycles, so a leaf pop never takes a node's place (design review
+S4).
+
+The loop takes 14 cycles from a pop to the same ray's next pop, which leaves 2
+cycles of the 16 allowed. At one node every 2 cycles, seven visits are then in
+flight, so seven ready rays keep the loop full. The requirement's 24 resident
+rays leave the others waiting on fills, at the intersector or at the output.
 
 Clocks, resets and modes
 ========================
