@@ -489,7 +489,9 @@ A write dropped in flight has either reached the core or not, and a flush that
 the core had taken runs to completion. The ERROR bits in the core are kept, and
 their copy is read again after the reset. An access that starts in the first
 cycle after apb_rst_n rises is held with apb_pready low until the register file
-has left reset, and then ends normally.
+has left reset, and then ends normally. An access that the master keeps in its
+access phase through the reset is served from its start after the reset, so a
+write kept on the bus is performed once more.
 
 Both resets
 -----------
