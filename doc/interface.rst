@@ -368,10 +368,10 @@ more after that result was accepted sees the bit.
 
 A write of 1 to FLUSH ends when the core has taken the request, and the core
 takes it only when no earlier flush is in progress. Every such write therefore
-gives its own flush, which starts after the write. The flush itself takes a
-single core_clk cycle, so FLUSH usually reads 0 again by the time the write has
-ended. Rays offered after the write has ended see only blocks fetched after the
-flush. A write of 0 to FLUSH starts nothing.
+gives its own flush, which starts after the write. The core completes the
+flush within two core_clk cycles of taking it, which is before the write ends,
+so a read of FLUSH after the write returns 0. Rays offered after the write has
+ended see only blocks fetched after the flush. A write of 0 to FLUSH starts nothing.
 
 Test
 ====

@@ -547,12 +547,11 @@ Node cache
 ==========
 
 The node cache holds 8 KB of node blocks in two ways of 64 sets of 64-byte
-blocks.
-A block address splits into the set, bits [5:0], and the tag, bits [31:6]. Each
-way has a tag macro and two data macros, the low and high halves of the block.
-Valid bits are kept in flops so that a flush clears them in one cycle, and one
-LRU bit per set, also in flops, picks the victim. Primitive blocks are never
-cached.
+blocks. A block address splits into the set, bits [5:0], and the tag, bits
+[31:6]. Each way has a tag macro and two data macros, the low and high halves of
+the block. Valid bits are kept in flops so that a flush clears them in one cycle,
+and one LRU bit per set, also in flops, picks the victim. Primitive blocks are
+never cached.
 
 Lookup and fill
 ---------------
