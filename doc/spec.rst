@@ -283,9 +283,9 @@ Traversal
 
 This chapter gives what every ray computes, with timing aside. The reference
 model computes exactly this, and the block must match it bit for bit in every
-status, t, primitive ID, u and v, and in the number of node and primitive
-visits. Rays do not interact, so the order in which rays are served changes no
-result.
+status, t, primitive ID, u and v. The block also makes exactly the model's node
+and primitive visits, whose counts the testbench uses for its figures. Rays do
+not interact, so the order in which rays are served changes no result.
 
 Intake
 ------
