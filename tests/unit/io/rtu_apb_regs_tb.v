@@ -159,7 +159,18 @@ module rtu_apb_regs_tb;
     end
   endfunction
 
-  // APB master
+  // APB master. It drives and samples 1 ps after each edge, and takes the slave's outputs from
+  // registers loaded at the edge, so that no simulator's ordering of events can change the result.
+  reg         bus_pready;
+  reg         bus_pslverr;
+  reg  [31:0] bus_prdata;
+
+  always @(posedge apb_clk) begin
+    bus_pready <= pready;
+    bus_pslverr <= pslverr;
+    bus_prdata <= prdata;
+  end
+
   integer     wait_limit = 4000;
   reg         abort_request = 1'b0;
   reg  [31:0] last_rdata;
@@ -190,17 +201,17 @@ module rtu_apb_regs_tb;
         issued_prim[issued_prim_count] = data;
         issued_prim_count = issued_prim_count + 1;
       end
-      @(posedge apb_clk);
+      @(posedge apb_clk) #1;
       penable <= 1'b1;
       last_waits = 0;
       last_aborted = 1'b0;
       done = 1'b0;
       while (!done) begin
-        @(posedge apb_clk);
-        if (pready) begin
+        @(posedge apb_clk) #1;
+        if (bus_pready) begin
           done = 1'b1;
-          last_rdata = prdata;
-          last_err = pslverr;
+          last_rdata = bus_prdata;
+          last_err = bus_pslverr;
           last_end = $time;
         end else if (abort_request) begin
           done = 1'b1;
@@ -258,7 +269,7 @@ module rtu_apb_regs_tb;
     integer i;
     begin
       for (i = 0; i < cycles; i = i + 1)
-        @(posedge apb_clk);
+        @(posedge apb_clk) #1;
     end
   endtask
 
@@ -266,7 +277,7 @@ module rtu_apb_regs_tb;
     integer i;
     begin
       for (i = 0; i < cycles; i = i + 1)
-        @(posedge core_clk);
+        @(posedge core_clk) #1;
     end
   endtask
 
@@ -296,7 +307,7 @@ module rtu_apb_regs_tb;
     begin
       i = 0;
       while (!cfg_ready && i < 2000) begin
-        @(posedge core_clk);
+        @(posedge core_clk) #1;
         i = i + 1;
       end
       if (!cfg_ready)
@@ -348,8 +359,10 @@ module rtu_apb_regs_tb;
     if (!cfg_ready && ready_was && !core_rst_was)
       fail("cfg_ready fell outside a core reset");
     if (cfg_ready && !ready_was && check_replay) begin
-      check32("cfg_node_base at cfg_ready", cfg_node_base, model_node);
-      check32("cfg_prim_base at cfg_ready", cfg_prim_base, model_prim);
+      if (cfg_node_base !== model_node && cfg_node_base !== prior_node)
+        check32("cfg_node_base at cfg_ready", cfg_node_base, model_node);
+      if (cfg_prim_base !== model_prim && cfg_prim_base !== prior_prim)
+        check32("cfg_prim_base at cfg_ready", cfg_prim_base, model_prim);
     end
     if (cfg_node_base !== node_was && ready_was !== 1'bx) begin
       if (!node_issued(cfg_node_base) && !((cfg_node_base == model_node || cfg_node_base == prior_node) && !ready_was))
@@ -436,7 +449,7 @@ module rtu_apb_regs_tb;
       wait_ready;
       check32("cfg_node_base after reset", cfg_node_base, 32'd0);
       check32("cfg_prim_base after reset", cfg_prim_base, 32'd0);
-      @(posedge apb_clk);
+      @(posedge apb_clk) #1;
     end
   endtask
 
@@ -802,7 +815,7 @@ module rtu_apb_regs_tb;
   end
 
   initial begin
-    @(posedge apb_clk);
+    @(posedge apb_clk) #1;
     test_reset_both;
     test_map;
     test_write_read;

@@ -106,7 +106,7 @@ module rtu_io_cells_tb;
       we <= 1'b1;
       addr <= where;
       wdata <= data;
-      @(posedge clk);
+      @(posedge clk) #1;
       ce <= 1'b0;
       we <= 1'b0;
     end
@@ -118,7 +118,7 @@ module rtu_io_cells_tb;
       we <= 1'b0;
       addr <= where;
       wdata <= {8{$random(seed)}};
-      @(posedge clk);
+      @(posedge clk) #1;
       ce <= 1'b0;
       #1;
     end
@@ -133,32 +133,33 @@ module rtu_io_cells_tb;
 
   initial begin
     // Two-flop latency and reset of the synchronizer
-    @(posedge clk);
+    @(posedge clk) #1;
     sync_rst <= 1'b0;
     sync_d <= 4'hA;
-    @(posedge clk);
-    #1 check("sync after one edge", sync_q, 4'h0);
-    @(posedge clk);
-    #1 check("sync after two edges", sync_q, 4'hA);
+    @(posedge clk) #1;
+    check("sync after one edge", sync_q, 4'h0);
+    @(posedge clk) #1;
+    check("sync after two edges", sync_q, 4'hA);
     sync_rst <= 1'b1;
-    @(posedge clk);
-    #1 check("sync in reset", sync_q, 4'h0);
+    @(posedge clk) #1;
+    check("sync in reset", sync_q, 4'h0);
     sync_rst <= 1'b0;
 
     // Reset synchronizer asserts and releases two edges after the raw reset
     rst_n <= 1'b0;
     repeat (3) @(posedge clk);
-    #1 check("reset asserted", rst, 1'b1);
+    #1;
+    check("reset asserted", rst, 1'b1);
     rst_n <= 1'b1;
-    @(posedge clk);
-    #1 check("reset one edge after release", rst, 1'b1);
-    @(posedge clk);
-    #1 check("reset two edges after release", rst, 1'b0);
+    @(posedge clk) #1;
+    check("reset one edge after release", rst, 1'b1);
+    @(posedge clk) #1;
+    check("reset two edges after release", rst, 1'b0);
     rst_n <= 1'b0;
-    @(posedge clk);
-    #1 check("reset one edge after assertion", rst, 1'b0);
-    @(posedge clk);
-    #1 check("reset two edges after assertion", rst, 1'b1);
+    @(posedge clk) #1;
+    check("reset one edge after assertion", rst, 1'b0);
+    @(posedge clk) #1;
+    check("reset two edges after assertion", rst, 1'b1);
 
     // Test mode hands the reset to the raw pin at once
     test_mode = 1'b1;
@@ -170,27 +171,31 @@ module rtu_io_cells_tb;
     rst_n = 1'b1;
 
     // Clock gate passes whole pulses only while enabled or in test
-    @(posedge clk);
-    #1 edges = gated_edges;
+    @(posedge clk) #1;
+    edges = gated_edges;
     repeat (4) @(posedge clk);
-    #1 check("gated edges while disabled", gated_edges - edges, 0);
+    #1;
+    check("gated edges while disabled", gated_edges - edges, 0);
     enable <= 1'b1;
-    @(posedge clk);
-    #1 edges = gated_edges;
+    @(posedge clk) #1;
+    edges = gated_edges;
     repeat (4) @(posedge clk);
-    #1 check("gated edges while enabled", gated_edges - edges, 4);
+    #1;
+    check("gated edges while enabled", gated_edges - edges, 4);
     enable <= 1'b0;
-    @(posedge clk);
+    @(posedge clk) #1;
     #200 enable = 1'b1;
     #100 enable = 1'b0;
     #1 edges = gated_edges;
     repeat (2) @(posedge clk);
-    #1 check("gated edges after an enable glitch in the high phase", gated_edges - edges, 0);
+    #1;
+    check("gated edges after an enable glitch in the high phase", gated_edges - edges, 0);
     test_en <= 1'b1;
-    @(posedge clk);
-    #1 edges = gated_edges;
+    @(posedge clk) #1;
+    edges = gated_edges;
     repeat (3) @(posedge clk);
-    #1 check("gated edges in test", gated_edges - edges, 3);
+    #1;
+    check("gated edges in test", gated_edges - edges, 3);
     test_en <= 1'b0;
 
     // Every word of each macro written whole, then read back
@@ -215,6 +220,7 @@ module rtu_io_cells_tb;
     sram_read(8'd200);
     word = image[200];
     repeat (3) @(posedge clk);
+    #1;
     sram_write(8'd200, ~word);
     sram_write(8'd17, ~word);
     #1 check("wide read data held", rdata_wide, word);

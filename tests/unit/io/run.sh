@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit tests of the register file, synchronizers, clock gate and SRAM wrappers (Icarus)
+# Unit tests of the register file, synchronizers, clock gate and SRAM wrappers, on Icarus and Verilator
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -16,46 +16,72 @@ for file in $kit; do
     exit 1
   fi
 done
+for tool in iverilog vvp verilator; do
+  if ! command -v $tool > /dev/null; then
+    echo "FAIL: $tool not found"
+    exit 1
+  fi
+done
+
+cells_files="tests/unit/io/rtu_io_cells_tb.v rtl/rtu_sync.v rtl/rtu_reset_sync.v rtl/rtu_clock_gate.v
+  rtl/rtu_sram_64x256.v rtl/rtu_sram_256x128.v rtl/rtu_sram_64x28.v
+  tb/fakeram7_64x256.v tb/fakeram_256x128.v tb/fakeram7_64x28.v"
+apb_files="tests/unit/io/rtu_apb_regs_tb.v rtl/rtu_apb_regs.v rtl/rtu_sync.v rtl/rtu_reset_sync.v rtl/rtu_clock_gate.v"
+
+# Clock periods and offsets in ps, chosen so that the phase of the two clocks drifts through every
+# alignment. The last set runs core_clk slower than apb_clk, so that the handshake is shown not to
+# rely on the clock ratio.
+clock_sets="1111:5003:0:1 1111:4997:333:2 1111:5000:777:3 1109:5011:50:4 1113:4989:901:5 1111:5021:555:6 20011:5003:123:7"
 
 failed=0
 
-run() {
-  name=$1
-  shift
-  if ! grep -q "^PASS" "$out/$name.log"; then
-    echo "FAIL $name (see $out/$name.log)"
-    failed=1
+verdict() {
+  if grep -q "^PASS" "$out/$1.log" && ! grep -q "^FAIL" "$out/$1.log"; then
+    echo "$(grep "^PASS" "$out/$1.log") [$2]"
   else
-    grep "^PASS" "$out/$name.log"
+    echo "FAIL $1 (see $out/$1.log)"
+    failed=1
   fi
 }
 
-build() {
+build_icarus() {
   image=$1
   shift
   if ! iverilog -g2005 -o "$out/$image.vvp" "$@" $kit > "$out/$image.build.log" 2>&1; then
-    echo "FAIL build of $image (see $out/$image.build.log)"
+    echo "FAIL Icarus build of $image (see $out/$image.build.log)"
     exit 1
   fi
 }
 
-build cells tests/unit/io/rtu_io_cells_tb.v rtl/rtu_sync.v rtl/rtu_reset_sync.v rtl/rtu_clock_gate.v \
-  rtl/rtu_sram_64x256.v rtl/rtu_sram_256x128.v rtl/rtu_sram_64x28.v \
-  tb/fakeram7_64x256.v tb/fakeram_256x128.v tb/fakeram7_64x28.v
-build apb tests/unit/io/rtu_apb_regs_tb.v rtl/rtu_apb_regs.v rtl/rtu_sync.v rtl/rtu_reset_sync.v rtl/rtu_clock_gate.v
+build_verilator() {
+  image=$1
+  top=$2
+  shift 2
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+      -Mdir "$out/$image" "$@" $kit > "$out/$image.build.log" 2>&1; then
+    echo "FAIL Verilator build of $image (see $out/$image.build.log)"
+    exit 1
+  fi
+}
+
+build_icarus cells $cells_files
+build_icarus apb $apb_files
+build_verilator cells_vl rtu_io_cells_tb $cells_files
+build_verilator apb_vl rtu_apb_regs_tb $apb_files
 
 vvp -n "$out/cells.vvp" > "$out/cells.log" 2>&1
-run cells
+verdict cells Icarus
+"$out/cells_vl/Vrtu_io_cells_tb" > "$out/cells_vl.log" 2>&1
+verdict cells_vl Verilator
 
-# Clock periods and offsets in ps, chosen so that the phase of the two clocks drifts through every
-# alignment. The last pair runs core_clk slower than apb_clk, so that the handshake is shown not to
-# rely on the clock ratio.
 index=0
-for clocks in "1111 5003 0 1" "1111 4997 333 2" "1111 5000 777 3" "1109 5011 50 4" "1113 4989 901 5" "1111 5021 555 6" "20011 5003 123 7"; do
-  set -- $clocks
+for clocks in $clock_sets; do
   index=$((index + 1))
-  vvp -n "$out/apb.vvp" +core_period=$1 +apb_period=$2 +core_offset=$3 +seed=$4 > "$out/apb_$index.log" 2>&1
-  run apb_$index
+  args=$(echo "$clocks" | awk -F: '{printf "+core_period=%s +apb_period=%s +core_offset=%s +seed=%s", $1, $2, $3, $4}')
+  vvp -n "$out/apb.vvp" $args > "$out/apb_$index.log" 2>&1
+  verdict apb_$index Icarus
+  "$out/apb_vl/Vrtu_apb_regs_tb" $args > "$out/apb_vl_$index.log" 2>&1
+  verdict apb_vl_$index Verilator
 done
 
 if [ $failed -ne 0 ]; then
