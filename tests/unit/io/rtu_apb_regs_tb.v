@@ -426,11 +426,8 @@ module rtu_apb_regs_tb;
   reg [31:0] value;
   reg [31:0] node_before;
   reg [31:0] prim_before;
-  reg        keep_alive;
   integer    i;
   integer    j;
-  integer    delay;
-  integer    writes;
   integer    count_before;
   integer    round;
 
