@@ -202,6 +202,7 @@ module rtu_scheduler (
 
   wire [7:0] group_valid;
   wire [7:0] group_woken;
+  wire [7:0] group_wrapped;
   wire [2:0] group_index [0:7];
   wire [4:0] group_top [0:7];
   wire [7:0] group_tail;
@@ -220,16 +221,21 @@ module rtu_scheduler (
       wire [2:0] below_word = top[4:2] - 3'd1;
       wire       below = (top[4:2] != 3'd0) & tail[below_word];
 
+      // the pointer's own group starts at the pointer, and its slots below it come last of all
+      wire       home = (pointer[5:3] == i);
+      wire [2:0] start = home ? pointer[2:0] : 3'd0;
+
       rtu_pick8 u_pick (
         .request   (eligible[8*i +: 8]),
         .prefer    (eligible[8*i +: 8] & slot_woken[8*i +: 8]),
-        .start     (pointer[2:0]),
+        .start     (start),
         .valid     (pick_valid),
         .index     (pick_index),
         .preferred (pick_woken)
       );
 
       reg       valid_q;
+      reg       wrapped_q;
       reg       woken_q;
       reg [2:0] index_q;
       reg [4:0] top_q;
@@ -244,6 +250,7 @@ module rtu_scheduler (
           valid_q <= pick_valid;
         end
         woken_q <= pick_woken;
+        wrapped_q <= home & (pick_index < pointer[2:0]);
         index_q <= pick_index;
         top_q <= top;
         tail_q <= below;
@@ -253,6 +260,7 @@ module rtu_scheduler (
 
       assign group_valid[i] = valid_q;
       assign group_woken[i] = woken_q;
+      assign group_wrapped[i] = wrapped_q;
       assign group_index[i] = index_q;
       assign group_top[i] = top_q;
       assign group_tail[i] = tail_q;
@@ -265,19 +273,27 @@ module rtu_scheduler (
     group_leaf <= pick_leaf;
   end
 
-  // level 2: the grant
-  wire       final_valid;
-  wire [2:0] final_group;
-  wire       final_woken;
+  // level 2: the grant, in the order woken, woken wrapped, ready, ready wrapped
+  wire [7:0] straight = group_valid & ~group_wrapped;
+  wire [2:0] home_group = pointer[5:3];
+  wire       home_wrapped = group_valid[home_group] & group_wrapped[home_group];
+  wire       home_woken = group_woken[home_group];
+  wire       any_woken;
+  wire       any_straight;
+  wire [2:0] straight_group;
 
   rtu_pick8 u_final (
-    .request   (group_valid),
-    .prefer    (group_valid & group_woken),
-    .start     (pointer[5:3]),
-    .valid     (final_valid),
-    .index     (final_group),
-    .preferred (final_woken)
+    .request   (straight),
+    .prefer    (straight & group_woken),
+    .start     (home_group),
+    .valid     (any_straight),
+    .index     (straight_group),
+    .preferred (any_woken)
   );
+
+  wire       take_home = home_wrapped & ~any_woken & (home_woken | ~any_straight);
+  wire       final_valid = any_straight | home_wrapped;
+  wire [2:0] final_group = take_home ? home_group : straight_group;
 
   // a leaf grant reserves a primitive buffer slot, which buf_busy shows a little later
   reg  [1:0] reserved_buf_1;

@@ -1,5 +1,6 @@
 // Stand-in for the intersector in the control unit tests: two buffer slots, jobs in order, and a
-// result after a fixed delay that leaves the ray unchanged unless the block's word 0 asks for a hit
+// result after a fixed delay. Word 0 of the block (v) gives a hit at t = v when v is below tmax,
+// all ones is a malformed block, and u records the order of leaves as u = rotl(u, 1) ^ v.
 module rtu_tri_isect (
   input          clk,
   input          rst,
@@ -40,12 +41,15 @@ module rtu_tri_isect (
   assign job_ready = ~running;
   assign res_valid = res_q;
   assign res_slot = slot_q;
-  assign res_format_error = 1'b0;
 
-  // word 0 nonzero: a hit at t = word 0 with primitive ID = word 0
-  wire hit = (word0[job_buf_q] != 32'd0);
-  assign res_ray_a = hit ? {word0[job_buf_q], a_q[223:0]} : a_q;
-  assign res_ray_b = hit ? {b_q[255:192], word0[job_buf_q], b_q[159:0]} : b_q;
+  wire [31:0] value = word0[job_buf_q];
+  wire        bad = (value == 32'hffffffff);
+  wire        hit = ~bad & (value != 32'd0) & (value < a_q[255:224]);
+  wire [31:0] order = {b_q[222:192], b_q[223]} ^ value;
+
+  assign res_ray_a = hit ? {value, a_q[223:0]} : a_q;
+  assign res_ray_b = bad ? b_q : {b_q[255:224], order, hit ? value : b_q[191:160], b_q[159:0]};
+  assign res_format_error = bad;
 
   always @(posedge clk) begin
     if (rst) begin
