@@ -1,0 +1,1524 @@
+// Paju-RTU top-level testbench
+`timescale 1ns/1ps
+
+module paju_rtu_tb;
+
+  localparam int MaxRays = 2048;
+  localparam int MaxJobs = 8192;
+  localparam int SceneLines = 16384;
+  localparam int ResetSettle = 5;
+  localparam int ResetCycles = 12;
+  localparam int WatchdogCycles = 30000;
+  localparam int FailGraceCycles = 200;
+  localparam logic [511:0] Unloaded = {16{32'hDEAD_A55A}};
+
+  localparam logic [11:0] RegNodeBase = 12'h000;
+  localparam logic [11:0] RegPrimBase = 12'h004;
+  localparam logic [11:0] RegFlush = 12'h008;
+  localparam logic [11:0] RegError = 12'h00C;
+  localparam logic [11:0] RegId = 12'h010;
+  localparam logic [31:0] IdValue = 32'h5254_0001;
+
+  localparam logic [7:0] StatusMiss = 8'd0;
+  localparam logic [7:0] StatusHit = 8'd1;
+  localparam logic [7:0] StatusOverflow = 8'd2;
+  localparam logic [7:0] StatusFormat = 8'd3;
+
+  localparam int JobQueued = 0;
+  localparam int JobInFlight = 1;
+  localparam int JobDone = 2;
+  localparam int JobDropped = 3;
+
+  // clocks and resets
+  real core_period;
+  real core_high;
+  real core_low;
+  logic core_clk;
+  logic apb_clk;
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  // ports
+  logic ray_in_valid;
+  wire ray_in_ready;
+  logic [95:0] ray_in_origin;
+  logic [95:0] ray_in_dir;
+  logic [95:0] ray_in_rcp;
+  logic [31:0] ray_in_tmin;
+  logic [31:0] ray_in_tmax;
+  logic [31:0] ray_in_root;
+  logic [31:0] ray_in_tag;
+  wire hit_out_valid;
+  logic hit_out_ready;
+  wire [31:0] hit_out_tag;
+  wire [7:0] hit_out_status;
+  wire [31:0] hit_out_t;
+  wire [31:0] hit_out_prim_id;
+  wire [31:0] hit_out_u;
+  wire [31:0] hit_out_v;
+  wire fetch_req_valid;
+  logic fetch_req_ready;
+  wire [31:0] fetch_req_addr;
+  wire [6:0] fetch_req_id;
+  logic fetch_rsp_valid;
+  wire fetch_rsp_ready;
+  logic [511:0] fetch_rsp_data;
+  logic [6:0] fetch_rsp_id;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  paju_rtu dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .ray_in_valid(ray_in_valid),
+    .ray_in_ready(ray_in_ready),
+    .ray_in_origin(ray_in_origin),
+    .ray_in_dir(ray_in_dir),
+    .ray_in_rcp(ray_in_rcp),
+    .ray_in_tmin(ray_in_tmin),
+    .ray_in_tmax(ray_in_tmax),
+    .ray_in_root(ray_in_root),
+    .ray_in_tag(ray_in_tag),
+    .hit_out_valid(hit_out_valid),
+    .hit_out_ready(hit_out_ready),
+    .hit_out_tag(hit_out_tag),
+    .hit_out_status(hit_out_status),
+    .hit_out_t(hit_out_t),
+    .hit_out_prim_id(hit_out_prim_id),
+    .hit_out_u(hit_out_u),
+    .hit_out_v(hit_out_v),
+    .fetch_req_valid(fetch_req_valid),
+    .fetch_req_ready(fetch_req_ready),
+    .fetch_req_addr(fetch_req_addr),
+    .fetch_req_id(fetch_req_id),
+    .fetch_rsp_valid(fetch_rsp_valid),
+    .fetch_rsp_ready(fetch_rsp_ready),
+    .fetch_rsp_data(fetch_rsp_data),
+    .fetch_rsp_id(fetch_rsp_id),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // scene
+  string test_name;
+  string cases_dir;
+  string case_name;
+  logic [31:0] scene_config [0:2];
+  logic [415:0] scene_rays [0:MaxRays-1];
+  logic [199:0] scene_expect [0:MaxRays-1];
+  logic [511:0] memory [0:SceneLines-1];
+  int ray_count;
+  logic [31:0] relocation;
+  logic [31:0] node_base;
+  logic [31:0] prim_base;
+  bit alias_enable;
+
+  // jobs: one ray offered once, with its expected result
+  logic [415:0] job_ray [0:MaxJobs-1];
+  logic [167:0] job_expect [0:MaxJobs-1];
+  logic [167:0] job_alternative [0:MaxJobs-1];
+  bit job_has_alternative [0:MaxJobs-1];
+  int job_scene_ray [0:MaxJobs-1];
+  int job_node_visits [0:MaxJobs-1];
+  int job_prim_visits [0:MaxJobs-1];
+  int job_state [0:MaxJobs-1];
+  int job_pass [0:MaxJobs-1];
+  int job_triangles [0:MaxJobs-1];
+  longint job_accepted [0:MaxJobs-1];
+  longint job_completed [0:MaxJobs-1];
+  int job_total;
+  int job_by_tag [logic [31:0]];
+  int send_queue [$];
+
+  // run controls, set by the sequence and read by the engine
+  int resident_cap;
+  int ray_gap_pct;
+  int hit_ready_pct;
+  int req_ready_pct;
+  int delay_min;
+  int delay_max;
+  int return_gap_pct;
+  int beat_gap_pct;
+  int stall_burst_pct;
+  bit ray_pause;
+  int extra_passes;
+  bit apb_busy;
+  bit hold_node_returns;
+  bit hold_next_node;
+  bit hold_next_beat;
+  bit flush_active;
+  bit check_rerequest;
+  logic [31:0] hold_address [$];
+
+  // engine state
+  longint cycle;
+  bit bench_started;
+  int fail_count;
+  longint fail_cycle;
+  int core_reset_cycles;
+  int core_settled_cycles;
+  bit core_reset_seen;
+  int offer_job;
+  int in_flight;
+  int accepted_count;
+  int completed_count;
+  longint last_progress;
+  bit prev_hit_pending;
+  logic [167:0] prev_hit_data;
+  bit prev_req_pending;
+  logic [38:0] prev_req_data;
+  int stall_hit;
+  int stall_req;
+  int stall_ray;
+
+  // L1 model: one record per fetch ID, since an ID is owed at most once
+  bit owed [0:127];
+  logic [31:0] owed_addr [0:127];
+  logic [511:0] owed_beat0 [0:127];
+  logic [511:0] owed_beat1 [0:127];
+  longint owed_due [0:127];
+  longint owed_since [0:127];
+  bit owed_hold [0:127];
+  bit owed_tracked [0:127];
+  int owed_epoch [0:127];
+  int cache_epoch;
+  int return_id;
+  int return_beat;
+  bit beat_held;
+  int priority_id;
+  int held_node_id;
+  int held_beat_id;
+  longint resident_block [logic [31:0]];
+  int requests_node;
+  int requests_prim;
+  int requests_after_reset;
+  longint last_request;
+  int return_stalls;
+  int owed_count;
+
+  // workload window
+  int resident_log [$];
+  longint node_request_log [$];
+
+  // ray fields
+  function automatic logic [31:0] ray_tag(logic [415:0] ray);
+    return ray[415:384];
+  endfunction
+
+  function automatic logic [31:0] ray_root(logic [415:0] ray);
+    return ray[383:352];
+  endfunction
+
+  function automatic logic [31:0] ray_tmax(logic [415:0] ray);
+    return ray[351:320];
+  endfunction
+
+  function automatic logic [7:0] result_status(logic [167:0] result);
+    return result[135:128];
+  endfunction
+
+  // failure reporting
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    if (fail_count == 0) fail_cycle = cycle;
+    fail_count++;
+  endfunction
+
+  function automatic string field_report(logic [167:0] expected, logic [167:0] got);
+    string text;
+    text = "";
+    if (expected[167:136] != got[167:136]) text = {text, $sformatf(" tag %h/%h", expected[167:136], got[167:136])};
+    if (expected[135:128] != got[135:128]) text = {text, $sformatf(" status %0d/%0d", expected[135:128], got[135:128])};
+    if (expected[127:96] != got[127:96]) text = {text, $sformatf(" t %h/%h", expected[127:96], got[127:96])};
+    if (expected[95:64] != got[95:64]) text = {text, $sformatf(" prim_id %h/%h", expected[95:64], got[95:64])};
+    if (expected[63:32] != got[63:32]) text = {text, $sformatf(" u %h/%h", expected[63:32], got[63:32])};
+    if (expected[31:0] != got[31:0]) text = {text, $sformatf(" v %h/%h", expected[31:0], got[31:0])};
+    return text;
+  endfunction
+
+  function automatic logic [415:0] random_ray_bits();
+    logic [415:0] bits;
+    for (int i = 0; i < 13; i++) bits[32*i +: 32] = $urandom;
+    return bits;
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] bits;
+    for (int i = 0; i < 16; i++) bits[32*i +: 32] = $urandom;
+    return bits;
+  endfunction
+
+  function automatic bit chance(int pct);
+    return $urandom_range(99, 0) < pct;
+  endfunction
+
+  // jobs
+  function automatic int add_job(int scene_ray, logic [31:0] tag_flip, int pass);
+    int job;
+    logic [415:0] ray;
+    logic [167:0] result;
+    job = job_total;
+    if (job >= MaxJobs) begin
+      fail("bench job table full");
+      return 0;
+    end
+    ray = scene_rays[scene_ray];
+    result = scene_expect[scene_ray][167:0];
+    ray[415:384] = ray[415:384] ^ tag_flip;
+    result[167:136] = result[167:136] ^ tag_flip;
+    job_ray[job] = ray;
+    job_expect[job] = result;
+    job_alternative[job] = result;
+    job_has_alternative[job] = 0;
+    job_scene_ray[job] = scene_ray;
+    job_node_visits[job] = int'(scene_expect[scene_ray][199:184]);
+    job_prim_visits[job] = int'(scene_expect[scene_ray][183:168]);
+    job_state[job] = JobQueued;
+    job_pass[job] = pass;
+    job_triangles[job] = 0;
+    job_accepted[job] = 0;
+    job_completed[job] = 0;
+    job_total++;
+    return job;
+  endfunction
+
+  function automatic void queue_job(int job);
+    send_queue.push_back(job);
+  endfunction
+
+  function automatic void queue_pass(logic [31:0] tag_flip, int pass);
+    for (int i = 0; i < ray_count; i++) queue_job(add_job(i, tag_flip, pass));
+  endfunction
+
+  // the result of a ray whose root block has no child
+  function automatic logic [167:0] empty_root_result(logic [415:0] ray);
+    logic [7:0] status;
+    status = ray[383] ? StatusFormat : StatusMiss;
+    return {ray_tag(ray), status, ray_tmax(ray), 32'hFFFF_FFFF, 32'h0, 32'h0};
+  endfunction
+
+  function automatic bit jobs_pending();
+    return send_queue.size() != 0 || offer_job >= 0 || in_flight != 0;
+  endfunction
+
+  // L1 memory
+  function automatic logic [511:0] scene_line(logic [31:0] addr, string what);
+    logic [31:0] line;
+    line = addr - relocation;
+    if (line >= SceneLines) begin
+      if (!alias_enable) begin
+        fail($sformatf("%s: address %h lies outside the scene", what, addr));
+        return '0;
+      end
+      line = line % SceneLines;
+    end
+    if (memory[line[13:0]] === Unloaded) begin
+      fail($sformatf("%s: address %h is a line that the scene does not hold", what, addr));
+      return '0;
+    end
+    return memory[line[13:0]];
+  endfunction
+
+  function automatic void forget_cache();
+    resident_block.delete();
+    for (int id = 0; id < 128; id++) owed_tracked[id] = 0;
+    cache_epoch++;
+  endfunction
+
+  function automatic void accept_request(logic [31:0] addr, logic [6:0] id);
+    bit prim;
+    string what;
+    prim = id[6];
+    if (prim) what = $sformatf("primitive fetch id %h", id);
+    else what = $sformatf("node fetch id %h", id);
+    last_request = cycle;
+    requests_after_reset++;
+    if (owed[id]) begin
+      fail($sformatf("%s requested again while owed since cycle %0d (address %h, new address %h)", what, owed_since[id], owed_addr[id], addr));
+      return;
+    end
+    if (!prim && id[5:4] != 2'b00) fail($sformatf("%s is beyond the 16-entry miss table", what));
+    if (prim && (((addr - prim_base) & 32'd1) != 0)) fail($sformatf("%s at address %h is not PRIM_BASE plus twice an index", what, addr));
+    if (!prim) begin
+      for (int other = 0; other < 64; other++) begin
+        if (owed[other] && owed_addr[other] == addr && owed_epoch[other] == cache_epoch && owed_epoch[other] >= 0 && !flush_active) begin
+          fail($sformatf("%s: node block %h requested again while id %h fetches it since cycle %0d", what, addr, other[6:0], owed_since[other]));
+        end
+      end
+      if (check_rerequest && !flush_active && core_settled_cycles > ResetSettle && resident_block.exists(addr)) begin
+        fail($sformatf("%s: node block %h requested again although it was filled at cycle %0d and no other block has been filled into set %0d since",
+                       what, addr, resident_block[addr], addr[5:0]));
+      end
+    end
+    owed[id] = 1;
+    owed_count++;
+    owed_addr[id] = addr;
+    owed_since[id] = cycle;
+    owed_due[id] = cycle + delay_min + $urandom_range(delay_max - delay_min, 0);
+    owed_tracked[id] = !prim && !flush_active && core_rst_n && core_settled_cycles > ResetSettle;
+    owed_epoch[id] = owed_tracked[id] ? cache_epoch : -1;
+    owed_hold[id] = 0;
+    owed_beat0[id] = scene_line(addr, what);
+    owed_beat1[id] = prim ? scene_line(addr + 32'd1, what) : '0;
+    if (!prim && hold_node_returns) owed_hold[id] = 1;
+    if (!prim && hold_next_node) begin
+      owed_hold[id] = 1;
+      hold_next_node = 0;
+      held_node_id = id;
+    end
+    foreach (hold_address[i]) if (!prim && hold_address[i] == addr) owed_hold[id] = 1;
+    if (prim) requests_prim++;
+    else requests_node++;
+    if (!prim) node_request_log.push_back(cycle);
+    if (prim && in_flight == 1) begin
+      foreach (job_by_tag[tag]) job_triangles[job_by_tag[tag]] += (owed_beat0[id][39:36] > 8) ? 8 : int'(owed_beat0[id][39:36]);
+    end
+  endfunction
+
+  function automatic void complete_return(int id);
+    logic [31:0] addr;
+    addr = owed_addr[id];
+    owed[id] = 0;
+    owed_count--;
+    if (!owed_tracked[id]) return;
+    foreach (resident_block[block]) begin
+      if (block[5:0] == addr[5:0] && block != addr) resident_block.delete(block);
+    end
+    resident_block[addr] = cycle;
+  endfunction
+
+  function automatic int pick_return();
+    int eligible [$];
+    for (int id = 0; id < 128; id++) begin
+      if (owed[id] && !owed_hold[id] && owed_due[id] <= cycle) eligible.push_back(id);
+    end
+    if (eligible.size() == 0) return -1;
+    foreach (eligible[i]) if (eligible[i] == priority_id) return priority_id;
+    return eligible[$urandom_range(eligible.size() - 1, 0)];
+  endfunction
+
+  // engine steps, one call each per core_clk edge
+  task automatic track_reset();
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      core_settled_cycles = 0;
+      if (core_reset_cycles == 1 && bench_started) begin
+        forget_cache();
+        core_reset_seen = 1;
+      end
+      if (core_reset_cycles > ResetSettle && bench_started) begin
+        if (ray_in_ready) fail("ray_in_ready high during core reset");
+        if (hit_out_valid) fail("hit_out_valid high during core reset");
+        if (fetch_req_valid) fail("fetch_req_valid high during core reset");
+        if (fetch_rsp_ready) fail("fetch_rsp_ready high during core reset");
+      end
+    end else begin
+      if (core_reset_cycles > 0 && bench_started) begin
+        foreach (job_by_tag[tag]) begin
+          job_state[job_by_tag[tag]] = JobDropped;
+          in_flight--;
+        end
+        job_by_tag.delete();
+        prev_hit_pending = 0;
+        prev_req_pending = 0;
+        cache_epoch++;
+        last_progress = cycle;
+      end
+      core_reset_cycles = 0;
+      core_settled_cycles++;
+    end
+  endtask
+
+  task automatic watch_hits();
+    logic [167:0] got;
+    int job;
+    got = {hit_out_tag, hit_out_status, hit_out_t, hit_out_prim_id, hit_out_u, hit_out_v};
+    if (bench_started && core_rst_n && prev_hit_pending) begin
+      if (!hit_out_valid) fail("hit_out_valid dropped before its transfer");
+      else if (got != prev_hit_data) fail($sformatf("hit output changed before its transfer:%s", field_report(prev_hit_data, got)));
+    end
+    if (bench_started && hit_out_valid && hit_out_ready) begin
+      if (!job_by_tag.exists(hit_out_tag)) begin
+        fail($sformatf("result for tag %h, which no resident ray carries (status %0d t %h prim_id %h)", hit_out_tag, hit_out_status, hit_out_t, hit_out_prim_id));
+      end else begin
+        job = job_by_tag[hit_out_tag];
+        job_by_tag.delete(hit_out_tag);
+        if (got != job_expect[job] && !(job_has_alternative[job] && got == job_alternative[job])) begin
+          fail($sformatf("ray tag %h (scene %s ray %0d, pass %0d, accepted at cycle %0d), expected/got:%s",
+                         hit_out_tag, case_name, job_scene_ray[job], job_pass[job], job_accepted[job], field_report(job_expect[job], got)));
+        end
+        job_state[job] = JobDone;
+        job_completed[job] = cycle;
+        in_flight--;
+        completed_count++;
+        last_progress = cycle;
+      end
+    end
+    prev_hit_pending = bench_started && hit_out_valid && !hit_out_ready;
+    prev_hit_data = got;
+    if (stall_hit > 0) stall_hit--;
+    else if (chance(stall_burst_pct)) stall_hit = $urandom_range(60, 10);
+    hit_out_ready <= bench_started && stall_hit == 0 && chance(hit_ready_pct);
+  endtask
+
+  task automatic drive_rays();
+    logic [31:0] tag;
+    if (bench_started && ray_in_valid && ray_in_ready && offer_job >= 0) begin
+      tag = ray_tag(job_ray[offer_job]);
+      if (job_by_tag.exists(tag)) fail($sformatf("bench error: tag %h offered twice while resident", tag));
+      job_by_tag[tag] = offer_job;
+      job_state[offer_job] = JobInFlight;
+      job_accepted[offer_job] = cycle;
+      in_flight++;
+      accepted_count++;
+      last_progress = cycle;
+      offer_job = -1;
+    end
+    if (bench_started) resident_log.push_back(in_flight);
+    if (stall_ray > 0) stall_ray--;
+    else if (chance(stall_burst_pct)) stall_ray = $urandom_range(60, 10);
+    if (offer_job < 0) begin
+      if (bench_started && !ray_pause && send_queue.size() != 0 && in_flight < resident_cap && stall_ray == 0 && !chance(ray_gap_pct)) begin
+        offer_job = send_queue.pop_front();
+        ray_in_valid <= 1;
+        {ray_in_tag, ray_in_root, ray_in_tmax, ray_in_tmin, ray_in_rcp, ray_in_dir, ray_in_origin} <= job_ray[offer_job];
+      end else begin
+        ray_in_valid <= 0;
+        {ray_in_tag, ray_in_root, ray_in_tmax, ray_in_tmin, ray_in_rcp, ray_in_dir, ray_in_origin} <= random_ray_bits();
+      end
+    end
+  endtask
+
+  task automatic serve_requests();
+    logic [38:0] request;
+    request = {fetch_req_id, fetch_req_addr};
+    if (bench_started && core_rst_n && prev_req_pending) begin
+      if (!fetch_req_valid) fail("fetch_req_valid dropped before its transfer");
+      else if (request != prev_req_data) fail($sformatf("fetch request changed before its transfer: id %h addr %h became id %h addr %h",
+                                                         prev_req_data[38:32], prev_req_data[31:0], fetch_req_id, fetch_req_addr));
+    end
+    if (bench_started && fetch_req_valid && fetch_req_ready) accept_request(fetch_req_addr, fetch_req_id);
+    prev_req_pending = bench_started && fetch_req_valid && !fetch_req_ready;
+    prev_req_data = request;
+    if (stall_req > 0) stall_req--;
+    else if (chance(stall_burst_pct)) stall_req = $urandom_range(60, 10);
+    fetch_req_ready <= bench_started && stall_req == 0 && chance(req_ready_pct);
+  endtask
+
+  task automatic serve_returns();
+    bit moved;
+    int id;
+    moved = bench_started && fetch_rsp_valid && fetch_rsp_ready;
+    if (bench_started && fetch_rsp_valid && !fetch_rsp_ready && core_rst_n && core_settled_cycles > ResetSettle) begin
+      if (return_stalls == 0) fail($sformatf("fetch_rsp_ready low with a return offered (id %h) out of reset", fetch_rsp_id));
+      return_stalls++;
+    end
+    if (moved) begin
+      if (return_beat == 1 || return_id < 64) begin
+        complete_return(return_id);
+        return_id = -1;
+      end else begin
+        return_beat = 1;
+        if (hold_next_beat) begin
+          hold_next_beat = 0;
+          beat_held = 1;
+          held_beat_id = return_id;
+        end
+      end
+    end
+    if (fetch_rsp_valid && !moved) return;
+    if (return_id >= 0) begin
+      if (!beat_held && !chance(beat_gap_pct)) begin
+        fetch_rsp_valid <= 1;
+        fetch_rsp_id <= return_id[6:0];
+        fetch_rsp_data <= owed_beat1[return_id];
+      end else begin
+        fetch_rsp_valid <= 0;
+        fetch_rsp_data <= random_line();
+      end
+      return;
+    end
+    id = chance(return_gap_pct) ? -1 : pick_return();
+    if (id >= 0) begin
+      return_id = id;
+      return_beat = 0;
+      if (id == priority_id) priority_id = -1;
+      fetch_rsp_valid <= 1;
+      fetch_rsp_id <= id[6:0];
+      fetch_rsp_data <= owed_beat0[id];
+    end else begin
+      fetch_rsp_valid <= 0;
+      fetch_rsp_id <= 7'($urandom);
+      fetch_rsp_data <= random_line();
+    end
+  endtask
+
+  task automatic check_watchdog();
+    if (in_flight > 0 && cycle - last_progress > WatchdogCycles) begin
+      if (fail_count == 0) begin
+        fail($sformatf("watchdog: no result for %0d cycles with %0d rays resident", WatchdogCycles, in_flight));
+        foreach (job_by_tag[tag]) $display("  resident: tag %h scene ray %0d accepted at cycle %0d", tag, job_scene_ray[job_by_tag[tag]], job_accepted[job_by_tag[tag]]);
+        for (int id = 0; id < 128; id++) if (owed[id]) $display("  owed: id %h addr %h since cycle %0d held %0d", id[6:0], owed_addr[id], owed_since[id], owed_hold[id]);
+      end
+    end
+    if (fail_count > 0 && cycle - fail_cycle > FailGraceCycles) begin
+      $display("BENCH FAIL %0d errors in %s", fail_count, test_name);
+      $finish;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    track_reset();
+    watch_hits();
+    drive_rays();
+    serve_requests();
+    serve_returns();
+    check_watchdog();
+  end
+
+  // sequence helpers, which act on falling core_clk edges to stay clear of the engine
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_jobs_done(string what, int limit);
+    int waited;
+    waited = 0;
+    while (jobs_pending()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d rays still resident and %0d queued after %0d cycles", what, in_flight, send_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_l1_idle(string what, int limit);
+    int waited;
+    waited = 0;
+    while (owed_count != 0 || return_id >= 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d fetch returns still owed after %0d cycles", what, owed_count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_holds();
+    hold_node_returns = 0;
+    hold_next_node = 0;
+    hold_next_beat = 0;
+    beat_held = 0;
+    hold_address.delete();
+    for (int id = 0; id < 128; id++) begin
+      if (owed[id] && owed_hold[id]) begin
+        owed_hold[id] = 0;
+        owed_due[id] = cycle;
+      end
+    end
+  endtask
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted);
+    int waited;
+    aborted = 0;
+    read_data = 0;
+    error = 0;
+    apb_busy = 1;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= data;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready) break;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("APB %s of %h: apb_pready low for 4000 cycles", write ? "write" : "read", addr));
+        aborted = 1;
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= $urandom;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    @(posedge apb_clk);
+    apb_access(1, addr, data, read_data, error, aborted);
+    if (!aborted && error != expect_error) fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", data, addr, error, expect_error));
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] expected, input bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    @(posedge apb_clk);
+    apb_access(0, addr, 0, read_data, error, aborted);
+    if (aborted) return;
+    if (read_data != expected) fail($sformatf("APB read of %h: %h, expected %h", addr, read_data, expected));
+    if (error != expect_error) fail($sformatf("APB read of %h: pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] read_data);
+    bit error;
+    bit aborted;
+    @(posedge apb_clk);
+    apb_access(0, addr, 0, read_data, error, aborted);
+  endtask
+
+  task automatic program_bases();
+    apb_write(RegNodeBase, node_base, 0);
+    apb_write(RegPrimBase, prim_base, 0);
+    apb_check(RegNodeBase, node_base, 0);
+    apb_check(RegPrimBase, prim_base, 0);
+  endtask
+
+  task automatic flush_cache();
+    logic [31:0] value;
+    int polls;
+    flush_active = 1;
+    forget_cache();
+    apb_write(RegFlush, 32'h1, 0);
+    polls = 0;
+    do begin
+      apb_read(RegFlush, value);
+      polls++;
+      if (polls > 2000) begin
+        fail("FLUSH still reads 1 after 2000 reads");
+        break;
+      end
+    end while (value[0]);
+    @(negedge core_clk);
+    cache_epoch++;
+    flush_active = 0;
+  endtask
+
+  // resets
+  task automatic initial_reset();
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    fork
+      core_cycles(ResetCycles + 8);
+      repeat (ResetCycles) @(posedge apb_clk);
+    join
+    @(posedge apb_clk);
+    apb_rst_n <= 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    bench_started = 1;
+    last_progress = cycle;
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    #(core_period * $urandom_range(99, 0) / 100.0);
+    core_rst_n = 0;
+    core_cycles(length);
+    #(core_period * $urandom_range(99, 0) / 100.0);
+    core_rst_n = 1;
+  endtask
+
+  // scene loading
+  task automatic load_case(string name);
+    string folder;
+    int handle;
+    int tags [logic [31:0]];
+    string files [4];
+    files = '{"cfg.hex", "mem.hex", "rays.hex", "expect.hex"};
+    case_name = name;
+    folder = {cases_dir, "/", name};
+    foreach (scene_config[i]) scene_config[i] = 0;
+    for (int i = 0; i < MaxRays; i++) begin
+      scene_rays[i] = '1;
+      scene_expect[i] = '1;
+    end
+    for (int i = 0; i < SceneLines; i++) memory[i] = Unloaded;
+    foreach (files[i]) begin
+      handle = $fopen({folder, "/", files[i]}, "r");
+      if (handle == 0) begin
+        $display("BENCH FAIL scene file %s/%s missing", folder, files[i]);
+        $finish;
+      end
+      $fclose(handle);
+    end
+    $readmemh({folder, "/cfg.hex"}, scene_config);
+    $readmemh({folder, "/mem.hex"}, memory);
+    $readmemh({folder, "/rays.hex"}, scene_rays);
+    $readmemh({folder, "/expect.hex"}, scene_expect);
+    ray_count = int'(scene_config[2]);
+    if (ray_count <= 0 || ray_count > MaxRays) begin
+      $display("BENCH FAIL scene %s gives %0d rays", name, ray_count);
+      $finish;
+    end
+    for (int i = 0; i < ray_count; i++) begin
+      if (scene_rays[i] === '1 || scene_expect[i] === '1) begin
+        $display("BENCH FAIL scene %s: ray %0d missing from rays.hex or expect.hex", name, i);
+        $finish;
+      end
+      if (scene_expect[i][167:136] != ray_tag(scene_rays[i])) begin
+        $display("BENCH FAIL scene %s: ray %0d tag %h differs from its expected tag %h", name, i, ray_tag(scene_rays[i]), scene_expect[i][167:136]);
+        $finish;
+      end
+      if (tags.exists(ray_tag(scene_rays[i]))) begin
+        $display("BENCH FAIL scene %s: tag %h used twice", name, ray_tag(scene_rays[i]));
+        $finish;
+      end
+      tags[ray_tag(scene_rays[i])] = i;
+    end
+    node_base = scene_config[0] + relocation;
+    prim_base = scene_config[1] + relocation;
+    $display("scene %s: %0d rays, NODE_BASE %h, PRIM_BASE %h (scene bases moved by %h)", name, ray_count, node_base, prim_base, relocation);
+  endtask
+
+  function automatic void set_traffic(int ray_gap, int hit_ready, int req_ready, int low, int high, int return_gap, int beat_gap, int bursts);
+    ray_gap_pct = ray_gap;
+    hit_ready_pct = hit_ready;
+    req_ready_pct = req_ready;
+    delay_min = low;
+    delay_max = high;
+    return_gap_pct = return_gap;
+    beat_gap_pct = beat_gap;
+    stall_burst_pct = bursts;
+  endfunction
+
+  task automatic finish_run();
+    int missing;
+    wait_jobs_done("end of run", 200000);
+    wait_l1_idle("end of run", 20000);
+    core_cycles(50);
+    if (hit_out_valid) fail("hit_out_valid high with no ray resident");
+    if (fetch_req_valid) fail($sformatf("fetch request (id %h addr %h) with no ray resident", fetch_req_id, fetch_req_addr));
+    missing = 0;
+    for (int job = 0; job < job_total; job++) if (job_state[job] == JobQueued || job_state[job] == JobInFlight) missing++;
+    if (missing != 0) fail($sformatf("%0d rays never completed", missing));
+    if (return_stalls != 0) fail($sformatf("fetch returns held off for %0d cycles", return_stalls));
+    $display("fetch requests: %0d node, %0d primitive; returns held off: %0d cycles", requests_node, requests_prim, return_stalls);
+    $display("rays: %0d accepted, %0d completed", accepted_count, completed_count);
+    $display("FIGURE cycles %0d", cycle);
+    if (fail_count != 0) begin
+      $display("BENCH FAIL %0d errors in %s", fail_count, test_name);
+    end else begin
+      $display("BENCH PASS %s", test_name);
+    end
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_scene(string name, int passes);
+    load_case(name);
+    initial_reset();
+    program_bases();
+    for (int pass = 0; pass < passes; pass++) begin
+      queue_pass(32'h1000_0000 * pass, pass);
+    end
+    finish_run();
+  endtask
+
+  task automatic run_workload();
+    longint first;
+    longint start;
+    longint stop;
+    longint visits;
+    longint full;
+    longint offset;
+    relocation = 32'h0;
+    resident_cap = 24;
+    set_traffic(0, 100, 100, 20, 60, 0, 0, 0);
+    load_case("workload");
+    initial_reset();
+    offset = cycle;
+    program_bases();
+    queue_pass(32'h0, 0);
+    queue_pass(32'h1000_0000, 1);
+    wait_jobs_done("workload", 400000);
+
+    // window: second pass, from the last node fetch to the last intake
+    first = -1;
+    stop = 0;
+    for (int job = ray_count; job < job_total; job++) begin
+      if (first < 0 || job_accepted[job] < first) first = job_accepted[job];
+      if (job_accepted[job] > stop) stop = job_accepted[job];
+    end
+    start = first;
+    foreach (node_request_log[i]) if (node_request_log[i] > start && node_request_log[i] < stop) start = node_request_log[i];
+    visits = 0;
+    for (int job = 0; job < job_total; job++) begin
+      if (job_state[job] == JobDone && job_completed[job] > start && job_completed[job] <= stop) visits += job_node_visits[job];
+    end
+    full = 0;
+    for (longint c = start + 1; c <= stop; c++) if (resident_log[c - offset - 1] == resident_cap) full++;
+    if (stop - start < 200 || visits == 0) begin
+      fail($sformatf("workload: the second pass has no window of cache hits (last node fetch at cycle %0d, last intake at %0d)", start, stop));
+    end else begin
+      $display("workload window: cycles %0d to %0d, %0d node visits, %0d%% of cycles with %0d rays resident",
+               start, stop, visits, 100 * full / (stop - start), resident_cap);
+      $display("FIGURE node_interval_cycles %0.3f", real'(stop - start) / real'(visits));
+      $display("FIGURE workload_start_ns %0.1f", real'(start) * core_period);
+      $display("FIGURE workload_end_ns %0.1f", real'(stop) * core_period);
+    end
+    finish_run();
+  endtask
+
+  // least squares of latency against visits and triangles
+  function automatic bit fit_latency(int first_job, int last_job, int columns, output real slope);
+    real a [4][5];
+    real x [4];
+    real latency;
+    real factor;
+    slope = 0;
+    foreach (a[i, j]) a[i][j] = 0;
+    for (int job = first_job; job <= last_job; job++) begin
+      if (columns == 2 && job_prim_visits[job] != 0) continue;
+      x[0] = 1;
+      x[1] = job_node_visits[job];
+      x[2] = job_prim_visits[job];
+      x[3] = job_triangles[job];
+      latency = real'(job_completed[job] - job_accepted[job]);
+      for (int i = 0; i < columns; i++) begin
+        for (int j = 0; j < columns; j++) a[i][j] += x[i] * x[j];
+        a[i][4] += x[i] * latency;
+      end
+    end
+    for (int i = 0; i < columns; i++) begin
+      int best;
+      best = i;
+      for (int k = i + 1; k < columns; k++) if ((a[k][i] < 0 ? -a[k][i] : a[k][i]) > (a[best][i] < 0 ? -a[best][i] : a[best][i])) best = k;
+      if ((a[best][i] < 0 ? -a[best][i] : a[best][i]) < 1e-9) return 0;
+      for (int j = 0; j < 5; j++) begin
+        factor = a[i][j];
+        a[i][j] = a[best][j];
+        a[best][j] = factor;
+      end
+      for (int k = 0; k < columns; k++) begin
+        if (k == i) continue;
+        factor = a[k][i] / a[i][i];
+        for (int j = 0; j < 5; j++) a[k][j] -= factor * a[i][j];
+      end
+    end
+    slope = a[1][4] / a[1][1];
+    return 1;
+  endfunction
+
+  task automatic run_visit();
+    int first_job;
+    int depths [int];
+    int leafless [int];
+    real slope;
+    relocation = 32'h0;
+    resident_cap = 64;
+    set_traffic(0, 100, 100, 20, 20, 0, 0, 0);
+    load_case("visit");
+    initial_reset();
+    program_bases();
+    queue_pass(32'h0, 0);
+    wait_jobs_done("visit warm-up", 100000);
+    resident_cap = 1;
+    first_job = job_total;
+    for (int i = 0; i < ray_count; i++) begin
+      queue_job(add_job(i, 32'h1000_0000, 1));
+      wait_jobs_done("visit", 20000);
+      core_cycles(4);
+    end
+    for (int job = first_job; job < job_total; job++) begin
+      depths[job_node_visits[job]] = 1;
+      if (job_prim_visits[job] == 0) leafless[job_node_visits[job]] = 1;
+      $display("visit ray %0d: %0d node visits, %0d primitive visits, %0d triangles, latency %0d cycles",
+               job_scene_ray[job], job_node_visits[job], job_prim_visits[job], job_triangles[job], job_completed[job] - job_accepted[job]);
+    end
+    if (leafless.num() >= 2 && fit_latency(first_job, job_total - 1, 2, slope)) begin
+      $display("node visit figure from rays that reach no leaf, at %0d depths", leafless.num());
+      $display("FIGURE node_visit_cycles %0.3f", slope);
+    end else if (depths.num() >= 2 && fit_latency(first_job, job_total - 1, 4, slope)) begin
+      $display("FIGURE node_visit_cycles %0.3f", slope);
+    end else begin
+      fail("visit: the scene gives too few different node-visit counts to measure the visit time");
+    end
+    finish_run();
+  endtask
+
+  task automatic run_core_reset();
+    int first_new;
+    relocation = 32'h3C00_0000;
+    resident_cap = 64;
+    set_traffic(10, 80, 80, 5, 80, 10, 20, 0);
+    load_case("misses");
+    initial_reset();
+    program_bases();
+    queue_pass(32'h0, 0);
+    while (completed_count < 8 && fail_count == 0) core_cycles(1);
+    hold_next_node = 1;
+    for (int waited = 0; waited < 5000 && held_node_id < 0; waited++) core_cycles(1);
+    hold_next_beat = 1;
+    for (int waited = 0; waited < 5000 && !beat_held; waited++) core_cycles(1);
+    if (held_node_id < 0 || !beat_held) begin
+      fail("core_reset: no node return and primitive return could be held");
+      finish_run();
+      return;
+    end
+    $display("core reset with node id %h and primitive id %h (second beat) held, %0d rays resident", held_node_id[6:0], held_beat_id[6:0], in_flight);
+    core_cycles($urandom_range(5, 0));
+    requests_after_reset = 0;
+    pulse_core_reset(ResetCycles + $urandom_range(8, 0));
+    first_new = job_total;
+    core_cycles(2);
+    for (int job = 0; job < first_new; job++) begin
+      if (job_state[job] == JobDropped) queue_job(add_job(job_scene_ray[job], 32'h4000_0000, 1));
+    end
+    for (int waited = 0; waited < 3000; waited++) begin
+      if (requests_after_reset >= 1 && cycle - last_request > 100) break;
+      core_cycles(1);
+    end
+    $display("releasing the held returns after %0d requests since the reset", requests_after_reset);
+    apb_check(RegNodeBase, node_base, 0);
+    apb_check(RegPrimBase, prim_base, 0);
+    release_holds();
+    wait_jobs_done("core_reset", 200000);
+    pulse_core_reset(ResetCycles);
+    queue_pass(32'h2000_0000, 2);
+    finish_run();
+  endtask
+
+  task automatic keep_traffic();
+    if (send_queue.size() < ray_count / 2) begin
+      extra_passes++;
+      queue_pass(32'h1000_0000 * (extra_passes + 1), extra_passes + 1);
+    end
+  endtask
+
+  task automatic apb_reset_pulse();
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    keep_traffic();
+    @(posedge apb_clk);
+    #($urandom_range(4000, 500) / 1000.0);
+    apb_rst_n = 0;
+    repeat (3) @(posedge apb_clk);
+    apb_psel <= 1;
+    apb_pwrite <= 0;
+    apb_paddr <= RegId;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    repeat (ResetCycles - 6) begin
+      @(posedge apb_clk);
+      if (apb_pready) fail("apb_pready high during APB reset");
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    apb_rst_n <= 1;
+    apb_access(1, RegNodeBase, node_base, read_data, error, aborted);
+    if (aborted || error) fail("APB write in the first cycle after the APB reset did not end cleanly");
+    apb_check(RegNodeBase, node_base, 0);
+    apb_check(RegPrimBase, 32'h0, 0);
+    apb_check(RegFlush, 32'h0, 0);
+    apb_check(RegId, IdValue, 0);
+    apb_write(RegPrimBase, prim_base, 0);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    relocation = 32'h0123_4000;
+    resident_cap = 64;
+    set_traffic(20, 80, 80, 5, 60, 10, 10, 0);
+    load_case("misses");
+    initial_reset();
+    program_bases();
+    queue_pass(32'h0, 0);
+    queue_pass(32'h1000_0000, 1);
+    core_cycles(300);
+
+    // odd number of writes
+    apb_write(RegNodeBase, node_base, 0);
+    apb_write(RegPrimBase, prim_base, 0);
+    apb_write(RegNodeBase, node_base, 0);
+    repeat ($urandom_range(6, 0)) @(posedge apb_clk);
+    apb_reset_pulse();
+    core_cycles(200);
+
+    // even number of writes
+    apb_write(RegNodeBase, node_base, 0);
+    apb_write(RegPrimBase, prim_base, 0);
+    repeat ($urandom_range(6, 0)) @(posedge apb_clk);
+    apb_reset_pulse();
+    core_cycles(200);
+
+    // in the middle of a write handshake
+    for (int depth = 1; depth <= 3; depth++) begin
+      keep_traffic();
+      fork
+        begin
+          @(posedge apb_clk);
+          apb_access(1, depth == 2 ? RegPrimBase : RegNodeBase, depth == 2 ? prim_base : node_base, read_data, error, aborted);
+        end
+        begin
+          repeat (depth + 2) @(posedge apb_clk);
+          #($urandom_range(4000, 200) / 1000.0);
+          if (apb_busy) begin
+            apb_rst_n = 0;
+            $display("APB reset %0d cycles into a write's access phase", depth);
+          end
+        end
+      join
+      if (apb_rst_n) begin
+        $display("note: the write ended before the reset at depth %0d", depth);
+        apb_reset_pulse();
+      end else begin
+        repeat (ResetCycles) @(posedge apb_clk);
+        apb_rst_n <= 1;
+        apb_access(1, RegNodeBase, node_base, read_data, error, aborted);
+        if (aborted || error) fail("APB write in the first cycle after the APB reset did not end cleanly");
+        apb_check(RegNodeBase, node_base, 0);
+        apb_check(RegPrimBase, 32'h0, 0);
+        apb_write(RegPrimBase, prim_base, 0);
+      end
+      core_cycles(150);
+    end
+    finish_run();
+  endtask
+
+  task automatic run_flush();
+    int first_after;
+    logic [511:0] saved [int];
+    logic [511:0] empty_node;
+    logic [31:0] line;
+    relocation = 32'h0000_8000;
+    resident_cap = 64;
+    set_traffic(0, 90, 90, 30, 80, 0, 10, 0);
+    load_case("workload");
+    initial_reset();
+    program_bases();
+
+    // empty node: lo x above hi x in every child
+    empty_node = '0;
+    for (int child = 0; child < 7; child++) empty_node[96 + 48 * child +: 8] = 8'hFF;
+
+    // old blocks in flight when the memory changes
+    hold_node_returns = 1;
+    for (int i = 0; i < 16 && i < ray_count; i++) begin
+      int job;
+      job = add_job(i, 32'h0, 0);
+      job_alternative[job] = empty_root_result(job_ray[job]);
+      job_has_alternative[job] = 1;
+      queue_job(job);
+    end
+    for (int waited = 0; waited < 2000 && !(owed_count > 0 && send_queue.size() == 0 && offer_job < 0); waited++) core_cycles(1);
+    if (owed_count == 0) fail("flush: no node fetch outstanding before the flush");
+    for (int i = 0; i < ray_count; i++) begin
+      if (!scene_rays[i][383]) begin
+        line = scene_config[0] + ray_root(scene_rays[i]);
+        if (!saved.exists(int'(line))) begin
+          saved[int'(line)] = memory[line[13:0]];
+          memory[line[13:0]] = empty_node;
+        end
+      end
+    end
+    $display("flush with %0d node fetches held, %0d root blocks emptied", owed_count, saved.num());
+    flush_cache();
+
+    // rays accepted after the flush see the emptied roots
+    hold_node_returns = 1;
+    first_after = job_total;
+    for (int i = 0; i < 16 && i < ray_count; i++) begin
+      int job;
+      job = add_job(i, 32'h4000_0000, 1);
+      job_expect[job] = empty_root_result(job_ray[job]);
+      job_alternative[job] = job_expect[job];
+      queue_job(job);
+    end
+    core_cycles(200);
+    release_holds();
+    wait_jobs_done("flush", 50000);
+
+    // old memory back, one flush between passes and more in mid-traffic
+    foreach (saved[index]) memory[index] = saved[index];
+    flush_cache();
+    queue_pass(32'h2000_0000, 2);
+    wait_jobs_done("flush restore", 100000);
+    queue_pass(32'h3000_0000, 3);
+    for (int i = 0; i < 4; i++) begin
+      core_cycles($urandom_range(300, 50));
+      flush_cache();
+    end
+    finish_run();
+  endtask
+
+  task automatic error_bits_check(logic [31:0] expected);
+    repeat (8) @(posedge apb_clk);
+    apb_check(RegError, expected, 0);
+  endtask
+
+  task automatic run_apb();
+    int have_overflow;
+    int have_format;
+    relocation = 32'h7FFF_C000;
+    resident_cap = 64;
+    set_traffic(10, 80, 80, 5, 40, 10, 10, 0);
+    load_case("stress");
+    initial_reset();
+
+    // reset values and map
+    apb_check(RegNodeBase, 32'h0, 0);
+    apb_check(RegPrimBase, 32'h0, 0);
+    apb_check(RegFlush, 32'h0, 0);
+    apb_check(RegError, 32'h0, 0);
+    apb_check(RegId, IdValue, 0);
+    apb_check(12'h013, IdValue, 0);
+    apb_check(12'h014, 32'h0, 1);
+    apb_check(12'h100, 32'h0, 1);
+    apb_check(12'hFFC, 32'h0, 1);
+    apb_write(RegNodeBase, 32'hFFFF_FFFF, 0);
+    apb_check(RegNodeBase, 32'hFFFF_FFFF, 0);
+    apb_write(12'h002, 32'hA5A5_A5A5, 0);
+    apb_check(RegNodeBase, 32'hA5A5_A5A5, 0);
+    apb_write(RegPrimBase, 32'h5A5A_5A5A, 0);
+    apb_check(12'h007, 32'h5A5A_5A5A, 0);
+    apb_write(12'h014, 32'h1234_5678, 1);
+    apb_write(12'h804, 32'h1234_5678, 1);
+    apb_write(RegId, 32'h0, 0);
+    apb_check(RegId, IdValue, 0);
+    apb_check(RegNodeBase, 32'hA5A5_A5A5, 0);
+    apb_check(RegPrimBase, 32'h5A5A_5A5A, 0);
+    apb_write(RegError, 32'hFFFF_FFFF, 0);
+    apb_check(RegError, 32'h0, 0);
+    apb_write(RegFlush, 32'h0, 0);
+    apb_check(RegFlush, 32'h0, 0);
+    flush_cache();
+    program_bases();
+
+    // error bits from the scene's statuses
+    have_overflow = 0;
+    have_format = 0;
+    for (int i = 0; i < ray_count; i++) begin
+      if (scene_expect[i][135:128] == StatusOverflow) have_overflow++;
+      if (scene_expect[i][135:128] == StatusFormat) have_format++;
+    end
+    if (have_overflow == 0 || have_format == 0) begin
+      fail($sformatf("apb: scene %s has %0d OVERFLOW and %0d FORMAT rays, and needs both", case_name, have_overflow, have_format));
+      finish_run();
+      return;
+    end
+    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h0, 0));
+    wait_jobs_done("apb clean rays", 100000);
+    error_bits_check(32'h0);
+    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusOverflow) queue_job(add_job(i, 32'h1000_0000, 1));
+    wait_jobs_done("apb overflow rays", 100000);
+    error_bits_check(32'h1);
+    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusFormat) queue_job(add_job(i, 32'h2000_0000, 2));
+    wait_jobs_done("apb format rays", 100000);
+    error_bits_check(32'h3);
+    apb_write(RegError, 32'h1, 0);
+    apb_check(RegError, 32'h2, 0);
+    apb_write(RegError, 32'h0, 0);
+    apb_check(RegError, 32'h2, 0);
+    apb_write(RegError, 32'h2, 0);
+    apb_check(RegError, 32'h0, 0);
+    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusFormat) begin
+      queue_job(add_job(i, 32'h3000_0000, 3));
+      break;
+    end
+    wait_jobs_done("apb second format ray", 100000);
+    error_bits_check(32'h2);
+    apb_write(RegError, 32'h3, 0);
+    apb_check(RegError, 32'h0, 0);
+    finish_run();
+  endtask
+
+  task automatic race_trial(int scene_ray, int partner, logic [31:0] alias_root, logic [31:0] flip, int gap);
+    int first;
+    int second;
+    logic [31:0] addr;
+    int held;
+    addr = node_base + alias_root;
+    hold_address.push_back(addr);
+    first = add_job(scene_ray, flip, 1);
+    job_ray[first][383:352] = alias_root;
+    queue_job(first);
+    held = -1;
+    for (int waited = 0; waited < 5000 && held < 0; waited++) begin
+      core_cycles(1);
+      for (int id = 0; id < 64; id++) if (owed[id] && owed_addr[id] == addr && owed_hold[id]) held = id;
+    end
+    if (held < 0) begin
+      fail($sformatf("race: no fetch of aliased root %h", addr));
+      return;
+    end
+    second = add_job(partner, flip ^ 32'h0080_0000, 1);
+    job_ray[second][383:352] = alias_root;
+    queue_job(second);
+    while (job_state[second] == JobQueued && fail_count == 0) core_cycles(1);
+    core_cycles(gap);
+    hold_address.delete();
+    owed_hold[held] = 0;
+    owed_due[held] = cycle;
+    priority_id = held;
+    wait_jobs_done("race trial", 20000);
+  endtask
+
+  task automatic run_race();
+    logic [31:0] root;
+    int pool [$];
+    int first;
+    logic [31:0] roots [3];
+    relocation = 32'h0;
+    resident_cap = 64;
+    alias_enable = 1;
+    set_traffic(0, 100, 100, 10, 30, 0, 0, 0);
+    load_case("workload");
+    initial_reset();
+    program_bases();
+    root = 32'hFFFF_FFFF;
+    for (int i = 0; i < ray_count; i++) begin
+      if (scene_rays[i][383]) continue;
+      if (root == 32'hFFFF_FFFF) root = ray_root(scene_rays[i]);
+      if (ray_root(scene_rays[i]) == root) pool.push_back(i);
+    end
+    if (pool.size() < 4) begin
+      fail("race: the scene needs at least four rays with one root");
+      finish_run();
+      return;
+    end
+    queue_pass(32'h0, 0);
+    wait_jobs_done("race warm-up", 100000);
+
+    // a second ray's lookup at every distance from the fill of its root
+    for (int gap = 0; gap < 24; gap++) begin
+      race_trial(pool[(2 * gap) % pool.size()], pool[(2 * gap + 1) % pool.size()], root + SceneLines * (gap + 1), 32'h0100_0000 * (gap + 1), gap);
+    end
+
+    // three misses to one set, released together, in reverse and spread out
+    for (int order = 0; order < 3; order++) begin
+      int held [3];
+      first = job_total;
+      for (int k = 0; k < 3; k++) begin
+        int job;
+        roots[k] = root + SceneLines * (40 + 3 * order + k);
+        hold_address.push_back(node_base + roots[k]);
+        job = add_job(pool[(order + k) % pool.size()], 32'h4000_0000 ^ (32'h0010_0000 * (3 * order + k + 1)), 2);
+        job_ray[job][383:352] = roots[k];
+        queue_job(job);
+      end
+      foreach (held[k]) held[k] = -1;
+      for (int waited = 0; waited < 5000 && (held[0] < 0 || held[1] < 0 || held[2] < 0); waited++) begin
+        core_cycles(1);
+        for (int id = 0; id < 64; id++) for (int k = 0; k < 3; k++) if (owed[id] && owed_addr[id] == node_base + roots[k]) held[k] = id;
+      end
+      if (held[0] < 0 || held[1] < 0 || held[2] < 0) begin
+        fail("race: three misses to one set were not all requested");
+        break;
+      end
+      for (int k = 0; k < 3; k++) begin
+        int job;
+        job = add_job(pool[(order + k + 3) % pool.size()], 32'h5000_0000 ^ (32'h0010_0000 * (3 * order + k + 1)), 2);
+        job_ray[job][383:352] = roots[k];
+        queue_job(job);
+      end
+      core_cycles(order + 1);
+      hold_address.delete();
+      for (int k = 0; k < 3; k++) begin
+        int id;
+        id = held[order == 1 ? 2 - k : k];
+        owed_hold[id] = 0;
+        owed_due[id] = cycle;
+        if (order != 0) core_cycles(order == 1 ? 1 : 4);
+      end
+      wait_jobs_done("race three misses", 20000);
+    end
+    finish_run();
+  endtask
+
+  // main
+  initial begin
+    core_clk = 0;
+    apb_clk = 0;
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    ray_in_valid = 0;
+    {ray_in_tag, ray_in_root, ray_in_tmax, ray_in_tmin, ray_in_rcp, ray_in_dir, ray_in_origin} = '0;
+    hit_out_ready = 0;
+    fetch_req_ready = 0;
+    fetch_rsp_valid = 0;
+    fetch_rsp_data = '0;
+    fetch_rsp_id = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    cycle = 0;
+    bench_started = 0;
+    fail_count = 0;
+    fail_cycle = 0;
+    core_reset_cycles = 0;
+    core_settled_cycles = 0;
+    core_reset_seen = 0;
+    offer_job = -1;
+    in_flight = 0;
+    accepted_count = 0;
+    completed_count = 0;
+    last_progress = 0;
+    prev_hit_pending = 0;
+    prev_hit_data = '0;
+    prev_req_pending = 0;
+    prev_req_data = '0;
+    stall_hit = 0;
+    stall_req = 0;
+    stall_ray = 0;
+    job_total = 0;
+    job_by_tag.delete();
+    send_queue.delete();
+    for (int id = 0; id < 128; id++) begin
+      owed[id] = 0;
+      owed_addr[id] = 0;
+      owed_beat0[id] = '0;
+      owed_beat1[id] = '0;
+      owed_due[id] = 0;
+      owed_since[id] = 0;
+      owed_hold[id] = 0;
+      owed_tracked[id] = 0;
+      owed_epoch[id] = 0;
+    end
+    cache_epoch = 0;
+    return_id = -1;
+    return_beat = 0;
+    beat_held = 0;
+    priority_id = -1;
+    held_node_id = -1;
+    held_beat_id = -1;
+    resident_block.delete();
+    requests_node = 0;
+    requests_prim = 0;
+    requests_after_reset = 0;
+    last_request = 0;
+    return_stalls = 0;
+    owed_count = 0;
+    resident_log.delete();
+    node_request_log.delete();
+    resident_cap = 64;
+    ray_pause = 0;
+    extra_passes = 0;
+    apb_busy = 0;
+    hold_node_returns = 0;
+    hold_next_node = 0;
+    hold_next_beat = 0;
+    flush_active = 0;
+    check_rerequest = 1;
+    hold_address.delete();
+    alias_enable = 0;
+    relocation = 0;
+    set_traffic(10, 90, 90, 5, 40, 10, 10, 0);
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    end
+    core_high = $rtoi(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    $display("run %s, core_clk period %0.3f ns", test_name, core_period);
+
+    fork
+      forever begin
+        #(core_low) core_clk = 1;
+        #(core_high) core_clk = 0;
+      end
+      begin
+        #1.37;
+        forever #2.5 apb_clk = ~apb_clk;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "visit": run_visit();
+      "misses": begin
+        relocation = 32'hFFFF_E000;
+        set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
+        run_scene("misses", 2);
+      end
+      "stress": begin
+        relocation = 32'h8000_0000;
+        set_traffic(20, 70, 70, 1, 100, 20, 30, 1);
+        run_scene("stress", 2);
+      end
+      "r1": begin
+        relocation = 32'h0040_0000;
+        set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
+        run_scene("r1", 2);
+      end
+      "flat": begin
+        relocation = 32'h0000_1000;
+        run_scene("flat", 2);
+      end
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "flush": run_flush();
+      "apb": run_apb();
+      "race": run_race();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+  // global time limit
+  initial begin
+    #5ms;
+    $display("BENCH FAIL time limit reached in %s", test_name);
+    $finish;
+  end
+
+endmodule
