@@ -10,6 +10,7 @@ module paju_rtu_tb;
   localparam int ResetCycles = 12;
   localparam int WatchdogCycles = 30000;
   localparam int FailGraceCycles = 200;
+  localparam int ExclusionCycles = 300;
   localparam logic [511:0] Unloaded = {16{32'hDEAD_A55A}};
 
   localparam logic [11:0] RegNodeBase = 12'h000;
@@ -211,6 +212,8 @@ module paju_rtu_tb;
   int held_node_id;
   int held_beat_id;
   longint resident_block [logic [31:0]];
+  longint fill_log_cycle [64][$];
+  logic [31:0] fill_log_addr [64][$];
   int requests_node;
   int requests_prim;
   int requests_after_reset;
@@ -343,6 +346,10 @@ module paju_rtu_tb;
 
   function automatic void forget_cache();
     resident_block.delete();
+    foreach (fill_log_cycle[set]) begin
+      fill_log_cycle[set].delete();
+      fill_log_addr[set].delete();
+    end
     for (int id = 0; id < 128; id++) owed_tracked[id] = 0;
     cache_epoch++;
   endfunction
@@ -397,16 +404,30 @@ module paju_rtu_tb;
     end
   endfunction
 
+  // A fill writes nothing while both ways of its set wait for replays, so a block
+  // counts as resident only when no two other blocks were filled into its set lately.
   function automatic void complete_return(int id);
     logic [31:0] addr;
+    logic [31:0] others [$];
+    int set;
     addr = owed_addr[id];
     owed[id] = 0;
     owed_count--;
     if (!owed_tracked[id]) return;
+    set = int'(addr[5:0]);
     foreach (resident_block[block]) begin
       if (block[5:0] == addr[5:0] && block != addr) resident_block.delete(block);
     end
-    resident_block[addr] = cycle;
+    while (fill_log_cycle[set].size() != 0 && cycle - fill_log_cycle[set][0] > ExclusionCycles) begin
+      void'(fill_log_cycle[set].pop_front());
+      void'(fill_log_addr[set].pop_front());
+    end
+    foreach (fill_log_addr[set][i]) begin
+      if (fill_log_addr[set][i] != addr && !(fill_log_addr[set][i] inside {others})) others.push_back(fill_log_addr[set][i]);
+    end
+    if (others.size() < 2) resident_block[addr] = cycle;
+    fill_log_cycle[set].push_back(cycle);
+    fill_log_addr[set].push_back(addr);
   endfunction
 
   function automatic int pick_return();
