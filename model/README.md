@@ -12,6 +12,7 @@ Values are held exactly (integers and fractions) and rounded once where the hard
 | `python3 model/tests/run_all.py` | runs the model tests (plain scripts, nonzero exit on a failure), about 50 s |
 | `python3 model/gen_fp_vectors.py DIR` | add, sub, mul, div and fma vectors for the FP units |
 | `python3 model/gen_node_vectors.py DIR` | rtu_node_test vectors, with a detail file of the transform and every child |
+| `python3 model/gen_tri_vectors.py DIR` | rtu_tri_isect jobs: a primitive block, the ray words before and after, and the malformed flag |
 
 The vector generators describe their line layouts in their own help text. They write into a build folder and their output is not committed.
 
