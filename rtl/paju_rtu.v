@@ -135,6 +135,7 @@ module paju_rtu (
   wire [30:0] root;
   wire        leaf_valid;
   wire [5:0]  leaf_slot;
+  wire [4:0]  leaf_top;
   wire [30:0] leaf_index;
   wire        leaf_buf;
   wire        leaf_below;
@@ -170,6 +171,7 @@ module paju_rtu (
     .pop_valid        (leaf_valid),
     .pop_slot         (leaf_slot),
     .pop_below_leaf   (leaf_below),
+    .pop_top          (leaf_top),
     .lookup_valid     (outcome_valid),
     .lookup_slot      (outcome_slot),
     .lookup_code      (outcome_code),
@@ -240,6 +242,7 @@ module paju_rtu (
     .lookup_visit     (lookup_visit),
     .leaf_valid       (leaf_valid),
     .leaf_slot        (leaf_slot),
+    .leaf_top         (leaf_top),
     .leaf_index       (leaf_index),
     .leaf_buf         (leaf_buf),
     .leaf_below       (leaf_below),

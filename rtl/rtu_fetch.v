@@ -97,9 +97,8 @@ module rtu_fetch (
   wire [1:0]  prim_valid;
   wire [1:0]  prim_sent;
   wire [5:0]  prim_slot [0:1];
-  wire [31:0] prim_addr [0:1];
+  wire [30:0] prim_index [0:1];
 
-  wire [31:0] leaf_addr = prim_base + {leaf_index, 1'b0};
   wire [1:0]  prim_ready;
   wire [1:0]  prim_owner;
 
@@ -117,6 +116,13 @@ module rtu_fetch (
   wire take_prim = (|prim_ready) & (~node_valid | turn);
   wire prim_pick = ~prim_ready[0];
   wire take_node = load & ~take_prim;
+  wire [31:0] prim_addr;
+
+  rtu_add32 u_prim_add (
+    .a   (prim_base),
+    .b   ({prim_index[prim_pick], 1'b0}),
+    .sum (prim_addr)
+  );
 
   always @(posedge clk) begin
     if (rst) begin
@@ -130,7 +136,7 @@ module rtu_fetch (
       rsp_ready_q <= 1'b1;
     end
     if (load) begin
-      req_addr_q <= take_prim ? prim_addr[prim_pick] : node_addr;
+      req_addr_q <= take_prim ? prim_addr : node_addr;
       req_id_q <= take_prim ? {1'b1, prim_slot[prim_pick]} : {3'b000, node_entry};
     end
   end
@@ -158,7 +164,7 @@ module rtu_fetch (
       reg        valid_q;
       reg        sent_q;
       reg [5:0]  slot_q;
-      reg [31:0] addr_q;
+      reg [30:0] index_q;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -167,7 +173,7 @@ module rtu_fetch (
           valid_q <= 1'b1;
           sent_q <= 1'b0;
           slot_q <= leaf_slot;
-          addr_q <= leaf_addr;
+          index_q <= leaf_index;
         end else begin
           if (load & take_prim & (prim_pick == j))
             sent_q <= 1'b1;
@@ -179,7 +185,7 @@ module rtu_fetch (
       assign prim_valid[j] = valid_q;
       assign prim_sent[j] = sent_q;
       assign prim_slot[j] = slot_q;
-      assign prim_addr[j] = addr_q;
+      assign prim_index[j] = index_q;
     end
   endgenerate
 

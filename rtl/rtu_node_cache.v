@@ -68,7 +68,14 @@ module rtu_node_cache (
   assign flush_done = flush_done_q;
 
   // lookup address, cycle 2
-  wire [31:0] lookup_addr = node_base + {1'b0, lookup_index};
+  wire [31:0] lookup_addr;
+
+  rtu_add32 u_lookup_add (
+    .a   (node_base),
+    .b   ({1'b0, lookup_index}),
+    .sum (lookup_addr)
+  );
+
   wire [5:0]  lookup_set = lookup_addr[5:0];
 
   reg         check_valid_q;

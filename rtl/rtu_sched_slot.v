@@ -10,6 +10,8 @@ module rtu_sched_slot (
   input        grant_leaf,
   input        pop,
   input        pop_below_leaf,
+  input  [4:0] pop_top,
+  input        pop_empty,
   input        lookup,
   input  [2:0] lookup_code,
   input  [3:0] lookup_entry,
@@ -51,7 +53,8 @@ module rtu_sched_slot (
   localparam [2:0] LOOKUP_REPLAY = 3'd2;
   localparam [2:0] LOOKUP_WAIT   = 3'd3;
 
-  localparam [1:0] ERROR_FORMAT = 2'b11;
+  localparam [1:0] STATUS_MISS     = 2'b00;
+  localparam [1:0] STATUS_FORMAT   = 2'b11;
 
   reg [2:0] phase;
   reg [4:0] top_q;
@@ -61,8 +64,7 @@ module rtu_sched_slot (
   reg [3:0] entry_q;
   reg       woken_q;
   reg       owes_q;
-  reg       hit_q;
-  reg [1:0] error_q;
+  reg [1:0] status_q;
 
   wire woken_up = wake & (phase == WAIT) & (entry_q == wake_entry);
   wire active = intake | grant | pop | lookup | woken_up | push | result | release_slot;
@@ -86,13 +88,12 @@ module rtu_sched_slot (
       top_leaf_q <= 1'b0;
       woken_q <= 1'b0;
       owes_q <= 1'b0;
-      hit_q <= 1'b0;
-      error_q <= intake_format ? ERROR_FORMAT : 2'b00;
+      status_q <= intake_format ? STATUS_FORMAT : STATUS_MISS;
     end else if (grant) begin
       phase <= grant_leaf ? LEAF : LOOP;
     end else if (pop) begin
-      top_q <= top_q - 5'd1;
-      empty_q <= (top_q == 5'd0);
+      top_q <= pop_top;
+      empty_q <= pop_empty;
       top_leaf_q <= pop_below_leaf;
     end else if (lookup) begin
       if (lookup_code != LOOKUP_HIT)
@@ -112,12 +113,14 @@ module rtu_sched_slot (
       top_q <= push_top;
       top_leaf_q <= push_top_leaf;
       tail_q <= (tail_q & ~push_tail_mask) | (push_tail_leaf & push_tail_mask);
-      error_q <= push_error;
+      if (push_error != 2'b00)
+        status_q <= push_error;
     end else if (result) begin
       phase <= (result_format | empty_q) ? DONE : READY;
-      hit_q <= hit_q | result_hit;
       if (result_format)
-        error_q <= ERROR_FORMAT;
+        status_q <= STATUS_FORMAT;
+      else if (result_hit)
+        status_q[0] <= 1'b1;
     end else if (release_slot) begin
       phase <= FREE;
     end
@@ -132,6 +135,6 @@ module rtu_sched_slot (
   assign entry = entry_q;
   assign woken = woken_q;
   assign owes_lookup = owes_q;
-  assign status = (error_q != 2'b00) ? error_q : {1'b0, hit_q};
+  assign status = status_q;
 
 endmodule

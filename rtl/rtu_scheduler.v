@@ -17,6 +17,7 @@ module rtu_scheduler (
   input         pop_valid,
   input  [5:0]  pop_slot,
   input         pop_below_leaf,
+  input  [4:0]  pop_top,
 
   // lookup outcome in cycle 3
   input         lookup_valid,
@@ -77,13 +78,14 @@ module rtu_scheduler (
   wire [63:0] result_hit_slot = result_valid ? (64'd1 << result_slot) : 64'd0;
   wire [63:0] release_hit = release_valid ? (64'd1 << release_slot) : 64'd0;
 
+  // a leaf pop takes one entry off the top
+  wire [4:0] pop_new_top = pop_top - 5'd1;
+  wire       pop_empty = (pop_top == 5'd0);
+
   reg        grant_valid_q;
   reg        grant_leaf_q;
   reg  [5:0] grant_slot_q;
   reg  [4:0] grant_top_q;
-  reg        grant_tail_q;
-  reg        grant_owes_q;
-  reg  [3:0] grant_entry_q;
   reg        grant_buf_q;
 
   wire [63:0] grant_hit = grant_valid_q ? (64'd1 << grant_slot_q) : 64'd0;
@@ -112,6 +114,8 @@ module rtu_scheduler (
         .grant_leaf     (grant_leaf_q),
         .pop            (pop_hit[i]),
         .pop_below_leaf (pop_below_leaf),
+        .pop_top        (pop_new_top),
+        .pop_empty      (pop_empty),
         .lookup         (lookup_hit[i]),
         .lookup_code    (lookup_code),
         .lookup_entry   (lookup_entry),
@@ -205,9 +209,6 @@ module rtu_scheduler (
   wire [7:0] group_wrapped;
   wire [2:0] group_index [0:7];
   wire [4:0] group_top [0:7];
-  wire [7:0] group_tail;
-  wire [7:0] group_owes;
-  wire [3:0] group_entry [0:7];
   reg        group_leaf;
 
   generate
@@ -217,9 +218,6 @@ module rtu_scheduler (
       wire       pick_woken;
       wire [5:0] slot = {i[2:0], pick_index};
       wire [4:0] top = slot_top[slot];
-      wire [6:0] tail = slot_tail[slot];
-      wire [2:0] below_word = top[4:2] - 3'd1;
-      wire       below = (top[4:2] != 3'd0) & tail[below_word];
 
       // the pointer's own group starts at the pointer, and its slots below it come last of all
       wire       home = (pointer[5:3] == i);
@@ -239,9 +237,6 @@ module rtu_scheduler (
       reg       woken_q;
       reg [2:0] index_q;
       reg [4:0] top_q;
-      reg       tail_q;
-      reg       owes_q;
-      reg [3:0] entry_q;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -253,9 +248,6 @@ module rtu_scheduler (
         wrapped_q <= home & (pick_index < pointer[2:0]);
         index_q <= pick_index;
         top_q <= top;
-        tail_q <= below;
-        owes_q <= slot_owes[slot];
-        entry_q <= slot_entry[slot];
       end
 
       assign group_valid[i] = valid_q;
@@ -263,9 +255,6 @@ module rtu_scheduler (
       assign group_wrapped[i] = wrapped_q;
       assign group_index[i] = index_q;
       assign group_top[i] = top_q;
-      assign group_tail[i] = tail_q;
-      assign group_owes[i] = owes_q;
-      assign group_entry[i] = entry_q;
     end
   endgenerate
 
@@ -315,9 +304,6 @@ module rtu_scheduler (
     grant_leaf_q <= group_leaf;
     grant_slot_q <= {final_group, group_index[final_group]};
     grant_top_q <= group_top[final_group];
-    grant_tail_q <= group_tail[final_group];
-    grant_owes_q <= group_owes[final_group];
-    grant_entry_q <= group_entry[final_group];
     grant_buf_q <= ~buf_free[0];
   end
 
@@ -325,34 +311,35 @@ module rtu_scheduler (
   assign grant_leaf = grant_leaf_q;
   assign grant_slot = grant_slot_q;
   assign grant_top = grant_top_q;
-  assign grant_tail_below = grant_tail_q;
-  assign grant_owes = grant_owes_q;
-  assign grant_entry = grant_entry_q;
+
+  // fields needed only from cycle 2 on are read out of the granted slot in cycle 1
+  wire [6:0] grant_tail = slot_tail[grant_slot_q];
+  wire [2:0] below_word = grant_top_q[4:2] - 3'd1;
+
+  assign grant_tail_below = (grant_top_q[4:2] != 3'd0) & grant_tail[below_word];
+  assign grant_owes = slot_owes[grant_slot_q];
+  assign grant_entry = slot_entry[grant_slot_q];
   assign grant_buf = grant_buf_q;
 
-  // next free slot, circular from the pointer
+  // next free slot, circular from the pointer, and the lowest done slot
   wire [63:0] free_upper = slot_free & ({64{1'b1}} << pointer);
   wire [63:0] free_pool = (|free_upper) ? free_upper : slot_free;
-  reg  [5:0]  free_first;
-  integer     k;
+  wire        free_any;
+  wire [5:0]  free_first;
+  wire        done_any;
+  wire [5:0]  done_first;
 
-  always @(*) begin
-    free_first = 6'd0;
-    for (k = 63; k >= 0; k = k - 1)
-      if (free_pool[k])
-        free_first = k[5:0];
-  end
+  rtu_first64 u_free (
+    .bits  (free_pool),
+    .valid (free_any),
+    .index (free_first)
+  );
 
-  // lowest done slot
-  reg [5:0] done_first;
-  integer   m;
-
-  always @(*) begin
-    done_first = 6'd0;
-    for (m = 63; m >= 0; m = m - 1)
-      if (slot_done[m])
-        done_first = m[5:0];
-  end
+  rtu_first64 u_done (
+    .bits  (slot_done),
+    .valid (done_any),
+    .index (done_first)
+  );
 
   reg       free_valid_q;
   reg [5:0] free_slot_q;
@@ -365,8 +352,8 @@ module rtu_scheduler (
       free_valid_q <= 1'b0;
       done_valid_q <= 1'b0;
     end else begin
-      free_valid_q <= |slot_free;
-      done_valid_q <= |slot_done;
+      free_valid_q <= free_any;
+      done_valid_q <= done_any;
     end
     free_slot_q <= free_first;
     done_slot_q <= done_first;

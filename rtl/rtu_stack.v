@@ -28,6 +28,7 @@ module rtu_stack (
   // leaf pop, cycle 2
   output         leaf_valid,
   output [5:0]   leaf_slot,
+  output [4:0]   leaf_top,
   output [30:0]  leaf_index,
   output         leaf_buf,
   output         leaf_below,
@@ -162,6 +163,7 @@ module rtu_stack (
 
   assign leaf_valid = pop_valid_q & pop_leaf_q;
   assign leaf_slot = pop_slot_q;
+  assign leaf_top = pop_top_q;
   assign leaf_index = top_entry[30:0];
   assign leaf_buf = pop_buf_q;
   assign leaf_below = below_leaf;

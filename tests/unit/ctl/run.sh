@@ -19,7 +19,7 @@ done
 
 macros="tb/fakeram7_64x256.v tb/fakeram_256x128.v tb/fakeram7_64x28.v"
 wrappers="rtl/rtu_clock_gate.v rtl/rtu_sync.v rtl/rtu_reset_sync.v rtl/rtu_sram_64x256.v rtl/rtu_sram_256x128.v rtl/rtu_sram_64x28.v"
-control="rtl/rtu_scheduler.v rtl/rtu_sched_slot.v rtl/rtu_pick8.v rtl/rtu_stack.v rtl/rtu_stack_push.v rtl/rtu_node_cache.v rtl/rtu_miss_table.v rtl/rtu_fetch.v rtl/rtu_ray_store.v rtl/rtu_intake.v rtl/rtu_hit_out.v"
+control="rtl/rtu_scheduler.v rtl/rtu_sched_slot.v rtl/rtu_pick8.v rtl/rtu_first64.v rtl/rtu_add32.v rtl/rtu_stack.v rtl/rtu_stack_push.v rtl/rtu_node_cache.v rtl/rtu_miss_table.v rtl/rtu_fetch.v rtl/rtu_ray_store.v rtl/rtu_intake.v rtl/rtu_hit_out.v"
 standins="tests/unit/ctl/node_test_standin.v tests/unit/ctl/tri_isect_standin.v"
 
 failed=0

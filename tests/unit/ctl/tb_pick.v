@@ -47,6 +47,7 @@ module tb_pick;
     .pop_valid        (1'b0),
     .pop_slot         (6'd0),
     .pop_below_leaf   (1'b0),
+    .pop_top          (5'd0),
     .lookup_valid     (lookup_valid),
     .lookup_slot      (lookup_slot),
     .lookup_code      (lookup_code),
