@@ -135,6 +135,7 @@ module paju_rtu_tb;
   logic [31:0] node_base;
   logic [31:0] prim_base;
   bit alias_enable;
+  bit trace;
 
   // jobs: one ray offered once, with its expected result
   logic [415:0] job_ray [0:MaxJobs-1];
@@ -223,6 +224,7 @@ module paju_rtu_tb;
 
   // workload window
   int resident_log [$];
+  bit intake_wait_log [$];
   longint node_request_log [$];
 
   // ray fields
@@ -362,6 +364,7 @@ module paju_rtu_tb;
     else what = $sformatf("node fetch id %h", id);
     last_request = cycle;
     requests_after_reset++;
+    if (trace) $display("trace %0d: request id %h addr %h", cycle, id, addr);
     if (owed[id]) begin
       fail($sformatf("%s requested again while owed since cycle %0d (address %h, new address %h)", what, owed_since[id], owed_addr[id], addr));
       return;
@@ -388,7 +391,8 @@ module paju_rtu_tb;
     owed_epoch[id] = owed_tracked[id] ? cache_epoch : -1;
     owed_hold[id] = 0;
     owed_beat0[id] = scene_line(addr, what);
-    owed_beat1[id] = prim ? scene_line(addr + 32'd1, what) : '0;
+    owed_beat1[id] = '0;
+    if (prim) owed_beat1[id] = scene_line(addr + 32'd1, what);
     if (!prim && hold_node_returns) owed_hold[id] = 1;
     if (!prim && hold_next_node) begin
       owed_hold[id] = 1;
@@ -449,7 +453,7 @@ module paju_rtu_tb;
         forget_cache();
         core_reset_seen = 1;
       end
-      if (core_reset_cycles > ResetSettle && bench_started) begin
+      if (core_reset_cycles > ResetSettle) begin
         if (ray_in_ready) fail("ray_in_ready high during core reset");
         if (hit_out_valid) fail("hit_out_valid high during core reset");
         if (fetch_req_valid) fail("fetch_req_valid high during core reset");
@@ -481,6 +485,7 @@ module paju_rtu_tb;
       else if (got != prev_hit_data) fail($sformatf("hit output changed before its transfer:%s", field_report(prev_hit_data, got)));
     end
     if (bench_started && hit_out_valid && hit_out_ready) begin
+      if (trace) $display("trace %0d: result tag %h status %0d t %h prim_id %h", cycle, hit_out_tag, hit_out_status, hit_out_t, hit_out_prim_id);
       if (!job_by_tag.exists(hit_out_tag)) begin
         fail($sformatf("result for tag %h, which no resident ray carries (status %0d t %h prim_id %h)", hit_out_tag, hit_out_status, hit_out_t, hit_out_prim_id));
       end else begin
@@ -512,12 +517,16 @@ module paju_rtu_tb;
       job_by_tag[tag] = offer_job;
       job_state[offer_job] = JobInFlight;
       job_accepted[offer_job] = cycle;
+      if (trace) $display("trace %0d: ray tag %h root %h in", cycle, tag, ray_root(job_ray[offer_job]));
       in_flight++;
       accepted_count++;
       last_progress = cycle;
       offer_job = -1;
     end
-    if (bench_started) resident_log.push_back(in_flight);
+    if (bench_started) begin
+      resident_log.push_back(in_flight);
+      intake_wait_log.push_back(ray_in_valid && !ray_in_ready);
+    end
     if (stall_ray > 0) stall_ray--;
     else if (chance(stall_burst_pct)) stall_ray = $urandom_range(60, 10);
     if (offer_job < 0) begin
@@ -556,6 +565,7 @@ module paju_rtu_tb;
       if (return_stalls == 0) fail($sformatf("fetch_rsp_ready low with a return offered (id %h) out of reset", fetch_rsp_id));
       return_stalls++;
     end
+    if (moved && trace) $display("trace %0d: return id %h beat %0d", cycle, return_id[6:0], return_beat);
     if (moved) begin
       if (return_beat == 1 || return_id < 64) begin
         complete_return(return_id);
@@ -760,9 +770,14 @@ module paju_rtu_tb;
   endtask
 
   // resets
+  // Both resets start with test_mode high for a few cycles, which passes the raw
+  // resets around their synchronizers as scan does.
   task automatic initial_reset();
     core_rst_n = 0;
     apb_rst_n = 0;
+    test_mode = 1;
+    core_cycles(4);
+    test_mode = 0;
     fork
       core_cycles(ResetCycles + 8);
       repeat (ResetCycles) @(posedge apb_clk);
@@ -885,6 +900,7 @@ module paju_rtu_tb;
     longint stop;
     longint visits;
     longint full;
+    longint waiting;
     longint offset;
     relocation = 32'h0;
     resident_cap = 24;
@@ -911,12 +927,16 @@ module paju_rtu_tb;
       if (job_state[job] == JobDone && job_completed[job] > start && job_completed[job] <= stop) visits += job_node_visits[job];
     end
     full = 0;
-    for (longint c = start + 1; c <= stop; c++) if (resident_log[c - offset - 1] == resident_cap) full++;
+    waiting = 0;
+    for (longint c = start + 1; c <= stop; c++) begin
+      if (resident_log[c - offset - 1] == resident_cap) full++;
+      if (intake_wait_log[c - offset - 1]) waiting++;
+    end
     if (stop - start < 200 || visits == 0) begin
       fail($sformatf("workload: the second pass has no window of cache hits (last node fetch at cycle %0d, last intake at %0d)", start, stop));
     end else begin
-      $display("workload window: cycles %0d to %0d, %0d node visits, %0d%% of cycles with %0d rays resident",
-               start, stop, visits, 100 * full / (stop - start), resident_cap);
+      $display("workload window: cycles %0d to %0d, %0d node visits, %0d%% of cycles with %0d rays resident, a ray offered and not taken in %0d%%",
+               start, stop, visits, 100 * full / (stop - start), resident_cap, 100 * waiting / (stop - start));
       $display("FIGURE node_interval_cycles %0.3f", real'(stop - start) / real'(visits));
       $display("FIGURE workload_start_ns %0.1f", real'(start) * core_period);
       $display("FIGURE workload_end_ns %0.1f", real'(stop) * core_period);
@@ -1464,6 +1484,7 @@ module paju_rtu_tb;
     return_stalls = 0;
     owed_count = 0;
     resident_log.delete();
+    intake_wait_log.delete();
     node_request_log.delete();
     resident_cap = 64;
     ray_pause = 0;
@@ -1481,6 +1502,7 @@ module paju_rtu_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     begin
       int seed;
