@@ -150,10 +150,10 @@ type bit of entry 3 of the word below. A push updates the top type from its
 nearest entry and the entry-3 type of every word it writes.
 
 A leaf grant is made in an odd cycle and needs a free slot of the intersector's
-primitive-block buffer, which it reserves. The stack read is in cycle 1, and in
-cycle 2 the entry gives the primitive block address PRIM_BASE + 2 × index, the
-pop is committed (the top index drops by one) and the ray waits for the
-intersector. Its request is queued in the fetch unit and its job in the
+primitive-block buffer, which it reserves. The stack read is in cycle 1. In
+cycle 2 the entry's index goes to the fetch unit, which forms the address
+PRIM_BASE + 2 × index when it sends the request, the pop is committed (the top
+index drops by one) and the ray waits for the intersector. Its request is queued in the fetch unit and its job in the
 intersector, which reads the ray's A and B words through the ray store.
 When the intersector's result has been written back, the ray is ready again, or
 done if its stack is empty.
@@ -283,8 +283,9 @@ Fetch unit
 The fetch unit owns both fetch ports. Node requests come from miss entries in
 the Request state, lowest entry first, and primitive requests from a queue of
 two, one per buffer slot of the intersector. When both kinds wait, they take
-turns. A request is loaded into the port register and stays there until it is
-taken.
+turns. A request is loaded into the port register only when the register is
+empty, and it stays there until it is taken, so fetch_req_ready reaches nothing
+but the valid flop. The port thus sends at most one request every 2 cycles.
 
 The unit keeps a record of 128 owed IDs, set when a request is taken at the port
 and cleared by its return (after the second beat for a primitive block), and the
@@ -367,9 +368,9 @@ Per-ray state
    * - Woken, owes lookup
      - 2
      - Scheduler priority, and the count-down of the miss entry
-   * - Hit, error
-     - 3
-     - A triangle replaced tmax, and the error status
+   * - Status
+     - 2
+     - Miss, hit (a triangle replaced tmax), overflow or format
 
 The 64 records are clocked through one clock gate each, enabled when an event
 names the slot.
@@ -377,8 +378,10 @@ names the slot.
 Core reset alone
 ----------------
 
-A core reset alone frees every slot without a result and clears the stack
-pointers, the reservation tables, the valid and LRU bits, the miss table, the
+The reset synchronizer delays core_rst_n by two edges, so a core reset acts at
+the third rising edge of core_clk after core_rst_n falls, and the ports take
+traffic again from the third edge after it rises. A core reset alone frees every
+slot without a result and clears the stack pointers, the reservation tables, the valid and LRU bits, the miss table, the
 primitive request queue and the hit output register. The pipelines of the loop,
 the box test and the intersector are emptied. The owed record and the beat phase
 are kept, so that each return still owed from before the reset is dropped when

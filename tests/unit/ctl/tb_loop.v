@@ -294,6 +294,14 @@ module tb_loop;
     core_rst_q <= dut.core_rst;
   end
 
+  // no control output is unknown once the reset has acted
+  integer unknown = 0;
+
+  always @(posedge core_clk) begin
+    if (!dut.core_rst && !core_rst_q && ((^{ray_in_ready, hit_out_valid, fetch_req_valid, fetch_rsp_ready}) === 1'bx))
+      unknown = unknown + 1;
+  end
+
   // one user per stack bank and cycle
   integer collisions = 0;
 
@@ -523,6 +531,10 @@ module tb_loop;
     repeat (100) @(posedge core_clk);
     if (results != expected) begin
       $display("FAIL: %0d of %0d results", results, expected);
+      failures = failures + 1;
+    end
+    if (unknown != 0) begin
+      $display("FAIL: control outputs unknown in %0d cycles", unknown);
       failures = failures + 1;
     end
     if (collisions != 0) begin
