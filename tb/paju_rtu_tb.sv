@@ -1033,6 +1033,7 @@ module paju_rtu_tb;
     while (completed_count < 8 && fail_count == 0) core_cycles(1);
     hold_next_node = 1;
     for (int waited = 0; waited < 5000 && held_node_id < 0; waited++) core_cycles(1);
+    hold_node_returns = 1;
     hold_next_beat = 1;
     for (int waited = 0; waited < 5000 && !beat_held; waited++) core_cycles(1);
     if (held_node_id < 0 || !beat_held) begin
@@ -1040,7 +1041,8 @@ module paju_rtu_tb;
       finish_run();
       return;
     end
-    $display("core reset with node id %h and primitive id %h (second beat) held, %0d rays resident", held_node_id[6:0], held_beat_id[6:0], in_flight);
+    $display("core reset with node id %h, primitive id %h (second beat) and %0d fetches owed, %0d rays resident",
+             held_node_id[6:0], held_beat_id[6:0], owed_count, in_flight);
     core_cycles($urandom_range(5, 0));
     requests_after_reset = 0;
     pulse_core_reset(ResetCycles + $urandom_range(8, 0));
@@ -1058,7 +1060,16 @@ module paju_rtu_tb;
     apb_check(RegPrimBase, prim_base, 0);
     release_holds();
     wait_jobs_done("core_reset", 200000);
-    pulse_core_reset(ResetCycles);
+
+    // a base write that meets an idle core reset ends only after it
+    fork
+      pulse_core_reset(ResetCycles + 20);
+      begin
+        core_cycles(4);
+        apb_write(RegNodeBase, node_base, 0);
+        if (!core_rst_n) fail("a NODE_BASE write ended during a core reset");
+      end
+    join
     queue_pass(32'h2000_0000, 2);
     finish_run();
   endtask
@@ -1295,6 +1306,10 @@ module paju_rtu_tb;
     for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusFormat) queue_job(add_job(i, 32'h2000_0000, 2));
     wait_jobs_done("apb format rays", 100000);
     error_bits_check(32'h3);
+
+    // an APB reset keeps the core's error bits
+    apb_reset_pulse();
+    error_bits_check(32'h3);
     apb_write(RegError, 32'h1, 0);
     apb_check(RegError, 32'h2, 0);
     apb_write(RegError, 32'h0, 0);
@@ -1309,6 +1324,17 @@ module paju_rtu_tb;
     error_bits_check(32'h2);
     apb_write(RegError, 32'h3, 0);
     apb_check(RegError, 32'h0, 0);
+
+    // a core reset clears the error bits and replays the bases
+    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusOverflow) queue_job(add_job(i, 32'h4000_0000, 4));
+    wait_jobs_done("apb overflow rays again", 100000);
+    error_bits_check(32'h1);
+    pulse_core_reset(ResetCycles);
+    error_bits_check(32'h0);
+    apb_check(RegNodeBase, node_base, 0);
+    apb_check(RegPrimBase, prim_base, 0);
+    apb_check(RegFlush, 32'h0, 0);
+    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h5000_0000, 5));
     finish_run();
   endtask
 
