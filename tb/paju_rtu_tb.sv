@@ -884,12 +884,20 @@ module paju_rtu_tb;
   endtask
 
   // runs
-  task automatic run_scene(string name, int passes);
+  task automatic run_scene(string name, int passes, bit long_stalls);
     load_case(name);
     initial_reset();
     program_bases();
     for (int pass = 0; pass < passes; pass++) begin
       queue_pass(32'h1000_0000 * pass, pass);
+    end
+
+    // every slot full of finished rays, then every request held
+    if (long_stalls) begin
+      core_cycles(2000);
+      stall_hit = 2500;
+      core_cycles(3000);
+      stall_req = 1500;
     end
     finish_run();
   endtask
@@ -1555,21 +1563,21 @@ module paju_rtu_tb;
       "misses": begin
         relocation = 32'hFFFF_E000;
         set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
-        run_scene("misses", 2);
+        run_scene("misses", 2, 1);
       end
       "stress": begin
         relocation = 32'h8000_0000;
         set_traffic(20, 70, 70, 1, 100, 20, 30, 1);
-        run_scene("stress", 2);
+        run_scene("stress", 2, 0);
       end
       "r1": begin
         relocation = 32'h0040_0000;
         set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
-        run_scene("r1", 2);
+        run_scene("r1", 2, 0);
       end
       "flat": begin
         relocation = 32'h0000_1000;
-        run_scene("flat", 2);
+        run_scene("flat", 2, 0);
       end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
