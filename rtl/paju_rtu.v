@@ -119,18 +119,22 @@ module paju_rtu (
   wire        grant_leaf;
   wire [5:0]  grant_slot;
   wire [4:0]  grant_top;
+  wire        grant_wide;
   wire        grant_tail_below;
   wire        grant_owes;
   wire [3:0]  grant_entry;
   wire        grant_buf;
-  wire        bank0_free;
+  wire [1:0]  bank_free;
   wire        free_valid;
   wire [5:0]  free_slot;
   wire        done_valid;
   wire [5:0]  done_slot;
   wire [1:0]  done_status;
 
-  wire        intake_write;
+  wire        intake_done;
+  wire [5:0]  intake_slot;
+  wire        intake_store;
+  wire        root_write;
   wire        root_format;
   wire [30:0] root;
   wire        leaf_valid;
@@ -148,6 +152,7 @@ module paju_rtu (
   wire        push_valid;
   wire [5:0]  push_slot;
   wire        push_done;
+  wire        push_retry;
   wire [1:0]  push_error;
   wire [4:0]  push_top;
   wire        push_top_leaf;
@@ -165,8 +170,8 @@ module paju_rtu (
     .clk              (core_clk),
     .rst              (core_rst),
     .test_en          (test_en),
-    .intake_valid     (intake_write),
-    .intake_slot      (free_slot),
+    .intake_valid     (intake_done),
+    .intake_slot      (intake_slot),
     .intake_format    (root_format),
     .pop_valid        (leaf_valid),
     .pop_slot         (leaf_slot),
@@ -181,6 +186,7 @@ module paju_rtu (
     .push_valid       (push_valid),
     .push_slot        (push_slot),
     .push_done        (push_done),
+    .push_retry       (push_retry),
     .push_error       (push_error),
     .push_top         (push_top),
     .push_top_leaf    (push_top_leaf),
@@ -197,11 +203,12 @@ module paju_rtu (
     .grant_leaf       (grant_leaf),
     .grant_slot       (grant_slot),
     .grant_top        (grant_top),
+    .grant_wide       (grant_wide),
     .grant_tail_below (grant_tail_below),
     .grant_owes       (grant_owes),
     .grant_entry      (grant_entry),
     .grant_buf        (grant_buf),
-    .bank0_free       (bank0_free),
+    .bank_free        (bank_free),
     .free_valid       (free_valid),
     .free_slot        (free_slot),
     .done_valid       (done_valid),
@@ -230,6 +237,7 @@ module paju_rtu (
     .grant_leaf       (grant_leaf),
     .grant_slot       (grant_slot),
     .grant_top        (grant_top),
+    .grant_wide       (grant_wide),
     .grant_tail_below (grant_tail_below),
     .grant_owes       (grant_owes),
     .grant_entry      (grant_entry),
@@ -246,8 +254,8 @@ module paju_rtu (
     .leaf_index       (leaf_index),
     .leaf_buf         (leaf_buf),
     .leaf_below       (leaf_below),
-    .intake_write     (intake_write),
-    .intake_slot      (free_slot),
+    .intake_write     (root_write),
+    .intake_slot      (intake_slot),
     .intake_root      (root),
     .hits_valid       (hits_valid),
     .hits_visit       (hits_visit),
@@ -257,6 +265,7 @@ module paju_rtu (
     .push_valid       (push_valid),
     .push_slot        (push_slot),
     .push_done        (push_done),
+    .push_retry       (push_retry),
     .push_error       (push_error),
     .push_top         (push_top),
     .push_top_leaf    (push_top_leaf),
@@ -386,10 +395,10 @@ module paju_rtu (
     .hit_slot         (hit_slot),
     .hit_read         (hit_read),
     .intake_request   (intake_request),
-    .intake_slot      (free_slot),
+    .intake_slot      (intake_slot),
     .intake_ray_a     (intake_ray_a),
     .intake_ray_b     (intake_ray_b),
-    .intake_write     (intake_write),
+    .intake_write     (intake_store),
     .ray_a            (ray_a),
     .ray_b            (ray_b),
     .result_valid     (result_valid),
@@ -414,12 +423,16 @@ module paju_rtu (
     .ray_in_tag    (ray_in_tag),
     .cfg_ready     (cfg_ready),
     .free_valid    (free_valid),
-    .bank0_free    (bank0_free),
-    .request       (intake_request),
-    .write         (intake_write),
+    .free_slot     (free_slot),
+    .bank_free     (bank_free),
+    .store_request (intake_request),
+    .store_write   (intake_store),
     .ray_a         (intake_ray_a),
     .ray_b         (intake_ray_b),
+    .root_write    (root_write),
     .root          (root),
+    .done          (intake_done),
+    .slot          (intake_slot),
     .root_format   (root_format)
   );
 
@@ -501,7 +514,7 @@ module paju_rtu (
       err_format_q <= 1'b0;
     end else begin
       err_overflow_q <= push_valid & (push_error == 2'b10);
-      err_format_q <= (intake_write & root_format) | (push_valid & (push_error == 2'b11)) | (result_valid & result_format);
+      err_format_q <= (intake_done & root_format) | (push_valid & (push_error == 2'b11)) | (result_valid & result_format);
     end
   end
 

@@ -1,4 +1,6 @@
-// Ray intake: the ray port's register and the first write of a new ray into its slot
+// Ray intake: the ray port's register, and the first writes of a new ray into its slot. The A and B
+// words and the root stack entry are written in separate cycles, each when its macro is free, and the
+// ray becomes ready when both are in.
 module rtu_intake (
   input          clk,
   input          rst,
@@ -16,29 +18,57 @@ module rtu_intake (
 
   input          cfg_ready,
   input          free_valid,
-  input          bank0_free,
+  input  [5:0]   free_slot,
+  input  [1:0]   bank_free,
 
-  output         request,
-  input          write,
+  // ray store write
+  output         store_request,
+  input          store_write,
   output [255:0] ray_a,
   output [255:0] ray_b,
+
+  // stack write of the root entry
+  output         root_write,
   output [30:0]  root,
+
+  // the ray is in its slot
+  output         done,
+  output [5:0]   slot,
   output         root_format
 );
 
-  reg  ready_q;
-  reg  full_q;
+  reg       ready_q;
+  reg       full_q;
+  reg       claimed_q;
+  reg       stored_q;
+  reg       rooted_q;
+  reg [5:0] slot_q;
+
   wire capture = ray_in_valid & ready_q;
-  wire full_next = (full_q & ~write) | capture;
+  wire claim = full_q & ~claimed_q & free_valid;
+  wire stored = stored_q | store_write;
+  wire rooted = rooted_q | root_write | root_format;
+
+  assign store_request = claimed_q & ~stored_q;
+  assign root_write = claimed_q & ~rooted_q & ~root_format & bank_free[slot_q[0]];
+  assign done = claimed_q & stored & rooted;
+
+  wire full_next = (full_q & ~done) | capture;
 
   always @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
       full_q <= 1'b0;
+      claimed_q <= 1'b0;
     end else begin
       ready_q <= cfg_ready & free_valid & ~full_next;
       full_q <= full_next;
+      claimed_q <= (claimed_q & ~done) | claim;
     end
+    if (claim)
+      slot_q <= free_slot;
+    stored_q <= claimed_q & ~done & stored;
+    rooted_q <= claimed_q & ~done & (rooted_q | root_write);
   end
 
   // port register
@@ -69,7 +99,7 @@ module rtu_intake (
   end
 
   assign ray_in_ready = ready_q;
-  assign request = full_q & free_valid & bank0_free;
+  assign slot = slot_q;
 
   // no hit yet: primitive ID all ones, u and v zero
   assign ray_a = {tmax_q, tmin_q, rcp_q, origin_q};

@@ -33,6 +33,7 @@ module rtu_scheduler (
   input         push_valid,
   input  [5:0]  push_slot,
   input         push_done,
+  input         push_retry,
   input  [1:0]  push_error,
   input  [4:0]  push_top,
   input         push_top_leaf,
@@ -55,12 +56,13 @@ module rtu_scheduler (
   output        grant_leaf,
   output [5:0]  grant_slot,
   output [4:0]  grant_top,
+  output        grant_wide,
   output        grant_tail_below,
   output        grant_owes,
   output [3:0]  grant_entry,
   output        grant_buf,
 
-  output        bank0_free,
+  output [1:0]  bank_free,
 
   output        free_valid,
   output [5:0]  free_slot,
@@ -86,6 +88,7 @@ module rtu_scheduler (
   reg        grant_leaf_q;
   reg  [5:0] grant_slot_q;
   reg  [4:0] grant_top_q;
+  reg        grant_wide_q;
   reg        grant_buf_q;
 
   wire [63:0] grant_hit = grant_valid_q ? (64'd1 << grant_slot_q) : 64'd0;
@@ -99,6 +102,7 @@ module rtu_scheduler (
   wire [3:0]  slot_entry [0:63];
   wire [63:0] slot_woken;
   wire [63:0] slot_owes;
+  wire [63:0] slot_wide;
   wire [1:0]  slot_status [0:63];
 
   genvar i;
@@ -123,6 +127,7 @@ module rtu_scheduler (
         .wake_entry     (wake_entry),
         .push           (push_hit[i]),
         .push_done      (push_done),
+        .push_retry     (push_retry),
         .push_error     (push_error),
         .push_top       (push_top),
         .push_top_leaf  (push_top_leaf),
@@ -141,6 +146,7 @@ module rtu_scheduler (
         .entry          (slot_entry[i]),
         .woken          (slot_woken[i]),
         .owes_lookup    (slot_owes[i]),
+        .wide           (slot_wide[i]),
         .status         (slot_status[i])
       );
     end
@@ -166,10 +172,10 @@ module rtu_scheduler (
   reg  [12:0] reserved1;
 
   wire       grant_node = grant_valid_q & ~grant_leaf_q;
-  wire       grant_bank = grant_top_q[2];
+  wire       grant_bank = grant_top_q[2] ^ grant_slot_q[0];
   wire [2:0] grant_word = grant_top_q[4:2];
   wire       grant_second = grant_word <= 3'd6;
-  wire       grant_third = grant_top_q[1] & (grant_word <= 3'd5);
+  wire       grant_third = grant_wide_q & grant_top_q[1] & (grant_word <= 3'd5);
 
   wire [12:0] first_write = grant_node ? 13'b0010000000000 : 13'd0;
   wire [12:0] second_write = (grant_node & grant_second) ? 13'b0100000000000 : 13'd0;
@@ -186,7 +192,8 @@ module rtu_scheduler (
   end
 
   // the grant in the register reads this cycle and has not yet entered the table
-  assign bank0_free = ~reserved0[0] & ~(grant_valid_q & ~grant_bank);
+  assign bank_free[0] = ~reserved0[0] & ~(grant_valid_q & ~grant_bank);
+  assign bank_free[1] = ~reserved1[0] & ~(grant_valid_q & grant_bank);
 
   wire [1:0] read_busy = {reserved1[2], reserved0[2]};
   wire [1:0] write_busy = {grant_node & grant_third & grant_bank, grant_node & grant_third & ~grant_bank};
@@ -197,7 +204,7 @@ module rtu_scheduler (
 
   generate
     for (i = 0; i < 64; i = i + 1) begin : g_eligible
-      wire bank = slot_top[i][2];
+      wire bank = slot_top[i][2] ^ i[0];
       wire node_ok = ~slot_top_leaf[i] & ~read_busy[bank] & ~write_busy[bank];
       wire leaf_ok = slot_top_leaf[i] & ~read_busy[bank];
       assign eligible[i] = slot_ready[i] & ~grant_hit[i] & (pick_leaf ? leaf_ok : node_ok);
@@ -209,6 +216,7 @@ module rtu_scheduler (
   wire [7:0] group_wrapped;
   wire [2:0] group_index [0:7];
   wire [4:0] group_top [0:7];
+  wire [7:0] group_wide;
   reg        group_leaf;
 
   generate
@@ -237,6 +245,7 @@ module rtu_scheduler (
       reg       woken_q;
       reg [2:0] index_q;
       reg [4:0] top_q;
+      reg       wide_q;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -248,6 +257,7 @@ module rtu_scheduler (
         wrapped_q <= home & (pick_index < pointer[2:0]);
         index_q <= pick_index;
         top_q <= top;
+        wide_q <= slot_wide[slot];
       end
 
       assign group_valid[i] = valid_q;
@@ -255,6 +265,7 @@ module rtu_scheduler (
       assign group_wrapped[i] = wrapped_q;
       assign group_index[i] = index_q;
       assign group_top[i] = top_q;
+      assign group_wide[i] = wide_q;
     end
   endgenerate
 
@@ -304,6 +315,7 @@ module rtu_scheduler (
     grant_leaf_q <= group_leaf;
     grant_slot_q <= {final_group, group_index[final_group]};
     grant_top_q <= group_top[final_group];
+    grant_wide_q <= group_wide[final_group];
     grant_buf_q <= ~buf_free[0];
   end
 
@@ -311,6 +323,7 @@ module rtu_scheduler (
   assign grant_leaf = grant_leaf_q;
   assign grant_slot = grant_slot_q;
   assign grant_top = grant_top_q;
+  assign grant_wide = grant_wide_q;
 
   // fields needed only from cycle 2 on are read out of the granted slot in cycle 1
   wire [6:0] grant_tail = slot_tail[grant_slot_q];

@@ -12,6 +12,7 @@ module rtu_stack (
   input          grant_leaf,
   input  [5:0]   grant_slot,
   input  [4:0]   grant_top,
+  input          grant_wide,
   input          grant_tail_below,
   input          grant_owes,
   input  [3:0]   grant_entry,
@@ -48,6 +49,7 @@ module rtu_stack (
   output         push_valid,
   output [5:0]   push_slot,
   output         push_done,
+  output         push_retry,
   output [1:0]   push_error,
   output [4:0]   push_top,
   output         push_top_leaf,
@@ -62,6 +64,7 @@ module rtu_stack (
   reg        pop_leaf_q;
   reg  [5:0] pop_slot_q;
   reg  [4:0] pop_top_q;
+  reg        pop_wide_q;
   reg        pop_tail_q;
   reg        pop_owes_q;
   reg  [3:0] pop_entry_q;
@@ -80,6 +83,7 @@ module rtu_stack (
     pop_leaf_q <= grant_leaf;
     pop_slot_q <= grant_slot;
     pop_top_q <= grant_top;
+    pop_wide_q <= grant_wide;
     pop_tail_q <= grant_tail_below;
     pop_owes_q <= grant_owes;
     pop_entry_q <= grant_entry;
@@ -105,6 +109,7 @@ module rtu_stack (
   wire [5:0] table_slot;
   wire [4:0] table_top;
   wire       push_now = hits_valid;
+  wire       retry;
   wire [2:0] word_a_index = table_top[4:2];
   wire [2:0] word_b_index = word_a_index + 3'd1;
   wire [2:0] word_c_index = word_a_index + 3'd2;
@@ -113,9 +118,9 @@ module rtu_stack (
 
   // bank ports: one user per bank and cycle, as reserved by the scheduler
   wire        read_now = grant_valid;
-  wire        read_bank = grant_top[2];
+  wire        read_bank = grant_top[2] ^ grant_slot[0];
   wire [7:0]  read_addr = {grant_slot, grant_top[4:3]};
-  wire        push_a_now = push_now & write_a;
+  wire        push_a_now = push_now & write_a & ~retry;
   wire [7:0]  push_a_addr = {table_slot, word_a_index[2:1]};
   wire [7:0]  push_b_addr = {later_slot_q, late_b_index[2:1]};
   wire [7:0]  push_c_addr = {later_slot_q, late_c_index[2:1]};
@@ -128,10 +133,10 @@ module rtu_stack (
   generate
     for (b = 0; b < 2; b = b + 1) begin : g_bank
       wire use_read = read_now & (read_bank == b);
-      wire use_a = push_a_now & (word_a_index[0] == b);
-      wire use_b = write_b_q & (late_b_index[0] == b);
-      wire use_c = write_c_qq & (late_c_index[0] == b);
-      wire use_intake = intake_write & (b == 0);
+      wire use_a = push_a_now & ((word_a_index[0] ^ table_slot[0]) == b);
+      wire use_b = write_b_q & ((late_b_index[0] ^ later_slot_q[0]) == b);
+      wire use_c = write_c_qq & ((late_c_index[0] ^ later_slot_q[0]) == b);
+      wire use_intake = intake_write & (intake_slot[0] == b);
       wire [7:0] addr = ({8{use_read}} & read_addr) | ({8{use_a}} & push_a_addr) | ({8{use_b}} & push_b_addr) | ({8{use_c}} & push_c_addr) | ({8{use_intake}} & intake_addr);
       wire [127:0] wdata = ({128{use_a}} & word_a) | ({128{use_b}} & word_b_q) | ({128{use_c}} & word_c_q) | ({128{use_intake}} & intake_word);
 
@@ -147,7 +152,7 @@ module rtu_stack (
   endgenerate
 
   // top entry and the type of the one below it
-  wire [127:0] popped = rdata[pop_top_q[2]];
+  wire [127:0] popped = rdata[pop_top_q[2] ^ pop_slot_q[0]];
   wire [1:0]   lane = pop_top_q[1:0];
   wire [31:0]  top_entry = popped[32*lane +: 32];
   wire [1:0]   below_lane = lane - 2'd1;
@@ -169,14 +174,14 @@ module rtu_stack (
   assign leaf_below = below_leaf;
 
   // visit table, written in cycle 2 and read in cycle 12
-  wire [107:0] visit_record [0:VISITS-1];
-  wire [107:0] new_record = {pop_slot_q, pop_top_q, below_leaf, popped[95:0]};
+  wire [108:0] visit_record [0:VISITS-1];
+  wire [108:0] new_record = {pop_wide_q, pop_slot_q, pop_top_q, below_leaf, popped[95:0]};
 
   genvar v;
   generate
     for (v = 0; v < VISITS; v = v + 1) begin : g_visit
       wire gclk;
-      reg [107:0] record_q;
+      reg [108:0] record_q;
 
       rtu_clock_gate u_gate (
         .clk     (clk),
@@ -193,7 +198,8 @@ module rtu_stack (
     end
   endgenerate
 
-  wire [107:0] record = visit_record[hits_visit];
+  wire [108:0] record = visit_record[hits_visit];
+  wire         table_wide = record[108];
 
   assign table_slot = record[107:102];
   assign table_top = record[101:97];
@@ -226,6 +232,10 @@ module rtu_stack (
     .tail_leaf    (tail_leaf)
   );
 
+  // a push that reaches a third word without its slot reserved is dropped, and the ray pops the
+  // same entry again with that slot reserved; six or seven hits at lane 3 or 2 are rare
+  assign retry = write_c & ~table_wide;
+
   wire later_gclk;
 
   rtu_clock_gate u_later_gate (
@@ -248,8 +258,8 @@ module rtu_stack (
       write_c_q <= 1'b0;
       write_c_qq <= 1'b0;
     end else begin
-      write_b_q <= push_now & write_b;
-      write_c_q <= push_now & write_c;
+      write_b_q <= push_now & write_b & ~retry;
+      write_c_q <= push_now & write_c & ~retry;
       write_c_qq <= write_c_q;
     end
   end
@@ -257,6 +267,7 @@ module rtu_stack (
   assign push_valid = push_now;
   assign push_slot = table_slot;
   assign push_done = done;
+  assign push_retry = retry;
   assign push_error = error;
   assign push_top = new_top;
   assign push_top_leaf = new_top_leaf;

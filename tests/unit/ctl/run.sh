@@ -55,7 +55,7 @@ run push "$out/push.vvp"
 run cache "$out/cache.vvp"
 run fetch "$out/fetch.vvp"
 run pick "$out/pick.vvp"
-for test in basic flush reset both; do
+for test in basic flush reset both rate; do
   run loop_$test "$out/loop.vvp" +test=$test +seed=7
 done
 run loop_seed2 "$out/loop.vvp" +test=basic +seed=2

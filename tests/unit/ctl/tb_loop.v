@@ -1,7 +1,8 @@
 // Control-loop test: paju_rtu with stand-ins for the box test and the intersector, random trees whose
 // node blocks carry their own sorted hits, a randomized L1 and a reference traversal per ray.
 // Runs: +test=basic, +test=flush (memory changed and flushed in mid-traffic), +test=reset (core
-// reset alone in mid-traffic with returns held across it), +test=both (both resets together).
+// reset alone in mid-traffic with returns held across it), +test=both (both resets together),
+// +test=rate (node visits per cycle with 24 rays or more resident on a warm cache, no leaves).
 `timescale 1ps/1ps
 module tb_loop;
 
@@ -188,6 +189,23 @@ module tb_loop;
     end
   endtask
 
+  // a complete binary tree of 63 nodes without leaves, every ray visits all of it
+  task make_rate_scene;
+    integer k;
+    reg [511:0] block;
+    begin
+      for (k = 0; k < 63; k = k + 1) begin
+        block = 512'd0;
+        if (k < 31) begin
+          block[3:0] = 4'd2;
+          block[5 +: 32] = 7 + 2 * k + 1;
+          block[37 +: 32] = 7 + 2 * k + 2;
+        end
+        mem[NODE_BASE + 7 + k] = block;
+      end
+    end
+  endtask
+
   // reference traversal
   reg [31:0] ref_tag [0:RAYS-1];
   reg [31:0] ref_root [0:RAYS-1];
@@ -308,7 +326,7 @@ module tb_loop;
   always @(posedge core_clk) begin
     if ((dut.u_stack.g_bank[0].use_read + dut.u_stack.g_bank[0].use_a + dut.u_stack.g_bank[0].use_b + dut.u_stack.g_bank[0].use_c + dut.u_stack.g_bank[0].use_intake) > 1)
       collisions = collisions + 1;
-    if ((dut.u_stack.g_bank[1].use_read + dut.u_stack.g_bank[1].use_a + dut.u_stack.g_bank[1].use_b + dut.u_stack.g_bank[1].use_c) > 1)
+    if ((dut.u_stack.g_bank[1].use_read + dut.u_stack.g_bank[1].use_a + dut.u_stack.g_bank[1].use_b + dut.u_stack.g_bank[1].use_c + dut.u_stack.g_bank[1].use_intake) > 1)
       collisions = collisions + 1;
   end
 
@@ -415,6 +433,18 @@ module tb_loop;
     end
   end
 
+  // node visits while 24 rays or more are resident, once the first rays have warmed the cache
+  integer window = 0;
+  integer visits = 0;
+
+  always @(posedge core_clk) begin
+    if ((expected - results >= 24) && (results >= 8)) begin
+      window = window + 1;
+      if (dut.block_valid)
+        visits = visits + 1;
+    end
+  end
+
   task send_ray;
     input integer ray;
     begin
@@ -448,6 +478,8 @@ module tb_loop;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     make_scene;
+    if (test == "rate")
+      make_rate_scene;
     for (ray = 0; ray < RAYS; ray = ray + 1) begin
       ref_tag[ray] = ray;
       case (ray % 16)
@@ -455,6 +487,8 @@ module tb_loop;
         1: ref_root[ray] = 32'h80000005;
         default: ref_root[ray] = tree_root[($random(seed) & 32'h7fffffff) % trees];
       endcase
+      if (test == "rate")
+        ref_root[ray] = 7;
       ref_tmax[ray] = ($random(seed) & 32'h0fffffff) + 32'h01000000;
       reference(ray, 0);
       seen[ray] = 1'b0;
@@ -470,6 +504,8 @@ module tb_loop;
 
     first = 0;
     last = RAYS;
+    if (test == "rate")
+      last = 64;
     if (test == "flush" || test == "reset" || test == "both")
       last = RAYS / 2;
     for (ray = first; ray < last; ray = ray + 1)
@@ -520,7 +556,7 @@ module tb_loop;
     end
 
     for (ray = last; ray < RAYS; ray = ray + 1)
-      if (last != RAYS)
+      if ((last != RAYS) && (test != "rate"))
         send_ray(ray);
 
     wait_cycles = 0;
@@ -544,6 +580,14 @@ module tb_loop;
     if (stalls != 0) begin
       $display("FAIL: fetch return held off in %0d cycles", stalls);
       failures = failures + 1;
+    end
+    if (test == "rate") begin
+      if ((window < 1000) || (window > 2 * visits)) begin
+        $display("FAIL: %0d node visits in %0d cycles with 24 rays resident", visits, window);
+        failures = failures + 1;
+      end else begin
+        $display("rate: %0d node visits in %0d cycles with 24 rays or more resident", visits, window);
+      end
     end
     if (failures == 0)
       $display("PASS loop %0s seed %0d: %0d results in %0d cycles", test, seed, results, cycle);

@@ -1,6 +1,6 @@
 // Scheduler pick: circular order from the allocation pointer, woken rays first, node grants in one
-// parity and leaf grants in the other, a ray held back by a bank reservation, and a leaf grant held
-// back until a primitive buffer slot is free
+// parity and leaf grants in the other, a ray held back by the third-word reservation of a ray whose
+// push was dropped once, and a leaf grant held back until a primitive buffer slot is free
 `timescale 1ps/1ps
 module tb_pick;
 
@@ -21,6 +21,7 @@ module tb_pick;
   reg  [5:0] push_slot = 6'd0;
   reg  [4:0] push_top = 5'd0;
   reg        push_top_leaf = 1'b0;
+  reg        push_retry = 1'b0;
   reg  [1:0] buf_busy = 2'b00;
   wire       grant_valid;
   wire       grant_leaf;
@@ -30,7 +31,6 @@ module tb_pick;
   wire       grant_owes;
   wire [3:0] grant_entry;
   wire       grant_buf;
-  wire       bank0_free;
   wire       free_valid;
   wire [5:0] free_slot;
   wire       done_valid;
@@ -57,6 +57,7 @@ module tb_pick;
     .push_valid       (push_valid),
     .push_slot        (push_slot),
     .push_done        (1'b0),
+    .push_retry       (push_retry),
     .push_error       (2'b00),
     .push_top         (push_top),
     .push_top_leaf    (push_top_leaf),
@@ -73,11 +74,12 @@ module tb_pick;
     .grant_leaf       (grant_leaf),
     .grant_slot       (grant_slot),
     .grant_top        (grant_top),
+    .grant_wide       (),
     .grant_tail_below (grant_tail_below),
     .grant_owes       (grant_owes),
     .grant_entry      (grant_entry),
     .grant_buf        (grant_buf),
-    .bank0_free       (bank0_free),
+    .bank_free        (),
     .free_valid       (free_valid),
     .free_slot        (free_slot),
     .done_valid       (done_valid),
@@ -209,15 +211,22 @@ module tb_pick;
     if ((grants - first != 2) || (log_slot[first] != 7) || (log_slot[first + 1] != 1))
       fail("woken ray not first");
 
-    // slot 3 at top index 2 (bank 0) reserves bank 0 in cycles 12 and 14; slot 4 (bank 0) must
-    // wait behind it, and slot 6 (bank 1) goes first although it comes later in the order
+    // slot 3 at top index 2 (word 0, bank 1 in an odd slot), with its third word reserved, holds
+    // bank 1 in cycles 12 and 14; slot 4 (word 1, bank 1) must wait behind it, and slot 6 (word 0,
+    // bank 0) goes first although it comes later in the order
     park(1, 4'd9);
     park(3, 4'd7);
     park(4, 4'd8);
     park(6, 4'd8);
     set_ray(3, 5'd2, 1'b0);
-    set_ray(4, 5'd0, 1'b0);
-    set_ray(6, 5'd4, 1'b0);
+    set_ray(4, 5'd4, 1'b0);
+    set_ray(6, 5'd0, 1'b0);
+    repeat (20) step;
+    push_valid = 1'b1;
+    push_retry = 1'b1;
+    push_slot = 6'd3;
+    step;
+    push_retry = 1'b0;
     repeat (20) step;
     park(3, 4'd7);
     park(4, 4'd8);
