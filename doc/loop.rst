@@ -76,7 +76,7 @@ others wait as ready candidates, on fills or at the intersector.
 
 The box test has a fixed latency of 8 cycles and cannot stall, so everything
 after cycle 3 runs at a fixed time. The push never waits for a bank, because its
-slots were reserved at the grant.
+slots were reserved at the grant (see Stack banks for the one exception).
 
 Macro slots
 -----------
@@ -90,7 +90,7 @@ Macro slots
      - Other users
    * - Stack bank of the top word
      - Read in cycle 1, write in cycle 12, and a write in cycle 14 when the push
-       can reach a third word
+       reaches a third word
      - Leaf pops, intake
    * - Other stack bank
      - Write in cycle 13 when the push can reach a second word
@@ -109,9 +109,17 @@ Macro slots
 Stack banks
 -----------
 
-Entry n of a ray is in word n/4, lane n mod 4, and word w is in bank w mod 2 at
-address {slot, w/2}. Each ray keeps its top index (the stack pointer minus one)
-in flops, so the scheduler knows the bank of every ray's next pop.
+Entry n of a ray is in word n/4, lane n mod 4. Word w of slot s is in bank
+(w + s) mod 2 at address {s, w/2}. Each ray keeps its top index (the stack
+pointer minus one) in flops, so the scheduler knows the bank of every ray's next
+pop.
+
+The slot bit in the bank number matters because most stacks are shallow. With
+the bank taken from the word number alone, nearly every pop would read word 0
+and every push write it, so one bank would carry a read and a write per node
+visit, all of its slots at one node every 2 cycles, and intake and leaf pops
+would find it busy. With the slot bit, rays in even and odd slots keep their
+word 0 in different banks, and the scheduler can alternate between them.
 
 A push after popping entry 4w + l writes entries from position 4w + l upwards.
 The first word is the popped word, rebuilt from its kept lanes below l and the
@@ -121,23 +129,30 @@ word w. A visit can therefore need one read and up to three writes over two
 single-port banks, and two visits in flight can need the same bank in the same
 cycle.
 
-The scheduler keeps a reservation table of 14 future cycles for each bank. A
-node grant reserves its read in cycle 1 and the writes that its push could need
-in cycles 12, 13 and 14, as the lane offset and the number of words above allow.
-A leaf grant reserves its read in cycle 1. The scheduler holds back a ray whose
-read or first push write would fall on a reserved slot of its bank. The second
-and third writes need no check, because in that cycle no grant has yet reserved
-anything so far ahead. A push that ends with fewer hits leaves its other
-reservations unused.
+The scheduler keeps a table of reserved slots for each bank, 13 cycles ahead. A
+node grant reserves its read in cycle 1, its first write in cycle 12 and, when
+word w + 1 exists, its second write in cycle 13. The scheduler holds back a ray
+whose read or first write would fall on a reserved slot of its bank. The second
+write needs no check, because in that cycle no grant has yet reserved anything
+so far ahead. A push that ends with fewer hits leaves its second slot unused.
 
-Intake writes the root entry into word 0 of bank 0 in any cycle in which that
-bank has no reservation.
+The third word is needed only for six or seven hits at lane 3 or seven at lane
+2, so a grant does not reserve it, because the slot in cycle 14 would often hold
+back the next ray. A push that needs the third word without a reservation is
+dropped, with nothing written and the stack pointer unchanged. The ray is then
+marked, and its next grant, which pops the same entry again, also reserves bank b
+in cycle 14. The next node grant must then avoid that bank for its first write,
+which is the one check that looks at a grant still in the grant register. A leaf
+grant reserves only its read in cycle 1. The root entry of a new ray is written
+in any cycle in which its bank has no reservation.
 
-Example: a ray with top index 10 (word 2, lane 2, bank 0) is granted in cycle
-0. It reserves bank 0 in cycles 1, 12 and 14 and bank 1 in cycle 13. Its visit
+Example: a ray in slot 6 with top index 10 (word 2, lane 2, bank 0) is granted in
+cycle 0. It reserves bank 0 in cycles 1 and 12 and bank 1 in cycle 13. Its visit
 hits five children, so entries 10 to 14 are written: word 2 (lanes 0 and 1 kept,
-lanes 2 and 3 new) in cycle 12 and word 3 (lanes 0 to 2 new) in cycle 13. The
-slot in cycle 14 goes unused, and the new top index is 14.
+lanes 2 and 3 new) in cycle 12 and word 3 (lanes 0 to 2 new) in cycle 13, and the
+new top index is 14. With seven hits the push would reach word 4 and be dropped;
+the ray's next visit pops entry 10 again and reserves bank 0 in cycle 14 as
+well.
 
 Leaf pops
 ---------
@@ -318,12 +333,14 @@ Intake
 
 A ray offered at the port is taken into the intake register when ray_in_ready is
 high. ray_in_ready is high when the intake register is empty, a slot is free,
-the core is out of reset and the register file has delivered both bases. The
-ray is written into its slot in a cycle in which the ray-store port and stack
-bank 0 are both free: the A and B words, and the root as the ray's only stack
-entry, so that its first visit pops it like any other. Its B word starts with
-primitive ID 0xFFFFFFFF and u, v of zero. A ray whose root has bit 31 set is
-written the same way and is done at once with FORMAT.
+the core is out of reset and the register file has delivered both bases. In the
+next cycle the intake claims the next free slot. The A and B words are then
+written when the ray-store port is free, and the root, as the ray's only stack
+entry, when the bank of the slot's word 0 is free, each in its own cycle. The
+first visit pops the root like any other entry. The ray is ready when both
+writes are in. Its B word starts with primitive ID 0xFFFFFFFF and u, v of zero. A
+ray whose root has bit 31 set gets no stack write and is done at once with
+FORMAT.
 
 Hit output
 ----------
@@ -368,6 +385,9 @@ Per-ray state
    * - Woken, owes lookup
      - 2
      - Scheduler priority, and the count-down of the miss entry
+   * - Wide
+     - 1
+     - The last push was dropped for want of its third word
    * - Status
      - 2
      - Miss, hit (a triangle replaced tmax), overflow or format
