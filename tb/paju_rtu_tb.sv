@@ -492,8 +492,9 @@ module paju_rtu_tb;
         job = job_by_tag[hit_out_tag];
         job_by_tag.delete(hit_out_tag);
         if (got != job_expect[job] && !(job_has_alternative[job] && got == job_alternative[job])) begin
-          fail($sformatf("ray tag %h (scene %s ray %0d, pass %0d, accepted at cycle %0d), expected/got:%s",
-                         hit_out_tag, case_name, job_scene_ray[job], job_pass[job], job_accepted[job], field_report(job_expect[job], got)));
+          fail($sformatf("ray tag %h (scene %s ray %0d, pass %0d, accepted at cycle %0d, %0d node and %0d primitive visits in the model), expected/got:%s",
+                         hit_out_tag, case_name, job_scene_ray[job], job_pass[job], job_accepted[job],
+                         job_node_visits[job], job_prim_visits[job], field_report(job_expect[job], got)));
         end
         job_state[job] = JobDone;
         job_completed[job] = cycle;
