@@ -1,0 +1,9 @@
+// Flops for the scan swap: each register bit becomes DFFHQNx1 behind a private
+// inverter, so QN carries the register's value. The scan swap later replaces
+// the pair by one SDFH, which stores D inverted and gives QN = D.
+module \$_DFF_P_ (input C, input D, output Q);
+  wire inverted;
+
+  INVx1_ASAP7_75t_R _TECHMAP_REPLACE_.d_inverter (.A(D), .Y(inverted));
+  DFFHQNx1_ASAP7_75t_R _TECHMAP_REPLACE_ (.CLK(C), .D(inverted), .QN(Q));
+endmodule

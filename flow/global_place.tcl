@@ -1,0 +1,16 @@
+# Timing-driven global placement and the scan swap
+source flow/setup.tcl
+source flow/scan_replace.tcl
+set out $::env(OUT)
+load_stage pdn
+
+# Synthesis buffers go, port buffers come
+remove_buffers
+buffer_ports
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+
+scan_replace scan_en
+
+save_stage $out global_place

@@ -1,0 +1,60 @@
+# Paju-RTU flow settings, by stage
+
+set top paju_rtu
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# Libraries
+proc cell_libs {corner flavours} {
+  set dir $::platform/lib/NLDM
+  set libs {}
+  foreach vt $flavours {
+    lappend libs $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend libs $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_64x28}
+set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
+set macro_lefs [lmap name $macro_masters { string cat $platform/lef/$name.lef }]
+
+# Flops other than DFFHQN and SDFH have no scan twin, and clock gates are
+# instantiated on purpose only. Synthesis maps no scan flop; the scan swap does.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+set synth_dont_use [concat $dont_use SDFH*]
+
+# Synthesis
+set core_period_ps 1111
+set synth_flavours {RVT LVT}
+set wrappers {rtu_sram_64x256 rtu_sram_256x128 rtu_sram_64x28 rtu_clock_gate rtu_sync rtu_reset_sync}
+
+# Floorplan
+set outline_width 396.0
+set target_utilization 0.52
+
+# Placement and repair
+set place_flavours {RVT LVT SLVT}
+set place_density 0.62
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Units that hold the macros
+set stack_unit u_stack
+set cache_unit u_cache
+set ray_unit u_ray_store
+
+# Macro row, from the left edge of the core (um)
+set register_zone 30.0
+set pair_gap 4.0
+set stack_channel 10.0
+set cache_channel 16.0
+set ray_channel 10.0
+set tag_channel 10.0
+set macro_halo 1.0
+set min_row_width 14.0
