@@ -8,16 +8,24 @@ module rtu_pick8 (
   output       preferred
 );
 
-  wire [7:0] pool = (|prefer) ? prefer : request;
-  wire [7:0] upper = pool & (8'hff << start);
-  wire [7:0] chosen = (|upper) ? upper : pool;
+  // both pools are searched at once and the preferred one wins at the end
+  wire [7:0] mask = 8'hff << start;
+  wire [7:0] prefer_upper = prefer & mask;
+  wire [7:0] request_upper = request & mask;
+  wire [7:0] prefer_chosen = (|prefer_upper) ? prefer_upper : prefer;
+  wire [7:0] request_chosen = (|request_upper) ? request_upper : request;
+
+  function [2:0] lowest;
+    input [7:0] b;
+    begin
+      lowest[0] = (b[1] & ~b[0]) | (b[3] & ~(|b[2:0])) | (b[5] & ~(|b[4:0])) | (b[7] & ~(|b[6:0]));
+      lowest[1] = ((|b[3:2]) & ~(|b[1:0])) | ((|b[7:6]) & ~(|b[5:0]));
+      lowest[2] = ~(|b[3:0]) & (|b[7:4]);
+    end
+  endfunction
 
   assign valid = |request;
   assign preferred = |prefer;
-
-  // lowest set bit of chosen
-  assign index[0] = (chosen[1] & ~chosen[0]) | (chosen[3] & ~(|chosen[2:0])) | (chosen[5] & ~(|chosen[4:0])) | (chosen[7] & ~(|chosen[6:0]));
-  assign index[1] = ((|chosen[3:2]) & ~(|chosen[1:0])) | ((|chosen[7:6]) & ~(|chosen[5:0]));
-  assign index[2] = ~(|chosen[3:0]) & (|chosen[7:4]);
+  assign index = preferred ? lowest(prefer_chosen) : lowest(request_chosen);
 
 endmodule

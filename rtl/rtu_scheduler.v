@@ -89,6 +89,10 @@ module rtu_scheduler (
   reg  [5:0] grant_slot_q;
   reg  [4:0] grant_top_q;
   reg        grant_wide_q;
+
+  // the granted slot in one-hot halves, which level 1 masks while the slot is still ready
+  reg  [7:0] grant_group_q;
+  reg  [7:0] grant_index_q;
   reg        grant_buf_q;
 
   wire [63:0] grant_hit = grant_valid_q ? (64'd1 << grant_slot_q) : 64'd0;
@@ -196,7 +200,7 @@ module rtu_scheduler (
   assign bank_free[1] = ~reserved1[0] & ~(grant_valid_q & grant_bank);
 
   wire [1:0] read_busy = {reserved1[2], reserved0[2]};
-  wire [1:0] write_busy = {grant_node & grant_third & grant_bank, grant_node & grant_third & ~grant_bank};
+  reg  [1:0] write_busy;
 
   // level 1: one candidate per group of eight, of the kind granted next cycle
   wire        pick_leaf = ~leaf_turn;
@@ -207,7 +211,8 @@ module rtu_scheduler (
       wire bank = slot_top[i][2] ^ i[0];
       wire node_ok = ~slot_top_leaf[i] & ~read_busy[bank] & ~write_busy[bank];
       wire leaf_ok = slot_top_leaf[i] & ~read_busy[bank];
-      assign eligible[i] = slot_ready[i] & ~grant_hit[i] & (pick_leaf ? leaf_ok : node_ok);
+      wire granted = grant_group_q[i / 8] & grant_index_q[i % 8];
+      assign eligible[i] = slot_ready[i] & ~granted & (pick_leaf ? leaf_ok : node_ok);
     end
   endgenerate
 
@@ -302,16 +307,26 @@ module rtu_scheduler (
   wire [1:0] buf_free = ~buf_busy & ~reserved_buf_1 & ~reserved_buf_2;
   wire       grant_next = final_valid & (~group_leaf | (|buf_free));
 
+  // a grant with its third word reserved holds that bank for the first write of the next grant
+  wire [4:0] next_top = group_top[final_group];
+  wire       next_bank = next_top[2] ^ group_index[final_group][0];
+  wire       next_third = group_wide[final_group] & next_top[1] & (next_top[4:2] <= 3'd5);
+
   always @(posedge clk) begin
     if (rst) begin
       reserved_buf_1 <= 2'b00;
       reserved_buf_2 <= 2'b00;
       grant_valid_q <= 1'b0;
+      grant_group_q <= 8'd0;
+      write_busy <= 2'b00;
     end else begin
       reserved_buf_1 <= new_reserve;
       reserved_buf_2 <= reserved_buf_1;
       grant_valid_q <= grant_next;
+      grant_group_q <= grant_next ? (8'd1 << final_group) : 8'd0;
+      write_busy <= (grant_next & ~group_leaf & next_third) ? (next_bank ? 2'b10 : 2'b01) : 2'b00;
     end
+    grant_index_q <= 8'd1 << group_index[final_group];
     grant_leaf_q <= group_leaf;
     grant_slot_q <= {final_group, group_index[final_group]};
     grant_top_q <= group_top[final_group];
