@@ -7,7 +7,8 @@ step by step: ordinary operation, limits, errors and mode changes, and the
 budgets of area, pins, cycles, timing and power. Each fault below was shown with
 a failing case and is fixed in the specification. R1 to R12 came from the
 review of the plan, and S1 to S4 from a second reading of the plan against its
-own arithmetic and protocols.
+own arithmetic and protocols. S5 was found when the workload run was first
+measured on the RTL, and it changed the stack organisation of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,14 @@ own arithmetic and protocols.
        each word for word crossings. Node pops are granted every second cycle
        and leaf pops between them.
      - node_interval_cycles in workload, whose scene has leaves
+   * - S5
+     - A scene whose stacks stay at most four entries deep. Every visit reads
+       and writes word 0, which the plan puts in bank 0 for every ray, so bank
+       0 is busy in every slot at one node every 2 cycles. Intake waits in 91%
+       of cycles, only 6 to 14 rays are resident, and the workload measures
+       2.49 cycles per node.
+     - High
+     - Word w of slot s is in bank (w + s) mod 2, so rays in even and odd slots
+       keep word 0 in different banks. Intake writes the ray words and the root
+       entry in separate free cycles.
+     - node_interval_cycles in workload, and the loop unit test's node rate
