@@ -237,9 +237,11 @@ node block) and bits [30:0] the block index. Each ray has 32 entries, and its
 stack pointer SP counts the entries held (0 to 32).
 
 Four entries share one 128-bit word of a stack macro. Entry n is in word n>>2,
-lane n&3, at bits [32*lane +: 32] of the word. Word w of a ray is in bank w[0] at
-macro address {slot[5:0], w[2:1]}, so each ray owns four addresses in each of the
-two 256x128 macros and consecutive words alternate between the banks.
+lane n&3, at bits [32*lane +: 32] of the word. Word w of the ray in slot s is in
+bank w[0] xor s[0] at macro address {s[5:0], w[2:1]}, so each ray owns four
+addresses in each of the two 256x128 macros and consecutive words alternate
+between the banks. Rays in even and odd slots keep their word 0 in different
+banks (design review S5).
 
 The macros have no write mask, so every push writes whole words. A visit always
 starts with a pop, and the pop reads the word that holds the top entry. The push
@@ -614,8 +616,8 @@ output is registered. The macros have no write mask.
    * - Stacks
      - fakeram_256x128
      - 2
-     - Bank is word bit 0 and address is {slot, word bits 2 and 1}. Each ray
-       has eight words of four entries.
+     - Bank is word bit 0 xor slot bit 0 and address is {slot, word bits 2 and
+       1}. Each ray has eight words of four entries.
    * - Cache data
      - fakeram7_64x256
      - 4
