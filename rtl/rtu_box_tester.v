@@ -1,0 +1,298 @@
+// One box tester: one child per cycle through three stages
+//
+// Stage 1 forms the six plane distances in W, stage 2 multiplies them by the
+// transformed reciprocal, and stage 3 rounds the products into Q, takes tnear
+// and tfar and compares. tnear <= tfar is checked as every entry value against
+// every exit value, and tnear is picked from pairwise compares, so no compare
+// waits on another. An axis that does not cull, and every NaN product, gives
+// minus infinity on its entry plane and plus infinity on its exit plane.
+module rtu_box_tester (
+  input         clk,
+  input         test_en,
+  input         load_distance,
+  input         load_product,
+  input         load_result,
+  input  [47:0] planes,
+  input  [2:0]  origin_sign,
+  input  [2:0]  origin_zero,
+  input  [2:0]  lo_origin_large,
+  input  [47:0] lo_origin_sig,
+  input  [35:0] lo_origin_exp,
+  input  [122:0] lo_origin_fix,
+  input  [2:0]  hi_origin_large,
+  input  [47:0] hi_origin_sig,
+  input  [35:0] hi_origin_exp,
+  input  [122:0] hi_origin_fix,
+  input  [47:0] hi_far_sig,
+  input  [35:0] hi_far_exp,
+  input  [2:0]  recip_sign,
+  input  [2:0]  recip_inf,
+  input  [2:0]  recip_zero,
+  input  [47:0] recip_down_sig,
+  input  [35:0] recip_down_exp,
+  input  [47:0] recip_up_sig,
+  input  [35:0] recip_up_exp,
+  input  [2:0]  result_recip_sign,
+  input  [2:0]  result_no_cull,
+  input  [23:0] result_tmin_key,
+  input  [23:0] result_tmax_key,
+  input         result_ray_pass,
+  output reg        hit,
+  output reg [23:0] tnear
+);
+
+  localparam [23:0] KEY_NEG_INF = 24'h007FFF;
+  localparam [23:0] KEY_POS_INF = 24'hFF8000;
+
+  // clock gates
+  wire distance_clk;
+  wire product_clk;
+  wire result_clk;
+
+  rtu_clock_gate u_distance_gate (
+    .clk     (clk),
+    .enable  (load_distance),
+    .test_en (test_en),
+    .gclk    (distance_clk)
+  );
+
+  rtu_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (load_product),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  rtu_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (load_result),
+    .test_en (test_en),
+    .gclk    (result_clk)
+  );
+
+  // Plane p = 2a is the lo plane of axis a and p = 2a+1 its hi plane.
+  wire [5:0]  next_dist_zero;
+  wire [5:0]  next_dist_sign;
+  wire [95:0] next_dist_sig;
+  wire [5:0]  next_dist_inc;
+  wire [71:0] next_dist_exp;
+
+  reg [5:0]  dist_zero;
+  reg [5:0]  dist_sign;
+  reg [95:0] dist_sig;
+  reg [5:0]  dist_inc;
+  reg [71:0] dist_exp;
+
+  wire [197:0] next_product;
+  wire [71:0]  next_product_exp;
+  wire [5:0]   next_product_sign;
+  wire [5:0]   next_product_away;
+  wire [5:0]   next_product_nan;
+  wire [5:0]   next_product_inf;
+  wire [5:0]   next_product_zero;
+
+  reg [197:0] product;
+  reg [71:0]  product_exp;
+  reg [5:0]   product_sign;
+  reg [5:0]   product_away;
+  reg [5:0]   product_nan;
+  reg [5:0]   product_inf;
+  reg [5:0]   product_zero;
+
+  wire [143:0] plane_key;
+  wire [5:0]   plane_nan;
+
+  genvar a;
+  generate
+    for (a = 0; a < 3; a = a + 1) begin : axis
+
+      // stage 1: distances
+      rtu_box_offset #(.ROUND_UP(0)) u_lo_offset (
+        .plane        (planes[16 * a +: 8]),
+        .origin_sign  (origin_sign[a]),
+        .origin_zero  (origin_zero[a]),
+        .origin_large (lo_origin_large[a]),
+        .origin_sig   (lo_origin_sig[16 * a +: 16]),
+        .origin_exp   (lo_origin_exp[12 * a +: 12]),
+        .origin_fix   (lo_origin_fix[41 * a +: 41]),
+        .far_sign     (~origin_sign[a]),
+        .far_sig      (lo_origin_sig[16 * a +: 16]),
+        .far_exp      (lo_origin_exp[12 * a +: 12]),
+        .dist_zero    (next_dist_zero[2 * a]),
+        .dist_sign    (next_dist_sign[2 * a]),
+        .dist_sig     (next_dist_sig[32 * a +: 16]),
+        .dist_inc     (next_dist_inc[2 * a]),
+        .dist_exp     (next_dist_exp[24 * a +: 12])
+      );
+
+      rtu_box_offset #(.ROUND_UP(1)) u_hi_offset (
+        .plane        (planes[16 * a + 8 +: 8]),
+        .origin_sign  (origin_sign[a]),
+        .origin_zero  (origin_zero[a]),
+        .origin_large (hi_origin_large[a]),
+        .origin_sig   (hi_origin_sig[16 * a +: 16]),
+        .origin_exp   (hi_origin_exp[12 * a +: 12]),
+        .origin_fix   (hi_origin_fix[41 * a +: 41]),
+        .far_sign     (~origin_sign[a]),
+        .far_sig      (hi_far_sig[16 * a +: 16]),
+        .far_exp      (hi_far_exp[12 * a +: 12]),
+        .dist_zero    (next_dist_zero[2 * a + 1]),
+        .dist_sign    (next_dist_sign[2 * a + 1]),
+        .dist_sig     (next_dist_sig[32 * a + 16 +: 16]),
+        .dist_inc     (next_dist_inc[2 * a + 1]),
+        .dist_exp     (next_dist_exp[24 * a + 12 +: 12])
+      );
+
+      // stage 2: products
+      rtu_box_scale #(.ROUND_UP(0)) u_lo_scale (
+        .dist_zero      (dist_zero[2 * a]),
+        .dist_sign      (dist_sign[2 * a]),
+        .dist_sig       (dist_sig[32 * a +: 16]),
+        .dist_inc       (dist_inc[2 * a]),
+        .dist_exp       (dist_exp[24 * a +: 12]),
+        .recip_sign     (recip_sign[a]),
+        .recip_inf      (recip_inf[a]),
+        .recip_zero     (recip_zero[a]),
+        .recip_down_sig (recip_down_sig[16 * a +: 16]),
+        .recip_down_exp (recip_down_exp[12 * a +: 12]),
+        .recip_up_sig   (recip_up_sig[16 * a +: 16]),
+        .recip_up_exp   (recip_up_exp[12 * a +: 12]),
+        .product        (next_product[66 * a +: 33]),
+        .product_exp    (next_product_exp[24 * a +: 12]),
+        .product_sign   (next_product_sign[2 * a]),
+        .product_away   (next_product_away[2 * a]),
+        .product_nan    (next_product_nan[2 * a]),
+        .product_inf    (next_product_inf[2 * a]),
+        .product_zero   (next_product_zero[2 * a])
+      );
+
+      rtu_box_scale #(.ROUND_UP(1)) u_hi_scale (
+        .dist_zero      (dist_zero[2 * a + 1]),
+        .dist_sign      (dist_sign[2 * a + 1]),
+        .dist_sig       (dist_sig[32 * a + 16 +: 16]),
+        .dist_inc       (dist_inc[2 * a + 1]),
+        .dist_exp       (dist_exp[24 * a + 12 +: 12]),
+        .recip_sign     (recip_sign[a]),
+        .recip_inf      (recip_inf[a]),
+        .recip_zero     (recip_zero[a]),
+        .recip_down_sig (recip_down_sig[16 * a +: 16]),
+        .recip_down_exp (recip_down_exp[12 * a +: 12]),
+        .recip_up_sig   (recip_up_sig[16 * a +: 16]),
+        .recip_up_exp   (recip_up_exp[12 * a +: 12]),
+        .product        (next_product[66 * a + 33 +: 33]),
+        .product_exp    (next_product_exp[24 * a + 12 +: 12]),
+        .product_sign   (next_product_sign[2 * a + 1]),
+        .product_away   (next_product_away[2 * a + 1]),
+        .product_nan    (next_product_nan[2 * a + 1]),
+        .product_inf    (next_product_inf[2 * a + 1]),
+        .product_zero   (next_product_zero[2 * a + 1])
+      );
+
+      // stage 3: keys
+      rtu_box_round u_lo_round (
+        .product      (product[66 * a +: 33]),
+        .product_exp  (product_exp[24 * a +: 12]),
+        .product_sign (product_sign[2 * a]),
+        .product_away (product_away[2 * a]),
+        .product_nan  (product_nan[2 * a]),
+        .product_inf  (product_inf[2 * a]),
+        .product_zero (product_zero[2 * a]),
+        .key          (plane_key[48 * a +: 24]),
+        .nan          (plane_nan[2 * a])
+      );
+
+      rtu_box_round u_hi_round (
+        .product      (product[66 * a + 33 +: 33]),
+        .product_exp  (product_exp[24 * a + 12 +: 12]),
+        .product_sign (product_sign[2 * a + 1]),
+        .product_away (product_away[2 * a + 1]),
+        .product_nan  (product_nan[2 * a + 1]),
+        .product_inf  (product_inf[2 * a + 1]),
+        .product_zero (product_zero[2 * a + 1]),
+        .key          (plane_key[48 * a + 24 +: 24]),
+        .nan          (plane_nan[2 * a + 1])
+      );
+
+    end
+  endgenerate
+
+  // stage registers
+  always @(posedge distance_clk) begin
+    dist_zero <= next_dist_zero;
+    dist_sign <= next_dist_sign;
+    dist_sig <= next_dist_sig;
+    dist_inc <= next_dist_inc;
+    dist_exp <= next_dist_exp;
+  end
+
+  always @(posedge product_clk) begin
+    product <= next_product;
+    product_exp <= next_product_exp;
+    product_sign <= next_product_sign;
+    product_away <= next_product_away;
+    product_nan <= next_product_nan;
+    product_inf <= next_product_inf;
+    product_zero <= next_product_zero;
+  end
+
+  // entry and exit keys: axes x, y, z, then tmin or tmax
+  wire [95:0] entry_keys;
+  wire [95:0] exit_keys;
+
+  genvar e;
+  generate
+    for (e = 0; e < 3; e = e + 1) begin : slab
+      wire        swap = result_recip_sign[e];
+      wire [23:0] entry_key = swap ? plane_key[48 * e + 24 +: 24] : plane_key[48 * e +: 24];
+      wire [23:0] exit_key = swap ? plane_key[48 * e +: 24] : plane_key[48 * e + 24 +: 24];
+      wire        entry_nan = swap ? plane_nan[2 * e + 1] : plane_nan[2 * e];
+      wire        exit_nan = swap ? plane_nan[2 * e] : plane_nan[2 * e + 1];
+      assign entry_keys[24 * e +: 24] = (result_no_cull[e] | entry_nan) ? KEY_NEG_INF : entry_key;
+      assign exit_keys[24 * e +: 24] = (result_no_cull[e] | exit_nan) ? KEY_POS_INF : exit_key;
+    end
+  endgenerate
+
+  assign entry_keys[72 +: 24] = result_tmin_key;
+  assign exit_keys[72 +: 24] = result_tmax_key;
+
+  // every entry against every exit (tmin against tmax comes ready)
+  wire [15:0] ordered;
+
+  genvar m;
+  genvar n;
+  generate
+    for (m = 0; m < 4; m = m + 1) begin : entry_row
+      for (n = 0; n < 4; n = n + 1) begin : exit_column
+        if (m == 3 && n == 3) begin : ray
+          assign ordered[4 * m + n] = result_ray_pass;
+        end else begin : plane
+          assign ordered[4 * m + n] = entry_keys[24 * m +: 24] <= exit_keys[24 * n +: 24];
+        end
+      end
+    end
+  endgenerate
+
+  // tnear from pairwise compares; equal keys may pick either
+  wire x_ge_y = entry_keys[0 +: 24] >= entry_keys[24 +: 24];
+  wire x_ge_z = entry_keys[0 +: 24] >= entry_keys[48 +: 24];
+  wire x_ge_t = entry_keys[0 +: 24] >= entry_keys[72 +: 24];
+  wire y_ge_z = entry_keys[24 +: 24] >= entry_keys[48 +: 24];
+  wire y_ge_t = entry_keys[24 +: 24] >= entry_keys[72 +: 24];
+  wire z_ge_t = entry_keys[48 +: 24] >= entry_keys[72 +: 24];
+
+  wire pick_x = x_ge_y & x_ge_z & x_ge_t;
+  wire pick_y = ~x_ge_y & y_ge_z & y_ge_t;
+  wire pick_z = ~x_ge_z & ~y_ge_z & z_ge_t;
+  wire pick_t = ~x_ge_t & ~y_ge_t & ~z_ge_t;
+
+  wire [23:0] next_tnear = ({24{pick_x}} & entry_keys[0 +: 24])
+                         | ({24{pick_y}} & entry_keys[24 +: 24])
+                         | ({24{pick_z}} & entry_keys[48 +: 24])
+                         | ({24{pick_t}} & entry_keys[72 +: 24]);
+
+  always @(posedge result_clk) begin
+    hit <= &ordered;
+    tnear <= next_tnear;
+  end
+
+endmodule

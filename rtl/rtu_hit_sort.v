@@ -1,0 +1,202 @@
+// Child entries, merged filter and sort by tnear, two stages
+//
+// The first stage gives every non-empty child its stack entry from the masks and
+// base indices, finds which children share a block, and orders the first group
+// of children among themselves. The second stage orders the second group against
+// all, drops every child that a nearer hit of the same block beats, and places
+// each survivor at its rank. Order is by tnear key, then by child number.
+module rtu_hit_sort #(
+  parameter BOX_TESTERS = 4
+) (
+  input          clk,
+  input          test_en,
+  input          load_first,
+  input          load_out,
+  input  [BOX_TESTERS - 1:0]      hit,
+  input  [24 * BOX_TESTERS - 1:0] tnear,
+  input  [6:0]   empty,
+  input  [6:0]   leaf_mask,
+  input  [6:0]   merged_mask,
+  input  [31:0]  internal_base,
+  input  [31:0]  leaf_base,
+  output reg [3:0]   count,
+  output reg [223:0] entry,
+  output reg         format_error
+);
+
+  localparam FIRST = BOX_TESTERS;
+
+  function [2:0] ones;
+    input [6:0] bits;
+    integer i;
+    begin
+      ones = 3'd0;
+      for (i = 0; i < 7; i = i + 1)
+        ones = ones + {2'd0, bits[i]};
+    end
+  endfunction
+
+  wire first_clk;
+  wire out_clk;
+
+  rtu_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (load_first),
+    .test_en (test_en),
+    .gclk    (first_clk)
+  );
+
+  rtu_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (load_out),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  // Matrices are 7 x 7 with bit 7c+j about the pair (child c, child j).
+  wire [48:0] same_type;
+  wire [48:0] same_block;
+  wire [6:0]  started;
+  wire [6:0]  step;
+  wire [20:0] offset;
+  wire [6:0]  bad_base;
+  wire [223:0] next_child_entry;
+  wire [FIRST - 1:0] next_first_live;
+  wire [48:0] next_first_ahead;
+
+  genvar c;
+  genvar j;
+  generate
+    for (c = 0; c < 7; c = c + 1) begin : child
+      for (j = 0; j < 7; j = j + 1) begin : pair
+        assign same_type[7 * c + j] = ~empty[j] & (leaf_mask[j] == leaf_mask[c]);
+      end
+
+      // A child after the first of its type starts a new block unless merged.
+      wire [6:0] earlier = (7'd1 << c) - 7'd1;
+      wire [6:0] counted = (7'd2 << c) - 7'd1;
+      assign started[c] = |(same_type[7 * c +: 7] & earlier);
+      assign step[c] = ~empty[c] & started[c] & ~merged_mask[c];
+      assign offset[3 * c +: 3] = ones(same_type[7 * c +: 7] & step & counted);
+
+      wire [30:0] base = leaf_mask[c] ? leaf_base[30:0] : internal_base[30:0];
+      assign next_child_entry[32 * c +: 32] = {leaf_mask[c], base + {28'd0, offset[3 * c +: 3]}};
+      assign bad_base[c] = leaf_mask[c] ? leaf_base[31] : internal_base[31];
+    end
+
+    for (c = 0; c < 7; c = c + 1) begin : block
+      for (j = 0; j < 7; j = j + 1) begin : pair
+        if (j == c) begin : self
+          assign same_block[7 * c + j] = 1'b0;
+        end else begin : other
+          assign same_block[7 * c + j] = ~empty[c] & same_type[7 * c + j] & (offset[3 * j +: 3] == offset[3 * c +: 3]);
+        end
+      end
+    end
+
+    // first group: bit 7c+j is set when child j is ahead of child c
+    for (c = 0; c < 7; c = c + 1) begin : first_order
+      for (j = 0; j < 7; j = j + 1) begin : pair
+        if (c < FIRST && j < FIRST && j < c) begin : lower
+          assign next_first_ahead[7 * c + j] = tnear[24 * j +: 24] <= tnear[24 * c +: 24];
+        end else if (c < FIRST && j < FIRST && j > c) begin : higher
+          assign next_first_ahead[7 * c + j] = tnear[24 * j +: 24] < tnear[24 * c +: 24];
+        end else begin : none
+          assign next_first_ahead[7 * c + j] = 1'b0;
+        end
+      end
+    end
+
+    for (c = 0; c < FIRST; c = c + 1) begin : first_hit
+      assign next_first_live[c] = hit[c] & ~empty[c];
+    end
+  endgenerate
+
+  reg [223:0]            child_entry;
+  reg [48:0]             held_same_block;
+  reg [6:0]              held_bad_base;
+  reg [6:0]              held_empty;
+  reg [FIRST - 1:0]      first_live;
+  reg [24 * FIRST - 1:0] first_tnear;
+  reg [48:0]             first_ahead;
+
+  always @(posedge first_clk) begin
+    child_entry <= next_child_entry;
+    held_same_block <= same_block;
+    held_bad_base <= bad_base;
+    held_empty <= empty;
+    first_live <= next_first_live;
+    first_tnear <= tnear;
+    first_ahead <= next_first_ahead;
+  end
+
+  // second stage: keys and live hits of all children, then the full order
+  wire [167:0] key;
+  wire [6:0]   live;
+  wire [48:0]  ahead;
+
+  generate
+    for (c = 0; c < 7; c = c + 1) begin : gather
+      if (c < FIRST) begin : first
+        assign key[24 * c +: 24] = first_tnear[24 * c +: 24];
+        assign live[c] = first_live[c];
+      end else begin : second
+        assign key[24 * c +: 24] = tnear[24 * (c - FIRST) +: 24];
+        assign live[c] = hit[c - FIRST] & ~held_empty[c];
+      end
+    end
+
+    for (c = 0; c < 7; c = c + 1) begin : order
+      for (j = 0; j < 7; j = j + 1) begin : pair
+        if (j == c) begin : self
+          assign ahead[7 * c + j] = 1'b0;
+        end else if (j < FIRST && c < FIRST) begin : held
+          assign ahead[7 * c + j] = first_ahead[7 * c + j];
+        end else if (j < c) begin : lower
+          assign ahead[7 * c + j] = key[24 * j +: 24] <= key[24 * c +: 24];
+        end else begin : higher
+          assign ahead[7 * c + j] = key[24 * j +: 24] < key[24 * c +: 24];
+        end
+      end
+    end
+  endgenerate
+
+  // merged filter, rank among the survivors, placement
+  wire [6:0]  survive;
+  wire [20:0] rank;
+  wire [48:0] place;
+
+  generate
+    for (c = 0; c < 7; c = c + 1) begin : filter
+      assign survive[c] = live[c] & ~|(held_same_block[7 * c +: 7] & live & ahead[7 * c +: 7]);
+    end
+
+    for (c = 0; c < 7; c = c + 1) begin : ranking
+      assign rank[3 * c +: 3] = ones(survive & ahead[7 * c +: 7]);
+      for (j = 0; j < 7; j = j + 1) begin : slot
+        assign place[7 * j + c] = survive[c] & (rank[3 * c +: 3] == j);
+      end
+    end
+  endgenerate
+
+  wire [223:0] next_entry;
+
+  generate
+    for (j = 0; j < 7; j = j + 1) begin : output_slot
+      assign next_entry[32 * j +: 32] = ({32{place[7 * j + 0]}} & child_entry[0 +: 32])
+                                      | ({32{place[7 * j + 1]}} & child_entry[32 +: 32])
+                                      | ({32{place[7 * j + 2]}} & child_entry[64 +: 32])
+                                      | ({32{place[7 * j + 3]}} & child_entry[96 +: 32])
+                                      | ({32{place[7 * j + 4]}} & child_entry[128 +: 32])
+                                      | ({32{place[7 * j + 5]}} & child_entry[160 +: 32])
+                                      | ({32{place[7 * j + 6]}} & child_entry[192 +: 32]);
+    end
+  endgenerate
+
+  always @(posedge out_clk) begin
+    count <= {1'b0, ones(survive)};
+    entry <= next_entry;
+    format_error <= |(live & held_bad_base);
+  end
+
+endmodule

@@ -1,0 +1,257 @@
+// Node test: ray transform, box test and hit sort with a fixed latency of 8
+//
+// A node and its ray are taken at edge 0 and the sorted entries leave at edge 8.
+// The transform takes edges 1 to 3, the testers take the first group of children
+// at edge 3 and the second at edge 4, three stages each, and the sort finishes
+// at edges 7 and 8. A node may come at most every second cycle, so every rank
+// that holds a node's data keeps it for two cycles, and the node fields that the
+// sort needs are copied forward every second edge.
+module rtu_node_test #(
+  parameter TAG_WIDTH = 64,
+  parameter BOX_TESTERS = 4
+) (
+  input                    clk,
+  input                    rst,
+  input                    test_en,
+  input                    in_valid,
+  input  [511:0]           in_node,
+  input  [95:0]            in_origin,
+  input  [95:0]            in_rcp,
+  input  [31:0]            in_tmin,
+  input  [31:0]            in_tmax,
+  input  [TAG_WIDTH - 1:0] in_tag,
+  output                   out_valid,
+  output [TAG_WIDTH - 1:0] out_tag,
+  output [3:0]             out_count,
+  output [223:0]           out_entry,
+  output                   out_format_error
+);
+
+  // valid per rank
+  reg [8:0] valid;
+
+  always @(posedge clk) begin
+    if (rst)
+      valid <= 9'd0;
+    else
+      valid <= {valid[7:0], in_valid};
+  end
+
+  assign out_valid = valid[8];
+
+  // input rank
+  wire input_clk;
+
+  rtu_clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .test_en (test_en),
+    .gclk    (input_clk)
+  );
+
+  reg [511:0]           node;
+  reg [95:0]            origin;
+  reg [95:0]            rcp;
+  reg [31:0]            tmin;
+  reg [31:0]            tmax;
+  reg [TAG_WIDTH - 1:0] tag;
+
+  always @(posedge input_clk) begin
+    node <= in_node;
+    origin <= in_origin;
+    rcp <= in_rcp;
+    tmin <= in_tmin;
+    tmax <= in_tmax;
+    tag <= in_tag;
+  end
+
+  // empty children: lo x above hi x
+  wire [6:0] empty;
+
+  genvar c;
+  generate
+    for (c = 0; c < 7; c = c + 1) begin : child
+      assign empty[c] = node[96 + 48 * c +: 8] > node[104 + 48 * c +: 8];
+    end
+  endgenerate
+
+  // node fields and tag, copied at edges 2, 4 and 6
+  wire node_2_clk;
+  wire node_4_clk;
+  wire node_6_clk;
+  wire tag_8_clk;
+
+  rtu_clock_gate u_node_2_gate (
+    .clk     (clk),
+    .enable  (valid[1]),
+    .test_en (test_en),
+    .gclk    (node_2_clk)
+  );
+
+  rtu_clock_gate u_node_4_gate (
+    .clk     (clk),
+    .enable  (valid[3]),
+    .test_en (test_en),
+    .gclk    (node_4_clk)
+  );
+
+  rtu_clock_gate u_node_6_gate (
+    .clk     (clk),
+    .enable  (valid[5]),
+    .test_en (test_en),
+    .gclk    (node_6_clk)
+  );
+
+  rtu_clock_gate u_tag_8_gate (
+    .clk     (clk),
+    .enable  (valid[7]),
+    .test_en (test_en),
+    .gclk    (tag_8_clk)
+  );
+
+  reg [84:0]            fields_2;
+  reg [84:0]            fields_4;
+  reg [84:0]            fields_6;
+  reg [TAG_WIDTH - 1:0] tag_2;
+  reg [TAG_WIDTH - 1:0] tag_4;
+  reg [TAG_WIDTH - 1:0] tag_6;
+  reg [TAG_WIDTH - 1:0] tag_8;
+
+  always @(posedge node_2_clk) begin
+    fields_2 <= {empty, node[509:432]};
+    tag_2 <= tag;
+  end
+
+  always @(posedge node_4_clk) begin
+    fields_4 <= fields_2;
+    tag_4 <= tag_2;
+  end
+
+  always @(posedge node_6_clk) begin
+    fields_6 <= fields_4;
+    tag_6 <= tag_4;
+  end
+
+  always @(posedge tag_8_clk) begin
+    tag_8 <= tag_6;
+  end
+
+  assign out_tag = tag_8;
+
+  // ray transform
+  wire [2:0]   origin_sign;
+  wire [2:0]   origin_zero;
+  wire [2:0]   lo_origin_large;
+  wire [47:0]  lo_origin_sig;
+  wire [35:0]  lo_origin_exp;
+  wire [122:0] lo_origin_fix;
+  wire [2:0]   hi_origin_large;
+  wire [47:0]  hi_origin_sig;
+  wire [35:0]  hi_origin_exp;
+  wire [122:0] hi_origin_fix;
+  wire [47:0]  hi_far_sig;
+  wire [35:0]  hi_far_exp;
+  wire [2:0]   recip_sign;
+  wire [2:0]   recip_inf;
+  wire [2:0]   recip_zero;
+  wire [47:0]  recip_down_sig;
+  wire [35:0]  recip_down_exp;
+  wire [47:0]  recip_up_sig;
+  wire [35:0]  recip_up_exp;
+  wire [2:0]   no_cull;
+  wire [23:0]  tmin_key;
+  wire [23:0]  tmax_key;
+  wire         ray_pass;
+
+  rtu_ray_xform u_xform (
+    .clk             (clk),
+    .test_en         (test_en),
+    .load_align      (valid[0]),
+    .load_normal     (valid[1]),
+    .load_frame      (valid[2]),
+    .anchor          (node[71:0]),
+    .extent          (node[95:72]),
+    .origin          (origin),
+    .recip           (rcp),
+    .tmin            (tmin),
+    .tmax            (tmax),
+    .origin_sign     (origin_sign),
+    .origin_zero     (origin_zero),
+    .lo_origin_large (lo_origin_large),
+    .lo_origin_sig   (lo_origin_sig),
+    .lo_origin_exp   (lo_origin_exp),
+    .lo_origin_fix   (lo_origin_fix),
+    .hi_origin_large (hi_origin_large),
+    .hi_origin_sig   (hi_origin_sig),
+    .hi_origin_exp   (hi_origin_exp),
+    .hi_origin_fix   (hi_origin_fix),
+    .hi_far_sig      (hi_far_sig),
+    .hi_far_exp      (hi_far_exp),
+    .recip_sign      (recip_sign),
+    .recip_inf       (recip_inf),
+    .recip_zero      (recip_zero),
+    .recip_down_sig  (recip_down_sig),
+    .recip_down_exp  (recip_down_exp),
+    .recip_up_sig    (recip_up_sig),
+    .recip_up_exp    (recip_up_exp),
+    .no_cull         (no_cull),
+    .tmin_key        (tmin_key),
+    .tmax_key        (tmax_key),
+    .ray_pass        (ray_pass)
+  );
+
+  // box test
+  wire [BOX_TESTERS - 1:0]      tester_hit;
+  wire [24 * BOX_TESTERS - 1:0] tester_tnear;
+
+  rtu_box_test #(.BOX_TESTERS(BOX_TESTERS)) u_box_test (
+    .clk             (clk),
+    .test_en         (test_en),
+    .stage_valid     (valid[6:1]),
+    .planes          (node[431:96]),
+    .origin_sign     (origin_sign),
+    .origin_zero     (origin_zero),
+    .lo_origin_large (lo_origin_large),
+    .lo_origin_sig   (lo_origin_sig),
+    .lo_origin_exp   (lo_origin_exp),
+    .lo_origin_fix   (lo_origin_fix),
+    .hi_origin_large (hi_origin_large),
+    .hi_origin_sig   (hi_origin_sig),
+    .hi_origin_exp   (hi_origin_exp),
+    .hi_origin_fix   (hi_origin_fix),
+    .hi_far_sig      (hi_far_sig),
+    .hi_far_exp      (hi_far_exp),
+    .recip_sign      (recip_sign),
+    .recip_inf       (recip_inf),
+    .recip_zero      (recip_zero),
+    .recip_down_sig  (recip_down_sig),
+    .recip_down_exp  (recip_down_exp),
+    .recip_up_sig    (recip_up_sig),
+    .recip_up_exp    (recip_up_exp),
+    .no_cull         (no_cull),
+    .tmin_key        (tmin_key),
+    .tmax_key        (tmax_key),
+    .ray_pass        (ray_pass),
+    .hit             (tester_hit),
+    .tnear           (tester_tnear)
+  );
+
+  // hit sort
+  rtu_hit_sort #(.BOX_TESTERS(BOX_TESTERS)) u_hit_sort (
+    .clk           (clk),
+    .test_en       (test_en),
+    .load_first    (valid[6]),
+    .load_out      (valid[7]),
+    .hit           (tester_hit),
+    .tnear         (tester_tnear),
+    .empty         (fields_6[84:78]),
+    .leaf_mask     (fields_6[6:0]),
+    .merged_mask   (fields_6[13:7]),
+    .internal_base (fields_6[45:14]),
+    .leaf_base     (fields_6[77:46]),
+    .count         (out_count),
+    .entry         (out_entry),
+    .format_error  (out_format_error)
+  );
+
+endmodule

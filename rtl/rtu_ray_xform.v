@@ -1,0 +1,300 @@
+// Ray transform into the frame of one node, three stages
+//
+// Per axis, stage 1 aligns and adds the F32 origin and the negated Q anchor as a
+// 24-bit float add with guard and sticky bits, and stage 2 normalizes the sum,
+// scales it by the extent and rounds it down and up to W (o'lo, o'hi). Stage 3
+// prepares what every plane subtract needs from o' (a fixed-point copy on the
+// plane grid and the result for very large o'), and forms r'lo, r'hi and the
+// tmin and tmax keys. The outputs hold for the two cycles of a node.
+module rtu_ray_xform (
+  input          clk,
+  input          test_en,
+  input          load_align,
+  input          load_normal,
+  input          load_frame,
+  input  [71:0]  anchor,
+  input  [23:0]  extent,
+  input  [95:0]  origin,
+  input  [95:0]  recip,
+  input  [31:0]  tmin,
+  input  [31:0]  tmax,
+  output reg [2:0]   origin_sign,
+  output reg [2:0]   origin_zero,
+  output reg [2:0]   lo_origin_large,
+  output reg [47:0]  lo_origin_sig,
+  output reg [35:0]  lo_origin_exp,
+  output reg [122:0] lo_origin_fix,
+  output reg [2:0]   hi_origin_large,
+  output reg [47:0]  hi_origin_sig,
+  output reg [35:0]  hi_origin_exp,
+  output reg [122:0] hi_origin_fix,
+  output reg [47:0]  hi_far_sig,
+  output reg [35:0]  hi_far_exp,
+  output reg [2:0]   recip_sign,
+  output reg [2:0]   recip_inf,
+  output reg [2:0]   recip_zero,
+  output reg [47:0]  recip_down_sig,
+  output reg [35:0]  recip_down_exp,
+  output reg [47:0]  recip_up_sig,
+  output reg [35:0]  recip_up_exp,
+  output reg [2:0]   no_cull,
+  output reg [23:0]  tmin_key,
+  output reg [23:0]  tmax_key,
+  output reg         ray_pass
+);
+
+  // clock gates
+  wire align_clk;
+  wire normal_clk;
+  wire frame_clk;
+
+  rtu_clock_gate u_align_gate (
+    .clk     (clk),
+    .enable  (load_align),
+    .test_en (test_en),
+    .gclk    (align_clk)
+  );
+
+  rtu_clock_gate u_normal_gate (
+    .clk     (clk),
+    .enable  (load_normal),
+    .test_en (test_en),
+    .gclk    (normal_clk)
+  );
+
+  rtu_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (load_frame),
+    .test_en (test_en),
+    .gclk    (frame_clk)
+  );
+
+  // stage 1 registers
+  wire [83:0] next_align_sum;
+  wire [2:0]  next_align_sign;
+  wire [23:0] next_align_exp;
+  wire [2:0]  next_align_special;
+
+  reg [83:0] align_sum;
+  reg [2:0]  align_sign;
+  reg [23:0] align_exp;
+  reg [2:0]  align_special;
+  reg [23:0] align_extent;
+  reg [95:0] align_recip;
+  reg [31:0] align_tmin;
+  reg [31:0] align_tmax;
+
+  // stage 2 registers
+  wire [2:0]  next_normal_sign;
+  wire [2:0]  next_normal_zero;
+  wire [47:0] next_normal_lo_sig;
+  wire [35:0] next_normal_lo_exp;
+  wire [47:0] next_normal_hi_sig;
+  wire [35:0] next_normal_hi_exp;
+
+  reg [2:0]  normal_sign;
+  reg [2:0]  normal_zero;
+  reg [47:0] normal_lo_sig;
+  reg [35:0] normal_lo_exp;
+  reg [47:0] normal_hi_sig;
+  reg [35:0] normal_hi_exp;
+  reg [23:0] normal_extent;
+  reg [95:0] normal_recip;
+  reg [2:0]  normal_special;
+  reg [31:0] normal_tmin;
+  reg [31:0] normal_tmax;
+
+  // stage 3 results
+  wire [2:0]   next_lo_large;
+  wire [122:0] next_lo_fix;
+  wire [2:0]   next_hi_large;
+  wire [122:0] next_hi_fix;
+  wire [47:0]  next_far_sig;
+  wire [35:0]  next_far_exp;
+  wire [2:0]   next_recip_inf;
+  wire [2:0]   next_recip_zero;
+  wire [47:0]  next_recip_up_sig;
+  wire [35:0]  next_recip_down_exp;
+  wire [35:0]  next_recip_up_exp;
+  wire [2:0]   next_no_cull;
+
+  genvar a;
+  generate
+    for (a = 0; a < 3; a = a + 1) begin : axis
+
+      // stage 1: o + (-A), larger magnitude first
+      wire [31:0] o = origin[32 * a +: 32];
+      wire [23:0] anchor_q = anchor[24 * a +: 24];
+      wire [7:0]  o_exp = o[30:23];
+      wire [7:0]  a_exp = anchor_q[22:15];
+      wire [23:0] o_sig = (o_exp != 8'd0) ? {1'b1, o[22:0]} : 24'd0;
+      wire [23:0] a_sig = (a_exp != 8'd0) ? {1'b1, anchor_q[14:0], 8'd0} : 24'd0;
+      wire        o_sign = o[31];
+      wire        a_sign = ~anchor_q[23];
+
+      wire [8:0]  exp_diff = {1'b0, o_exp} - {1'b0, a_exp};
+      wire        swap = exp_diff[8] | ((exp_diff == 9'd0) & (a_sig > o_sig));
+      wire [7:0]  big_exp = swap ? a_exp : o_exp;
+      wire [23:0] big_sig = swap ? a_sig : o_sig;
+      wire [23:0] small_sig = swap ? o_sig : a_sig;
+      wire [7:0]  distance = swap ? (8'd0 - exp_diff[7:0]) : exp_diff[7:0];
+      wire [4:0]  shift = (distance > 8'd27) ? 5'd27 : distance[4:0];
+
+      // three guard bits, the lowest one also sticky
+      wire [53:0] shifted = {small_sig, 30'd0} >> shift;
+      wire        sticky = |shifted[26:0];
+      wire [26:0] aligned = {shifted[53:28], shifted[27] | sticky};
+      wire [27:0] big_ext = {1'b0, big_sig, 3'd0};
+      wire [27:0] sum = (o_sign ^ a_sign) ? (big_ext - {1'b0, aligned}) : (big_ext + {1'b0, aligned});
+
+      assign next_align_sum[28 * a +: 28] = sum;
+      assign next_align_sign[a] = swap ? a_sign : o_sign;
+      assign next_align_exp[8 * a +: 8] = big_exp;
+      assign next_align_special[a] = (o_exp == 8'hFF);
+
+      // stage 2: normalize, scale by 2^(127-e), round down and up
+      wire [27:0] sum_reg = align_sum[28 * a +: 28];
+      wire [4:0]  lead_zeros;
+      wire        sum_zero;
+
+      rtu_box_lzc #(.LOG(5)) u_lzc (
+        .value ({sum_reg, 4'd0}),
+        .count (lead_zeros),
+        .zero  (sum_zero)
+      );
+
+      wire [27:0] normal = sum_reg << lead_zeros;
+      wire        inexact = |normal[11:0];
+      wire [16:0] sig_up = {1'b0, normal[27:12]} + {16'd0, inexact};
+      wire [11:0] exp_down = {4'd0, align_exp[8 * a +: 8]} - {7'd0, lead_zeros} - {4'd0, align_extent[8 * a +: 8]} + 12'd1;
+      wire [15:0] mag_up_sig = sig_up[16] ? 16'h8000 : sig_up[15:0];
+      wire [11:0] mag_up_exp = exp_down + {11'd0, sig_up[16]};
+      wire        negative = align_sign[a];
+
+      assign next_normal_sign[a] = negative;
+      assign next_normal_zero[a] = sum_zero;
+      assign next_normal_lo_sig[16 * a +: 16] = negative ? mag_up_sig : normal[27:12];
+      assign next_normal_lo_exp[12 * a +: 12] = negative ? mag_up_exp : exp_down;
+      assign next_normal_hi_sig[16 * a +: 16] = negative ? normal[27:12] : mag_up_sig;
+      assign next_normal_hi_exp[12 * a +: 12] = negative ? exp_down : mag_up_exp;
+
+      // stage 3: lo planes take o'hi, hi planes take o'lo
+      wire [15:0] lo_sig = normal_hi_sig[16 * a +: 16];
+      wire [11:0] lo_exp = normal_hi_exp[12 * a +: 12];
+      wire [15:0] hi_sig = normal_lo_sig[16 * a +: 16];
+      wire [11:0] hi_exp = normal_lo_exp[12 * a +: 12];
+      wire        zero = normal_zero[a];
+
+      rtu_box_origin_fix u_lo_fix (
+        .sig  (lo_sig),
+        .exp  (lo_exp),
+        .zero (zero),
+        .fix  (next_lo_fix[41 * a +: 41])
+      );
+
+      rtu_box_origin_fix u_hi_fix (
+        .sig  (hi_sig),
+        .exp  (hi_exp),
+        .zero (zero),
+        .fix  (next_hi_fix[41 * a +: 41])
+      );
+
+      // From 2^24 up a plane value is below half an ulp of o', so the rounded
+      // distance is -o' itself, or for a hi plane its neighbour toward zero.
+      assign next_lo_large[a] = ~lo_exp[11] & (lo_exp > 12'd23) & ~zero;
+      assign next_hi_large[a] = ~hi_exp[11] & (hi_exp > 12'd23) & ~zero;
+
+      wire        power = (hi_sig == 16'h8000);
+      wire [16:0] sig_inc = {1'b0, hi_sig} + 17'd1;
+      wire [15:0] sig_dec = hi_sig - 16'd1;
+
+      assign next_far_sig[16 * a +: 16] = normal_sign[a] ? (sig_inc[16] ? 16'h8000 : sig_inc[15:0]) : (power ? 16'hFFFF : sig_dec);
+      assign next_far_exp[12 * a +: 12] = normal_sign[a] ? (hi_exp + {11'd0, sig_inc[16]}) : (hi_exp - {11'd0, power});
+
+      // r' = rcp x 2^(e-127), cut and rounded up to 16 bits
+      wire [31:0] r = normal_recip[32 * a +: 32];
+      wire [7:0]  r_exp = r[30:23];
+      wire [16:0] r_up = {2'b01, r[22:8]} + {16'd0, |r[7:0]};
+      wire [11:0] r_exp_down = {4'd0, r_exp} + {4'd0, normal_extent[8 * a +: 8]} - 12'd254;
+
+      assign next_recip_inf[a] = (r_exp == 8'hFF) & (r[22:0] == 23'd0);
+      assign next_recip_zero[a] = (r_exp == 8'd0);
+      assign next_recip_up_sig[16 * a +: 16] = r_up[16] ? 16'h8000 : r_up[15:0];
+      assign next_recip_down_exp[12 * a +: 12] = r_exp_down;
+      assign next_recip_up_exp[12 * a +: 12] = r_exp_down + {11'd0, r_up[16]};
+      assign next_no_cull[a] = normal_special[a] | ((r_exp == 8'hFF) & (r[22:0] != 23'd0));
+
+    end
+  endgenerate
+
+  // ray interval: RD_Q(tmin), RU_Q(tmax)
+  wire [23:0] next_tmin_key;
+  wire [23:0] next_tmax_key;
+  wire        tmin_nan;
+  wire        tmax_nan;
+
+  rtu_box_interval_key #(.ROUND_UP(0)) u_tmin_key (
+    .value (normal_tmin),
+    .key   (next_tmin_key),
+    .nan   (tmin_nan)
+  );
+
+  rtu_box_interval_key #(.ROUND_UP(1)) u_tmax_key (
+    .value (normal_tmax),
+    .key   (next_tmax_key),
+    .nan   (tmax_nan)
+  );
+
+  // stage registers
+  always @(posedge align_clk) begin
+    align_sum <= next_align_sum;
+    align_sign <= next_align_sign;
+    align_exp <= next_align_exp;
+    align_special <= next_align_special;
+    align_extent <= extent;
+    align_recip <= recip;
+    align_tmin <= tmin;
+    align_tmax <= tmax;
+  end
+
+  always @(posedge normal_clk) begin
+    normal_sign <= next_normal_sign;
+    normal_zero <= next_normal_zero;
+    normal_lo_sig <= next_normal_lo_sig;
+    normal_lo_exp <= next_normal_lo_exp;
+    normal_hi_sig <= next_normal_hi_sig;
+    normal_hi_exp <= next_normal_hi_exp;
+    normal_extent <= align_extent;
+    normal_recip <= align_recip;
+    normal_special <= align_special;
+    normal_tmin <= align_tmin;
+    normal_tmax <= align_tmax;
+  end
+
+  always @(posedge frame_clk) begin
+    origin_sign <= normal_sign;
+    origin_zero <= normal_zero;
+    lo_origin_large <= next_lo_large;
+    lo_origin_sig <= normal_hi_sig;
+    lo_origin_exp <= normal_hi_exp;
+    lo_origin_fix <= next_lo_fix;
+    hi_origin_large <= next_hi_large;
+    hi_origin_sig <= normal_lo_sig;
+    hi_origin_exp <= normal_lo_exp;
+    hi_origin_fix <= next_hi_fix;
+    hi_far_sig <= next_far_sig;
+    hi_far_exp <= next_far_exp;
+    recip_sign <= {normal_recip[95], normal_recip[63], normal_recip[31]};
+    recip_inf <= next_recip_inf;
+    recip_zero <= next_recip_zero;
+    recip_down_sig <= {1'b1, normal_recip[86:72], 1'b1, normal_recip[54:40], 1'b1, normal_recip[22:8]};
+    recip_down_exp <= next_recip_down_exp;
+    recip_up_sig <= next_recip_up_sig;
+    recip_up_exp <= next_recip_up_exp;
+    no_cull <= next_no_cull;
+    tmin_key <= next_tmin_key;
+    tmax_key <= next_tmax_key;
+    ray_pass <= ~tmin_nan & ~tmax_nan & (next_tmin_key <= next_tmax_key);
+  end
+
+endmodule

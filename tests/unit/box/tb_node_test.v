@@ -1,0 +1,170 @@
+// Unit testbench of rtu_node_test against the model's vectors
+`timescale 1ns / 1ps
+module tb_node_test;
+
+  parameter MAX_VECTORS = 65536;
+
+  // one vector: node, origin, rcp, tmin, tmax, count, format error, entries
+  localparam WIDTH = 1000;
+
+  reg clk = 1'b0;
+  reg rst = 1'b1;
+
+  always #0.5 clk = ~clk;
+
+  reg [WIDTH - 1:0] vector [0:MAX_VECTORS - 1];
+  integer total;
+
+  reg          in_valid;
+  reg [511:0]  in_node;
+  reg [95:0]   in_origin;
+  reg [95:0]   in_rcp;
+  reg [31:0]   in_tmin;
+  reg [31:0]   in_tmax;
+  reg [63:0]   in_tag;
+
+  wire         out_valid;
+  wire [63:0]  out_tag;
+  wire [3:0]   out_count;
+  wire [223:0] out_entry;
+  wire         out_format_error;
+
+  rtu_node_test #(.TAG_WIDTH(64), .BOX_TESTERS(4)) dut (
+    .clk              (clk),
+    .rst              (rst),
+    .test_en          (1'b0),
+    .in_valid         (in_valid),
+    .in_node          (in_node),
+    .in_origin        (in_origin),
+    .in_rcp           (in_rcp),
+    .in_tmin          (in_tmin),
+    .in_tmax          (in_tmax),
+    .in_tag           (in_tag),
+    .out_valid        (out_valid),
+    .out_tag          (out_tag),
+    .out_count        (out_count),
+    .out_entry        (out_entry),
+    .out_format_error (out_format_error)
+  );
+
+  // issue log: the cycle of every issue, to check the latency
+  reg [63:0] cycle;
+  reg [63:0] issue_cycle [0:2 * MAX_VECTORS - 1];
+  integer issued;
+  integer checked;
+  integer errors;
+  integer hits;
+  integer expected_count;
+  integer index;
+  integer pass_count;
+  reg [WIDTH - 1:0] wanted;
+  reg [WIDTH - 1:0] stimulus;
+
+  always @(posedge clk) begin
+    if (rst)
+      cycle <= 64'd0;
+    else
+      cycle <= cycle + 64'd1;
+  end
+
+  // checker
+  always @(posedge clk) begin
+    if (!rst && out_valid) begin
+      if (^{out_tag, out_count, out_entry, out_format_error} === 1'bx) begin
+        errors = errors + 1;
+        $display("UNKNOWN output: tag %h count %h error %b", out_tag, out_count, out_format_error);
+      end
+      index = out_tag[31:0];
+      wanted = vector[index];
+      expected_count = wanted[231:228];
+      if (cycle != issue_cycle[out_tag[47:32] * MAX_VECTORS + index] + 64'd9) begin
+        errors = errors + 1;
+        $display("LATENCY vector %0d issued %0d out %0d", index, issue_cycle[out_tag[47:32] * MAX_VECTORS + index], cycle);
+      end
+      if (out_count !== wanted[231:228] || out_format_error !== wanted[224] || out_entry !== wanted[223:0]) begin
+        errors = errors + 1;
+        if (errors < 20)
+          $display("MISMATCH vector %0d pass %0d: count %0d/%0d ferr %0d/%0d\n  got  %h\n  want %h", index, out_tag[47:32], out_count, expected_count, out_format_error, wanted[224], out_entry, wanted[223:0]);
+      end
+      hits = hits + expected_count;
+      checked = checked + 1;
+    end
+  end
+
+  // Inputs change at the falling edge, so the design samples them cleanly at
+  // the next rising edge in every simulator.
+  task issue(input integer number, input integer pass);
+    begin
+      stimulus = vector[number];
+      in_valid = 1'b1;
+      in_node = stimulus[999:488];
+      in_origin = stimulus[487:392];
+      in_rcp = stimulus[391:296];
+      in_tmin = stimulus[295:264];
+      in_tmax = stimulus[263:232];
+      in_tag = {16'd0, pass[15:0], number[31:0]};
+      issue_cycle[pass * MAX_VECTORS + number] = cycle;
+      issued = issued + 1;
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_node = {512{1'bx}};
+      in_origin = {96{1'bx}};
+      in_rcp = {96{1'bx}};
+      in_tmin = 32'bx;
+      in_tmax = 32'bx;
+      in_tag = 64'bx;
+    end
+  endtask
+
+  integer seed;
+  integer gap;
+
+  reg [1023:0] path;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path) || !$value$plusargs("count=%d", total)) begin
+      $display("FAIL: give +vectors=FILE and +count=N");
+      $fatal(1, "no vectors");
+    end
+    if (total < 1 || total > MAX_VECTORS) begin
+      $display("FAIL: count %0d out of range", total);
+      $fatal(1, "bad count");
+    end
+    $readmemh(path, vector, 0, total - 1);
+    issued = 0;
+    checked = 0;
+    errors = 0;
+    hits = 0;
+    seed = 1;
+    in_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+
+    // pass 0: a node every second cycle
+    for (pass_count = 0; pass_count < total; pass_count = pass_count + 1) begin
+      issue(pass_count, 0);
+      @(negedge clk);
+    end
+
+    // pass 1: random gaps of 1 to 4 idle cycles
+    for (pass_count = 0; pass_count < total; pass_count = pass_count + 1) begin
+      issue(pass_count, 1);
+      gap = 1 + ($random(seed) & 3);
+      repeat (gap) @(negedge clk);
+    end
+
+    repeat (12) @(negedge clk);
+    if (checked != 2 * total)
+      errors = errors + 1;
+    $display("node test: %0d vectors, %0d results checked, %0d entries, %0d errors", total, checked, hits, errors);
+    if (errors == 0 && total > 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $display("FAIL");
+      $fatal(1, "node test failed");
+    end
+  end
+
+endmodule
