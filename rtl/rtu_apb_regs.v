@@ -1,8 +1,9 @@
 // APB3 register file in apb_clk. Writes to NODE_BASE, PRIM_BASE, FLUSH and ERROR cross to core_clk one
 // at a time over a four-phase request/acknowledge channel, and a write ends once the core has acted on
-// it. The core copies the held word, which has no reset, only after seeing the request low and then
-// high, so a reset of either side can cut a handshake short but never delivers an unwritten value.
-// After a core reset cfg_ready stays low while we replay both bases from our own copies.
+// it (for a flush, once the flush has completed). The core copies the held word, which has no reset,
+// only after seeing the request low and then high, so a reset of either side can cut a handshake short
+// but never delivers an unwritten value. After a core reset cfg_ready stays low while we replay both
+// bases from our own copies.
 module rtu_apb_regs (
   input         apb_clk,
   input         apb_rst,
@@ -207,22 +208,30 @@ module rtu_apb_regs (
   );
 
   // armed records that the request was seen low since the last capture. An acknowledge is given
-  // only if the request stayed high from capture to execution, so it always answers the request
-  // that is up now and never one that an APB reset withdrew.
+  // only if the request stayed high from capture to answer, so it always answers the request that
+  // is up now and never one that an APB reset withdrew.
   reg  flush_q;
+  reg  flushing;
   wire capture = req_sync & armed & ~pending;
   wire blocked = (cmd_kind == KIND_FLUSH) & cmd_data[0] & flush_q;
   wire execute = pending & ~blocked;
+  wire start_flush = execute & (cmd_kind == KIND_FLUSH) & cmd_data[0];
+
+  // A flush is answered one cycle after it has completed, not when it starts. The status copy
+  // then shows FLUSH at 0 before the write ends, whatever the ratio of the two clocks.
+  wire answer = (execute & ~start_flush) | (flushing & ~flush_q);
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       armed <= 1'b1;
       pending <= 1'b0;
+      flushing <= 1'b0;
       ack <= 1'b0;
     end else begin
       armed <= ~capture & (armed | ~req_sync);
       pending <= capture | (pending & ~execute);
-      ack <= req_sync & (ack | (execute & ~armed));
+      flushing <= ~capture & (start_flush | (flushing & flush_q));
+      ack <= req_sync & (ack | (answer & ~armed));
     end
   end
 
@@ -242,7 +251,6 @@ module rtu_apb_regs (
   // Configuration in core_clk
   wire take_node = execute & (cmd_kind == KIND_NODE);
   wire take_prim = execute & (cmd_kind == KIND_PRIM);
-  wire take_flush = execute & (cmd_kind == KIND_FLUSH) & cmd_data[0];
   wire take_clear = execute & (cmd_kind == KIND_CLEAR);
   reg  [31:0] cfg_node_q;
   reg  [31:0] cfg_prim_q;
@@ -287,7 +295,7 @@ module rtu_apb_regs (
       node_loaded <= node_loaded | take_node;
       prim_loaded <= prim_loaded | take_prim;
       ready_q <= node_loaded & prim_loaded;
-      flush_q <= take_flush | (flush_q & ~flush_done);
+      flush_q <= start_flush | (flush_q & ~flush_done);
       error_q[0] <= (error_q[0] & ~(take_clear & cmd_data[0])) | err_overflow;
       error_q[1] <= (error_q[1] & ~(take_clear & cmd_data[1])) | err_format;
     end

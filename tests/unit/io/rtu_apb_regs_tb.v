@@ -402,6 +402,9 @@ module rtu_apb_regs_tb;
       @(negedge core_clk);
       err_overflow = 1'b0;
       err_format = 1'b0;
+
+      // A falling core_clk edge can meet a rising apb_clk edge, and the next access must not start there
+      #1;
     end
   endtask
 
@@ -499,19 +502,20 @@ module rtu_apb_regs_tb;
       $display("TEST flush");
       count_before = flush_count;
       flush_auto = 1'b0;
-      apb_write(ADDR_FLUSH, 32'h1);
-      if (flush_count != count_before + 1 || !flush_req)
-        fail("flush not started when the FLUSH write ended");
-      apb_expect(ADDR_FLUSH, 32'd1);
-      flush_auto = 1'b1;
-      i = 0;
-      last_rdata = 32'd1;
-      while (last_rdata != 32'd0 && i < 50) begin
-        apb_read(ADDR_FLUSH);
-        i = i + 1;
-      end
-      if (last_rdata != 32'd0)
-        fail("FLUSH never read 0 again");
+      fork
+        apb_write(ADDR_FLUSH, 32'h1);
+        begin
+          core_idle(60);
+          if (flush_count != count_before + 1 || !flush_req)
+            fail("flush not started by the FLUSH write");
+          if (!psel)
+            fail("FLUSH write ended while its flush was in progress");
+          flush_auto = 1'b1;
+        end
+      join
+      if (flush_req)
+        fail("FLUSH write ended before its flush completed");
+      apb_expect(ADDR_FLUSH, 32'd0);
       if (flush_count != count_before + 1)
         fail("a FLUSH write did not give exactly one flush");
 
@@ -521,25 +525,11 @@ module rtu_apb_regs_tb;
       if (flush_count != count_before + 1 || flush_req)
         fail("a FLUSH write of 0 started a flush");
 
-      // Back-to-back flushes: the second waits for the first
-      flush_auto = 1'b0;
+      // Back-to-back writes give one flush each
       apb_write(ADDR_FLUSH, 32'h1);
-      fork
-        apb_write(ADDR_FLUSH, 32'h1);
-        begin
-          core_idle(60);
-          if (flush_count != count_before + 2)
-            fail("second flush started before the first completed");
-          if (!psel)
-            fail("second FLUSH write ended while the first flush was in progress");
-          flush_auto = 1'b1;
-        end
-      join
+      apb_write(ADDR_FLUSH, 32'h1);
       if (flush_count != count_before + 3)
-        fail("second FLUSH write ended before its own flush started");
-      core_idle(40);
-      if (flush_req)
-        fail("flush still in progress");
+        fail("two FLUSH writes in a row did not give two flushes");
       apb_expect(ADDR_FLUSH, 32'd0);
     end
   endtask
@@ -573,6 +563,37 @@ module rtu_apb_regs_tb;
       apb_expect(ADDR_ERROR, 32'd1);
       apb_write(ADDR_ERROR, 32'h3);
       apb_expect(ADDR_ERROR, 32'd0);
+    end
+  endtask
+
+  // The access right after a crossing write sees it taken, also right after an APB reset
+  task test_ordering;
+    begin
+      $display("TEST ordering");
+      for (round = 0; round < 12; round = round + 1) begin
+        error_pulse(1'b1, 1'b1);
+        core_idle(1);
+        apb_idle(4);
+        if (round % 3 == 2)
+          apb_reset_pulse(8);
+        apb_write(ADDR_ERROR, 32'h1);
+        apb_expect(ADDR_ERROR, 32'd2);
+        apb_write(ADDR_ERROR, 32'h2);
+        apb_expect(ADDR_ERROR, 32'd0);
+
+        flush_extra = round % 4 == 0 ? 20 : 0;
+        apb_write(ADDR_FLUSH, 32'h1);
+        apb_expect(ADDR_FLUSH, 32'd0);
+
+        value = random_value(0);
+        apb_write(round % 2 ? ADDR_PRIM : ADDR_NODE, value);
+        if (round % 2)
+          check32("cfg_prim_base when its write ended", cfg_prim_base, value);
+        else
+          check32("cfg_node_base when its write ended", cfg_node_base, value);
+        apb_expect(round % 2 ? ADDR_PRIM : ADDR_NODE, value);
+      end
+      flush_extra = 0;
     end
   endtask
 
@@ -648,12 +669,22 @@ module rtu_apb_regs_tb;
         fail("flush never completed after the APB reset");
       apb_expect(ADDR_FLUSH, 32'd0);
 
-      // A FLUSH write waiting behind a flush is cut off by the reset, and a new one starts in the
-      // first cycle after it: the new write must end only when its own flush has started
+      // A FLUSH write is cut off by a reset during its flush, a second one by a reset while it
+      // waits behind that flush, and a third starts in the first cycle after. The third must end
+      // only when its own flush, after the other two, has completed.
       count_before = flush_count;
       flush_auto = 1'b0;
-      flush_extra = 60;
-      apb_write(ADDR_FLUSH, 32'h1);
+      fork
+        apb_write(ADDR_FLUSH, 32'h1);
+        begin
+          wait (flush_req);
+          apb_idle(2);
+          abort_request = 1'b1;
+          apb_reset_pulse(8);
+          abort_request = 1'b0;
+        end
+      join
+      apb_expect_late(ADDR_FLUSH, 32'd1);
       fork
         apb_write(ADDR_FLUSH, 32'h1);
         begin
@@ -668,15 +699,16 @@ module rtu_apb_regs_tb;
         apb_write(ADDR_FLUSH, 32'h1);
         begin
           core_idle(40);
+          if (!psel)
+            fail("a FLUSH write ended while an earlier flush was in progress");
           flush_auto = 1'b1;
         end
       join
       if (flush_count != count_before + 3)
-        fail("a FLUSH write after an APB reset ended before its own flush started");
-      flush_extra = 0;
-      core_idle(100);
+        fail("a FLUSH write after an APB reset ended before its own flush");
       if (flush_req)
-        fail("flush never completed");
+        fail("a FLUSH write after an APB reset ended before its flush completed");
+      apb_expect(ADDR_FLUSH, 32'd0);
     end
   endtask
 
@@ -733,15 +765,30 @@ module rtu_apb_regs_tb;
         check32("cfg_prim_base after a reset during a write", cfg_prim_base, model_prim);
       end
 
-      // A flush in progress counts as complete
+      // A flush in progress ends at a core reset. Its write is still waiting, so the core takes it
+      // again after the reset and the write ends when that second flush has completed.
+      count_before = flush_count;
       flush_auto = 1'b0;
-      apb_write(ADDR_FLUSH, 32'h1);
-      core_reset_pulse(8);
-      if (flush_req)
-        fail("flush_req high after a core reset");
-      apb_idle(4);
+      fork
+        apb_write(ADDR_FLUSH, 32'h1);
+        begin
+          wait (flush_req);
+          core_idle(4);
+          core_rst_n <= 1'b0;
+          core_idle(4);
+          if (flush_req)
+            fail("flush_req high in a core reset");
+          core_idle(4);
+          core_rst_n <= 1'b1;
+          core_idle(20);
+          if (!psel)
+            fail("a FLUSH write ended without a flush after the core reset");
+          flush_auto = 1'b1;
+        end
+      join
+      if (flush_count != count_before + 2)
+        fail("a FLUSH write across a core reset did not flush again after it");
       apb_expect(ADDR_FLUSH, 32'd0);
-      flush_auto = 1'b1;
       count_before = flush_count;
       apb_write(ADDR_FLUSH, 32'h1);
       if (flush_count != count_before + 1)
@@ -818,6 +865,7 @@ module rtu_apb_regs_tb;
     test_write_read;
     test_flush;
     test_errors;
+    test_ordering;
     test_apb_reset;
     test_core_reset;
     test_soak;

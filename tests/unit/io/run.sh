@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/rtl_io/unit"
+out="${OUT:-$root/build/unit/io}"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"
 cd "$root"
@@ -29,9 +29,11 @@ cells_files="tests/unit/io/rtu_io_cells_tb.v rtl/rtu_sync.v rtl/rtu_reset_sync.v
 apb_files="tests/unit/io/rtu_apb_regs_tb.v rtl/rtu_apb_regs.v rtl/rtu_sync.v rtl/rtu_reset_sync.v rtl/rtu_clock_gate.v"
 
 # Clock periods and offsets in ps, chosen so that the phase of the two clocks drifts through every
-# alignment. The last set runs core_clk slower than apb_clk, so that the handshake is shown not to
-# rely on the clock ratio.
-clock_sets="1111:5003:0:1 1111:4997:333:2 1111:5000:777:3 1109:5011:50:4 1113:4989:901:5 1111:5021:555:6 20011:5003:123:7"
+# alignment. The last four sets run core_clk at 3, 7, 10 and 20 ns, so that the handshake and the
+# order of a write against the next access are shown not to rely on the clock ratio. The 3, 7 and
+# 10 ns sets put some rising edges of both clocks at the same instant.
+clock_sets="1111:5003:0:1 1111:4997:333:2 1111:5000:777:3 1109:5011:50:4 1113:4989:901:5 1111:5021:555:6
+  3000:5000:999:8 7000:5000:3999:9 10000:5000:2499:10 20011:5003:123:7"
 
 failed=0
 
