@@ -282,7 +282,7 @@ module paju_rtu (
   wire [511:0] fill_data;
   wire         request_valid;
   wire [3:0]   request_entry;
-  wire [31:0]  request_addr;
+  wire [30:0]  request_index;
   wire         request_taken;
   wire [15:0]  node_owed;
 
@@ -311,7 +311,7 @@ module paju_rtu (
     .fill_data     (fill_data),
     .request_valid (request_valid),
     .request_entry (request_entry),
-    .request_addr  (request_addr),
+    .request_index (request_index),
     .request_taken (request_taken),
     .owed          (node_owed),
     .flush_req     (flush_req),
@@ -338,7 +338,8 @@ module paju_rtu (
     .fetch_rsp_id    (fetch_rsp_id),
     .node_valid      (request_valid),
     .node_entry      (request_entry),
-    .node_addr       (request_addr),
+    .node_index      (request_index),
+    .node_base       (cfg_node_base),
     .node_taken      (request_taken),
     .node_owed       (node_owed),
     .prim_base       (cfg_prim_base),

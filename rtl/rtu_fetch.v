@@ -21,7 +21,8 @@ module rtu_fetch (
   // node requests
   input          node_valid,
   input  [3:0]   node_entry,
-  input  [31:0]  node_addr,
+  input  [30:0]  node_index,
+  input  [31:0]  node_base,
   output         node_taken,
   output [15:0]  node_owed,
 
@@ -116,12 +117,13 @@ module rtu_fetch (
   wire take_prim = (|prim_ready) & (~node_valid | turn);
   wire prim_pick = ~prim_ready[0];
   wire take_node = load & ~take_prim;
-  wire [31:0] prim_addr;
+  wire [31:0] request_addr;
 
-  rtu_add32 u_prim_add (
-    .a   (prim_base),
-    .b   ({prim_index[prim_pick], 1'b0}),
-    .sum (prim_addr)
+  // node block at NODE_BASE + index, primitive block at PRIM_BASE + 2 x index
+  rtu_add32 u_request_add (
+    .a   (take_prim ? prim_base : node_base),
+    .b   (take_prim ? {prim_index[prim_pick], 1'b0} : {1'b0, node_index}),
+    .sum (request_addr)
   );
 
   always @(posedge clk) begin
@@ -136,7 +138,7 @@ module rtu_fetch (
       rsp_ready_q <= 1'b1;
     end
     if (load) begin
-      req_addr_q <= take_prim ? prim_addr : node_addr;
+      req_addr_q <= request_addr;
       req_id_q <= take_prim ? {1'b1, prim_slot[prim_pick]} : {3'b000, node_entry};
     end
   end

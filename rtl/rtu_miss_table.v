@@ -8,7 +8,7 @@ module rtu_miss_table (
   input         test_en,
 
   // lookup check, cycle 3
-  input  [31:0] check_addr,
+  input  [30:0] check_index,
   output        check_filling,
   output        check_open,
   output [3:0]  check_open_entry,
@@ -24,7 +24,7 @@ module rtu_miss_table (
   input  [3:0]  fill_entry,
   output        fill_live,
   output        fill_stale,
-  output [31:0] fill_addr,
+  output [30:0] fill_index,
   output [1:0]  fill_pinned,
   input         fill_wrote,
   input         fill_way,
@@ -35,7 +35,7 @@ module rtu_miss_table (
   // request to the fetch unit
   output        request_valid,
   output [3:0]  request_entry,
-  output [31:0] request_addr,
+  output [30:0] request_index,
   input         request_taken,
 
   input  [15:0] owed,
@@ -52,7 +52,7 @@ module rtu_miss_table (
   wire [15:0] wrote;
   wire [15:0] way;
   wire [6:0]  waiters [0:15];
-  wire [31:0] addr [0:15];
+  wire [30:0] index [0:15];
 
   wire [15:0] open;
   wire [15:0] free;
@@ -60,15 +60,15 @@ module rtu_miss_table (
   wire [15:0] pin0;
   wire [15:0] pin1;
 
-  wire [5:0] fill_set = addr[fill_entry][5:0];
+  wire [5:0] fill_set = index[fill_entry][5:0];
 
   genvar e;
   generate
     for (e = 0; e < 16; e = e + 1) begin : g_entry
-      assign open[e] = ((state[e] == REQUEST) | (state[e] == OWED)) & ~stale[e] & (addr[e] == check_addr);
+      assign open[e] = ((state[e] == REQUEST) | (state[e] == OWED)) & ~stale[e] & (index[e] == check_index);
       assign free[e] = (state[e] == FREE) & ~owed[e];
       assign pending[e] = (state[e] == REQUEST);
-      wire holds = (state[e] == REPLAY) & wrote[e] & (waiters[e] != 7'd0) & (addr[e][5:0] == fill_set);
+      wire holds = (state[e] == REPLAY) & wrote[e] & (waiters[e] != 7'd0) & (index[e][5:0] == fill_set);
       assign pin0[e] = holds & ~way[e];
       assign pin1[e] = holds & way[e];
     end
@@ -93,7 +93,7 @@ module rtu_miss_table (
 
   assign fill_live = fill_valid & (state[fill_entry] == OWED);
   assign fill_stale = stale[fill_entry];
-  assign fill_addr = addr[fill_entry];
+  assign fill_index = index[fill_entry];
   assign fill_pinned = {|pin1, |pin0};
 
   assign wake_valid = fill_live;
@@ -101,7 +101,7 @@ module rtu_miss_table (
 
   assign request_valid = |pending;
   assign request_entry = lowest(pending);
-  assign request_addr = addr[request_entry];
+  assign request_index = index[request_entry];
 
   wire [3:0] alloc_entry = check_free_entry;
   wire [3:0] join_entry = check_open_entry;
@@ -114,9 +114,9 @@ module rtu_miss_table (
       wire fill_here = fill_live & (fill_entry == e);
       wire take_here = request_taken & (request_entry == e);
 
-      // address, written only by the allocation
+      // block index, written only by the allocation
       wire gclk;
-      reg [31:0] addr_q;
+      reg [30:0] index_q;
 
       rtu_clock_gate u_gate (
         .clk     (clk),
@@ -126,10 +126,10 @@ module rtu_miss_table (
       );
 
       always @(posedge gclk) begin
-        addr_q <= check_addr;
+        index_q <= check_index;
       end
 
-      assign addr[e] = addr_q;
+      assign index[e] = index_q;
 
       reg [1:0] state_q;
       reg       stale_q;

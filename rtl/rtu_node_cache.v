@@ -1,7 +1,9 @@
 // Node cache: 64 sets of two ways of 64-byte node blocks, tags in two macros, data in four, valid
-// and LRU bits in flops. A lookup reads tags and data in cycle 2 and compares and selects the way in
-// cycle 3, where a miss goes to the miss table. A fill writes the victim way in the cycle after its
-// return is registered and takes the macros from any lookup in that cycle, which is then replayed.
+// and LRU bits in flops. Blocks are tagged by node index, so that a lookup needs no add before its
+// tag read, and a change of NODE_BASE invalidates the cache like a flush. A lookup reads tags and
+// data in cycle 2 and compares and selects the way in cycle 3, where a miss goes to the miss table.
+// A fill writes the victim way in the cycle after its return is registered and takes the macros
+// from any lookup in that cycle, which is then replayed.
 module rtu_node_cache (
   input          clk,
   input          rst,
@@ -39,7 +41,7 @@ module rtu_node_cache (
   // request to the fetch unit
   output         request_valid,
   output [3:0]   request_entry,
-  output [31:0]  request_addr,
+  output [30:0]  request_index,
   input          request_taken,
   input  [15:0]  owed,
 
@@ -53,34 +55,30 @@ module rtu_node_cache (
   localparam [2:0] LOOKUP_WAIT   = 3'd3;
   localparam [2:0] LOOKUP_RETRY  = 3'd4;
 
-  // flush
-  reg  flush_done_q;
-  wire flush = flush_req & ~flush_done_q;
+  // flush, requested through the register file or by a new node base
+  reg  [31:0] base_q;
+  reg         flush_done_q;
+  wire        flush_taken = flush_req & ~flush_done_q;
+  wire        flush = flush_taken | (base_q != node_base);
 
   always @(posedge clk) begin
     if (rst) begin
       flush_done_q <= 1'b0;
+      base_q <= 32'd0;
     end else begin
-      flush_done_q <= flush;
+      flush_done_q <= flush_taken;
+      base_q <= node_base;
     end
   end
 
   assign flush_done = flush_done_q;
 
-  // lookup address, cycle 2
-  wire [31:0] lookup_addr;
-
-  rtu_add32 u_lookup_add (
-    .a   (node_base),
-    .b   ({1'b0, lookup_index}),
-    .sum (lookup_addr)
-  );
-
-  wire [5:0]  lookup_set = lookup_addr[5:0];
+  // lookup, cycle 2
+  wire [5:0]  lookup_set = lookup_index[5:0];
 
   reg         check_valid_q;
   reg         check_cancel_q;
-  reg  [31:0] check_addr_q;
+  reg  [30:0] check_index_q;
   reg  [5:0]  check_slot_q;
   reg         check_owes_q;
   reg  [3:0]  check_entry_q;
@@ -93,7 +91,7 @@ module rtu_node_cache (
       check_valid_q <= lookup_valid;
     end
     check_cancel_q <= fill_valid;
-    check_addr_q <= lookup_addr;
+    check_index_q <= lookup_index;
     check_slot_q <= lookup_slot;
     check_owes_q <= lookup_owes;
     check_entry_q <= lookup_entry;
@@ -108,9 +106,9 @@ module rtu_node_cache (
   // victim of a fill
   wire        fill_live;
   wire        fill_stale;
-  wire [31:0] fill_addr;
+  wire [30:0] fill_index;
   wire [1:0]  fill_pinned;
-  wire [5:0]  fill_set = fill_addr[5:0];
+  wire [5:0]  fill_set = fill_index[5:0];
   wire        prefer = ~valid0[fill_set] ? 1'b0 : (~valid1[fill_set] ? 1'b1 : lru[fill_set]);
   wire        fill_way = fill_pinned[prefer] ? ~prefer : prefer;
   wire        fill_write = fill_live & ~fill_stale & ~(&fill_pinned);
@@ -119,7 +117,7 @@ module rtu_node_cache (
   wire [5:0]   macro_addr = fill_valid ? fill_set : lookup_set;
   wire         macro_read = lookup_valid & ~fill_valid;
   wire [1:0]   way_write = fill_write ? (fill_way ? 2'b10 : 2'b01) : 2'b00;
-  wire [27:0]  tag_word = {1'b0, 1'b1, fill_addr[31:6]};
+  wire [27:0]  tag_word = {3'b010, fill_index[30:6]};
   wire [27:0]  tag_rdata [0:1];
   wire [511:0] data_rdata [0:1];
 
@@ -156,9 +154,9 @@ module rtu_node_cache (
   endgenerate
 
   // compare and way select, cycle 3
-  wire [5:0] check_set = check_addr_q[5:0];
-  wire       hit0 = valid0[check_set] & (tag_rdata[0][25:0] == check_addr_q[31:6]);
-  wire       hit1 = valid1[check_set] & (tag_rdata[1][25:0] == check_addr_q[31:6]);
+  wire [5:0] check_set = check_index_q[5:0];
+  wire       hit0 = valid0[check_set] & (tag_rdata[0][24:0] == check_index_q[30:6]);
+  wire       hit1 = valid1[check_set] & (tag_rdata[1][24:0] == check_index_q[30:6]);
   wire       hit = ~check_cancel_q & (hit0 | hit1);
   wire       miss = ~check_cancel_q & ~hit;
 
@@ -199,7 +197,7 @@ module rtu_node_cache (
     .clk              (clk),
     .rst              (rst),
     .test_en          (test_en),
-    .check_addr       (check_addr_q),
+    .check_index      (check_index_q),
     .check_filling    (check_filling),
     .check_open       (check_open),
     .check_open_entry (check_open_entry),
@@ -213,7 +211,7 @@ module rtu_node_cache (
     .fill_entry       (fill_entry),
     .fill_live        (fill_live),
     .fill_stale       (fill_stale),
-    .fill_addr        (fill_addr),
+    .fill_index       (fill_index),
     .fill_pinned      (fill_pinned),
     .fill_wrote       (fill_write),
     .fill_way         (fill_way),
@@ -221,7 +219,7 @@ module rtu_node_cache (
     .wake_entry       (wake_entry),
     .request_valid    (request_valid),
     .request_entry    (request_entry),
-    .request_addr     (request_addr),
+    .request_index    (request_index),
     .request_taken    (request_taken),
     .owed             (owed),
     .flush            (flush)

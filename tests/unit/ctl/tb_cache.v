@@ -1,5 +1,6 @@
 // Node cache races: join, a lookup one cycle before and in the same cycle as a fill of its block,
-// three misses to one set with waiters still to replay, and a flush with a node fetch owed
+// three misses to one set with waiters still to replay, a flush with a node fetch owed, and a new
+// node base
 `timescale 1ps/1ps
 module tb_cache;
 
@@ -29,14 +30,16 @@ module tb_cache;
   wire [3:0]   wake_entry;
   wire         request_valid;
   wire [3:0]   request_entry;
-  wire [31:0]  request_addr;
+  reg  [31:0]  node_base = 32'h00001000;
+  wire [30:0]  request_index;
+  wire [31:0]  request_addr = node_base + request_index;
   wire         flush_done;
 
   rtu_node_cache dut (
     .clk           (clk),
     .rst           (rst),
     .test_en       (1'b0),
-    .node_base     (32'h00001000),
+    .node_base     (node_base),
     .lookup_valid  (lookup_valid),
     .lookup_index  (lookup_index),
     .lookup_slot   (lookup_slot),
@@ -57,7 +60,7 @@ module tb_cache;
     .fill_data     (fill_data),
     .request_valid (request_valid),
     .request_entry (request_entry),
-    .request_addr  (request_addr),
+    .request_index (request_index),
     .request_taken (request_taken),
     .owed          (16'd0),
     .flush_req     (flush_req),
@@ -96,7 +99,7 @@ module tb_cache;
 
   always @(posedge clk) begin
     for (s = 0; s < 64; s = s + 1)
-      if (dut.valid0[s] && dut.valid1[s] && (dut.g_way[0].u_tag.u_macro.mem[s][25:0] == dut.g_way[1].u_tag.u_macro.mem[s][25:0])) begin
+      if (dut.valid0[s] && dut.valid1[s] && (dut.g_way[0].u_tag.u_macro.mem[s][24:0] == dut.g_way[1].u_tag.u_macro.mem[s][24:0])) begin
         $display("FAIL: set %0d holds one block in both ways", s);
         failures = failures + 1;
       end
@@ -280,6 +283,24 @@ module tb_cache;
     fill(ew2);
     lookup(W, 5, 1, ew2, -1, 0);
     expect_hit(32'h1000 + W, "W after the new fetch");
+
+    // a new node base invalidates the cache, and the miss asks for the block at the new address
+    @(posedge clk);
+    #100;
+    node_base = 32'h00002000;
+    repeat (2) @(posedge clk);
+    lookup(W, 5, 0, 0, -1, 0);
+    expect(WAIT, "W after a new base");
+    ew = entry;
+    @(posedge clk);
+    #100;
+    if (sent_addr[ew] != 32'h2000 + W) begin
+      $display("FAIL: request after a new base at %h", sent_addr[ew]);
+      failures = failures + 1;
+    end
+    fill(ew);
+    lookup(W, 5, 1, ew, -1, 0);
+    expect_hit(32'h2000 + W, "W from the new base");
 
     repeat (4) @(posedge clk);
     if (failures == 0)

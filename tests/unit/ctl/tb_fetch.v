@@ -19,7 +19,7 @@ module tb_fetch;
   reg  [6:0]   fetch_rsp_id = 7'd0;
   reg          node_valid = 1'b0;
   reg  [3:0]   node_entry = 4'd0;
-  reg  [31:0]  node_addr = 32'd0;
+  reg  [30:0]  node_index = 31'd0;
   wire         node_taken;
   wire [15:0]  node_owed;
   reg          leaf_valid = 1'b0;
@@ -48,7 +48,8 @@ module tb_fetch;
     .fetch_rsp_id    (fetch_rsp_id),
     .node_valid      (node_valid),
     .node_entry      (node_entry),
-    .node_addr       (node_addr),
+    .node_index      (node_index),
+    .node_base       (32'h00004000),
     .node_taken      (node_taken),
     .node_owed       (node_owed),
     .prim_base       (32'h00008000),
@@ -141,15 +142,15 @@ module tb_fetch;
     // node entry 3 and the primitive block of slot 5 are requested and taken
     node_valid = 1'b1;
     node_entry = 4'd3;
-    node_addr = 32'h1234;
+    node_index = 31'h1234;
     @(posedge clk);
     while (!node_taken)
       @(posedge clk);
     #100;
     node_valid = 1'b0;
     take_request(id);
-    if (id != 7'd3)
-      fail("node request ID");
+    if ((id != 7'd3) || (fetch_req_addr != 32'h5234))
+      fail("node request");
     leaf_valid = 1'b1;
     leaf_slot = 6'd5;
     leaf_index = 31'd7;
