@@ -39,9 +39,9 @@ clock edge that ends the cycle.
      - Read of the word that holds the top entry, in its bank.
    * - 2
      - Stack, cache
-     - The top entry is selected from the word, the node address NODE_BASE +
-       index is formed, and both tags and all four data macros of its set are
-       read. The ray's A word is read. The entries below the top in the same
+     - The top entry is selected from the word, and both tags and all four
+       data macros of its set (index bits 5 to 0) are read. The ray's A word
+       is read. The entries below the top in the same
        word are kept in the visit table.
    * - 3
      - Cache
@@ -229,8 +229,16 @@ The cache holds 64 sets of two ways. The tags are in the macros. The valid bits
 (128) and one LRU bit per set are in flops, so a flush is one cycle and a lookup
 reads the valid bits of its set at once.
 
+Blocks are tagged by their node index rather than their address. The set is
+index bits 5 to 0, and the tag in bits [24:0] of the tag word is index bits 30 to
+6. The macro read can then start straight from the stack entry in cycle 2,
+whereas an add of NODE_BASE there would follow the stack macro's access time and
+does not fit in the cycle. The fetch unit adds NODE_BASE when it sends a request.
+A change of NODE_BASE flushes the cache (see Flush), so a tag always names the
+block at the current base.
+
 A lookup reads both tags and all four data macros of its set in cycle 2. In
-cycle 3 each way's tag is compared with address bits 31 to 6 and qualified by
+cycle 3 each way's tag is compared with index bits 30 to 6 and qualified by
 its valid bit, and the matching way's two 256-bit halves go to the box test. A
 hit makes the other way the LRU way.
 
@@ -321,7 +329,8 @@ Flush
 
 A flush takes one cycle. It clears every valid bit, marks every entry in the
 Owed state stale, and is acknowledged to the register file at the end of that
-cycle. A fill in the flush cycle leaves its way invalid. A stale return writes
+cycle. The core also flushes, without an acknowledge, in the cycle after it
+takes a NODE_BASE that differs from the one it held. A fill in the flush cycle leaves its way invalid. A stale return writes
 nothing into the cache, and its entry goes to the Replay state with no way
 excluded. Its waiters look up again, miss, and request the block under a new ID.
 Entries still in the Request state are not stale, because their request is sent

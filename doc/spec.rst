@@ -549,8 +549,9 @@ Node cache
 ==========
 
 The node cache holds 8 KB of node blocks in two ways of 64 sets of 64-byte
-blocks. A block address splits into the set, bits [5:0], and the tag, bits
-[31:6]. Each way has a tag macro and two data macros, the low and high halves of
+blocks. A node index splits into the set, bits [5:0], and the tag, bits
+[30:6], and the cache is flushed when NODE_BASE changes, so that a lookup needs
+no add before its tag read. Each way has a tag macro and two data macros, the low and high halves of
 the block. Valid bits are kept in flops so that a flush clears them in one cycle,
 and one LRU bit per set, also in flops, picks the victim. Primitive blocks are
 never cached.
@@ -625,8 +626,9 @@ output is registered. The macros have no write mask.
    * - Cache tags
      - fakeram7_64x28
      - 2
-     - One per way. Address is the set, and the word holds the 26-bit tag in
-       bits [25:0]. The valid bits are in flops.
+     - One per way. Address is the set (node index bits 5 to 0), and the word
+       holds index bits 30 to 6 as the tag in bits [24:0]. The valid bits are
+       in flops.
 
 The kit ships only a blackbox for the fakeram macros, so each of the three macro
 kinds has a behavioural model of our own in tb/, with the macro's name and pins.
