@@ -190,12 +190,16 @@ module rtu_tri_isect (
 
   // Window of 16 cycles; the phase rests at 15 while nothing is in flight
   reg  [3:0] phase;
+  reg  [4:0] tri_valid;
+  wire       idle;
   wire       window_end;
 
-  assign window_end = phase == 4'd15;
+  // A triangle in its fifth window is done after the compare at phase 3, so a
+  // new window may start early then rather than wait for phase 15.
+  assign idle       = (tri_valid[3:0] == 4'd0) & (~tri_valid[4] | (phase > 4'd3));
+  assign window_end = (phase == 4'd15) | idle;
 
   // Triangles in flight by age, the age counted in windows since issue
-  reg [4:0]  tri_valid;
   reg [4:0]  tri_slot;
   reg [4:0]  tri_last;
   reg [14:0] tri_index;
@@ -908,6 +912,6 @@ module rtu_tri_isect (
   assign res_slot         = head ? ray_slot_1 : ray_slot_0;
   assign res_ray_a        = head ? {tmax_1, ray_a_fixed_1} : {tmax_0, ray_a_fixed_0};
   assign res_ray_b        = head ? {hit_1, ray_b_fixed_1} : {hit_0, ray_b_fixed_0};
-  assign res_format_error = malformed[head];
+  assign res_format_error = res_valid & malformed[head];
 
 endmodule

@@ -103,8 +103,19 @@ module tb_tri_isect;
   integer first_result_cycle;
   integer last_result_cycle;
 
+  // Cycle of the last job transfer and of the first result offered after it
+  integer job_cycle;
+  integer offer_cycle;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (job_valid && job_ready) begin
+      job_cycle   = cycle;
+      offer_cycle = -1;
+    end
+    if (res_valid && offer_cycle < 0) begin
+      offer_cycle = cycle;
+    end
     if (res_valid && res_ready) begin
       if (checked >= job_count) begin
         errors = errors + 1;
@@ -285,7 +296,6 @@ module tb_tri_isect;
   endtask
 
   integer start_cycle;
-  integer job_cycle;
   integer latency;
 
   initial begin
@@ -345,12 +355,11 @@ module tb_tri_isect;
     reserve(job_buf);
     send_beat(job_buf, 1'b0, block[0]);
     send_beat(job_buf, 1'b1, block[0]);
-    job_cycle = cycle;
     send_job(job_buf, 0);
     while (checked == 0) begin
       step;
     end
-    latency = first_result_cycle - job_cycle - 1;
+    latency = offer_cycle - job_cycle;
 
     // Full blocks back to back: issue rate
     load("stream.txt");
@@ -358,7 +367,7 @@ module tb_tri_isect;
     start_cycle = cycle;
     run(0, 0);
     drain;
-    $display("FIGURE tri_job_latency_cycles %0d (one triangle, block in place, job to result)", latency);
+    $display("FIGURE tri_job_latency_cycles %0d (one triangle, block in place, from the job transfer to res_valid)", latency);
     $display("FIGURE tri_stream_cycles %0d for %0d jobs of 8 triangles (%0d.%02d cycles per triangle, first job's latency included)",
              last_result_cycle - start_cycle, job_count, (last_result_cycle - start_cycle) / (8 * job_count),
              ((last_result_cycle - start_cycle) * 100 / (8 * job_count)) % 100);
