@@ -8,6 +8,7 @@ module rtu_miss_table (
   input         test_en,
 
   // lookup check, cycle 3
+  input         check_valid,
   input  [30:0] check_index,
   output        check_filling,
   output        check_open,
@@ -114,13 +115,14 @@ module rtu_miss_table (
       wire fill_here = fill_live & (fill_entry == e);
       wire take_here = request_taken & (request_entry == e);
 
-      // block index, written only by the allocation
+      // block index, written into the entry that an allocation would take in every lookup cycle,
+      // so that the clock enable does not wait for the outcome; a free entry's index means nothing
       wire gclk;
       reg [30:0] index_q;
 
       rtu_clock_gate u_gate (
         .clk     (clk),
-        .enable  (alloc_here),
+        .enable  (check_valid & free[e] & (alloc_entry == e)),
         .test_en (test_en),
         .gclk    (gclk)
       );

@@ -197,6 +197,7 @@ module rtu_node_cache (
     .clk              (clk),
     .rst              (rst),
     .test_en          (test_en),
+    .check_valid      (check_valid_q),
     .check_index      (check_index_q),
     .check_filling    (check_filling),
     .check_open       (check_open),
