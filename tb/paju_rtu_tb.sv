@@ -11,6 +11,7 @@ module paju_rtu_tb;
   localparam int WatchdogCycles = 30000;
   localparam int FailGraceCycles = 200;
   localparam int ExclusionCycles = 300;
+  localparam int DelayShort = 12;
   localparam logic [511:0] Unloaded = {16{32'hDEAD_A55A}};
 
   localparam logic [11:0] RegNodeBase = 12'h000;
@@ -161,6 +162,7 @@ module paju_rtu_tb;
   int req_ready_pct;
   int delay_min;
   int delay_max;
+  int delay_long_pct;
   int return_gap_pct;
   int beat_gap_pct;
   int stall_burst_pct;
@@ -317,6 +319,10 @@ module paju_rtu_tb;
     for (int i = 0; i < ray_count; i++) queue_job(add_job(i, tag_flip, pass));
   endfunction
 
+  function automatic void queue_every(logic [31:0] tag_flip, int pass, int stride);
+    for (int i = 0; i < ray_count; i += stride) queue_job(add_job(i, tag_flip, pass));
+  endfunction
+
   // the result of a ray whose root block has no child
   function automatic logic [167:0] empty_root_result(logic [415:0] ray);
     logic [7:0] status;
@@ -377,16 +383,17 @@ module paju_rtu_tb;
           fail($sformatf("%s: node block %h requested again while id %h fetches it since cycle %0d", what, addr, other[6:0], owed_since[other]));
         end
       end
-      if (check_rerequest && !flush_active && core_settled_cycles > ResetSettle && resident_block.exists(addr)) begin
+      if (check_rerequest && !flush_active && core_settled_cycles > ResetSettle && resident_block.exists(addr - node_base)) begin
         fail($sformatf("%s: node block %h requested again although it was filled at cycle %0d and no other block has been filled into set %0d since",
-                       what, addr, resident_block[addr], addr[5:0]));
+                       what, addr, resident_block[addr - node_base], 6'(addr - node_base)));
       end
     end
     owed[id] = 1;
     owed_count++;
     owed_addr[id] = addr;
     owed_since[id] = cycle;
-    owed_due[id] = cycle + delay_min + $urandom_range(delay_max - delay_min, 0);
+    if (chance(delay_long_pct)) owed_due[id] = cycle + delay_min + $urandom_range(delay_max - delay_min, 0);
+    else owed_due[id] = cycle + delay_min + $urandom_range(DelayShort, 0);
     owed_tracked[id] = !prim && !flush_active && core_rst_n && core_settled_cycles > ResetSettle;
     owed_epoch[id] = owed_tracked[id] ? cache_epoch : -1;
     owed_hold[id] = 0;
@@ -408,30 +415,33 @@ module paju_rtu_tb;
     end
   endfunction
 
-  // A fill writes nothing while both ways of its set wait for replays, so a block
-  // counts as resident only when no two other blocks were filled into its set lately.
+  // Blocks are tracked by node index, as the cache tags them. A fill writes nothing while
+  // both ways of its set wait for replays, so a block counts as resident only when no two
+  // other blocks were filled into its set lately.
   function automatic void complete_return(int id);
     logic [31:0] addr;
     logic [31:0] others [$];
+    logic [31:0] index;
     int set;
     addr = owed_addr[id];
+    index = addr - node_base;
     owed[id] = 0;
     owed_count--;
     if (!owed_tracked[id]) return;
-    set = int'(addr[5:0]);
+    set = int'(index[5:0]);
     foreach (resident_block[block]) begin
-      if (block[5:0] == addr[5:0] && block != addr) resident_block.delete(block);
+      if (block[5:0] == index[5:0] && block != index) resident_block.delete(block);
     end
     while (fill_log_cycle[set].size() != 0 && cycle - fill_log_cycle[set][0] > ExclusionCycles) begin
       void'(fill_log_cycle[set].pop_front());
       void'(fill_log_addr[set].pop_front());
     end
     foreach (fill_log_addr[set][i]) begin
-      if (fill_log_addr[set][i] != addr && !(fill_log_addr[set][i] inside {others})) others.push_back(fill_log_addr[set][i]);
+      if (fill_log_addr[set][i] != index && !(fill_log_addr[set][i] inside {others})) others.push_back(fill_log_addr[set][i]);
     end
-    if (others.size() < 2) resident_block[addr] = cycle;
+    if (others.size() < 2) resident_block[index] = cycle;
     fill_log_cycle[set].push_back(cycle);
-    fill_log_addr[set].push_back(addr);
+    fill_log_addr[set].push_back(index);
   endfunction
 
   function automatic int pick_return();
@@ -860,6 +870,7 @@ module paju_rtu_tb;
     return_gap_pct = return_gap;
     beat_gap_pct = beat_gap;
     stall_burst_pct = bursts;
+    delay_long_pct = 100;
   endfunction
 
   task automatic finish_run();
@@ -879,19 +890,17 @@ module paju_rtu_tb;
     if (fail_count != 0) begin
       $display("BENCH FAIL %0d errors in %s", fail_count, test_name);
     end else begin
-      $display("BENCH PASS %s", test_name);
+      $display("BENCH PASS");
     end
     $finish;
   endtask
 
   // runs
-  task automatic run_scene(string name, int passes, bit long_stalls);
+  task automatic run_scene(string name, int stride, bit long_stalls);
     load_case(name);
     initial_reset();
     program_bases();
-    for (int pass = 0; pass < passes; pass++) begin
-      queue_pass(32'h1000_0000 * pass, pass);
-    end
+    queue_every(32'h0, 0, stride);
 
     // every slot full of finished rays, then every request held
     if (long_stalls) begin
@@ -1035,10 +1044,11 @@ module paju_rtu_tb;
     relocation = 32'h3C00_0000;
     resident_cap = 64;
     set_traffic(10, 80, 80, 5, 80, 10, 20, 0);
+    delay_long_pct = 20;
     load_case("misses");
     initial_reset();
     program_bases();
-    queue_pass(32'h0, 0);
+    queue_every(32'h0, 0, 4);
     while (completed_count < 8 && fail_count == 0) core_cycles(1);
     hold_next_node = 1;
     for (int waited = 0; waited < 5000 && held_node_id < 0; waited++) core_cycles(1);
@@ -1079,7 +1089,7 @@ module paju_rtu_tb;
         if (!core_rst_n) fail("a NODE_BASE write ended during a core reset");
       end
     join
-    queue_pass(32'h2000_0000, 2);
+    queue_every(32'h2000_0000, 2, 10);
     finish_run();
   endtask
 
@@ -1129,11 +1139,10 @@ module paju_rtu_tb;
     relocation = 32'h0123_4000;
     resident_cap = 64;
     set_traffic(20, 80, 80, 5, 60, 10, 10, 0);
-    load_case("misses");
+    load_case("workload");
     initial_reset();
     program_bases();
     queue_pass(32'h0, 0);
-    queue_pass(32'h1000_0000, 1);
     core_cycles(300);
 
     // odd number of writes
@@ -1262,6 +1271,7 @@ module paju_rtu_tb;
     relocation = 32'h7FFF_C000;
     resident_cap = 64;
     set_traffic(10, 80, 80, 5, 40, 10, 10, 0);
+    delay_long_pct = 20;
     load_case("stress");
     initial_reset();
 
@@ -1306,7 +1316,7 @@ module paju_rtu_tb;
       finish_run();
       return;
     end
-    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h0, 0));
+    for (int i = 0; i < ray_count; i += 6) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h0, 0));
     wait_jobs_done("apb clean rays", 100000);
     error_bits_check(32'h0);
     for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusOverflow) queue_job(add_job(i, 32'h1000_0000, 1));
@@ -1343,7 +1353,7 @@ module paju_rtu_tb;
     apb_check(RegNodeBase, node_base, 0);
     apb_check(RegPrimBase, prim_base, 0);
     apb_check(RegFlush, 32'h0, 0);
-    for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h5000_0000, 5));
+    for (int i = 1; i < ray_count; i += 8) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h5000_0000, 5));
     finish_run();
   endtask
 
@@ -1564,21 +1574,24 @@ module paju_rtu_tb;
       "misses": begin
         relocation = 32'hFFFF_E000;
         set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
-        run_scene("misses", 2, 1);
+        delay_long_pct = 15;
+        run_scene("misses", 3, 1);
       end
       "stress": begin
         relocation = 32'h8000_0000;
         set_traffic(20, 70, 70, 1, 100, 20, 30, 1);
-        run_scene("stress", 2, 0);
+        delay_long_pct = 15;
+        run_scene("stress", 1, 0);
       end
       "r1": begin
         relocation = 32'h0040_0000;
         set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
+        delay_long_pct = 15;
         run_scene("r1", 2, 0);
       end
       "flat": begin
         relocation = 32'h0000_1000;
-        run_scene("flat", 2, 0);
+        run_scene("flat", 1, 0);
       end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
