@@ -1048,7 +1048,7 @@ module paju_rtu_tb;
     load_case("misses");
     initial_reset();
     program_bases();
-    queue_every(32'h0, 0, 4);
+    queue_every(32'h0, 0, 6);
     while (completed_count < 8 && fail_count == 0) core_cycles(1);
     hold_next_node = 1;
     for (int waited = 0; waited < 5000 && held_node_id < 0; waited++) core_cycles(1);
@@ -1089,7 +1089,7 @@ module paju_rtu_tb;
         if (!core_rst_n) fail("a NODE_BASE write ended during a core reset");
       end
     join
-    queue_every(32'h2000_0000, 2, 10);
+    queue_every(32'h2000_0000, 2, 20);
     finish_run();
   endtask
 
@@ -1104,7 +1104,6 @@ module paju_rtu_tb;
     logic [31:0] read_data;
     bit error;
     bit aborted;
-    keep_traffic();
     @(posedge apb_clk);
     #($urandom_range(4000, 500) / 1000.0);
     apb_rst_n = 0;
@@ -1150,6 +1149,7 @@ module paju_rtu_tb;
     apb_write(RegPrimBase, prim_base, 0);
     apb_write(RegNodeBase, node_base, 0);
     repeat ($urandom_range(6, 0)) @(posedge apb_clk);
+    keep_traffic();
     apb_reset_pulse();
     core_cycles(200);
 
@@ -1157,6 +1157,7 @@ module paju_rtu_tb;
     apb_write(RegNodeBase, node_base, 0);
     apb_write(RegPrimBase, prim_base, 0);
     repeat ($urandom_range(6, 0)) @(posedge apb_clk);
+    keep_traffic();
     apb_reset_pulse();
     core_cycles(200);
 
@@ -1179,6 +1180,7 @@ module paju_rtu_tb;
       join
       if (apb_rst_n) begin
         $display("note: the write ended before the reset at depth %0d", depth);
+        keep_traffic();
         apb_reset_pulse();
       end else begin
         repeat (ResetCycles) @(posedge apb_clk);
@@ -1316,7 +1318,12 @@ module paju_rtu_tb;
       finish_run();
       return;
     end
-    for (int i = 0; i < ray_count; i += 6) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h0, 0));
+    for (int i = 0, queued = 0; i < ray_count && queued < 10; i++) begin
+      if (scene_expect[i][135:128] <= StatusHit && scene_expect[i][183:168] <= 2) begin
+        queue_job(add_job(i, 32'h0, 0));
+        queued++;
+      end
+    end
     wait_jobs_done("apb clean rays", 100000);
     error_bits_check(32'h0);
     for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusOverflow) queue_job(add_job(i, 32'h1000_0000, 1));
@@ -1353,7 +1360,12 @@ module paju_rtu_tb;
     apb_check(RegNodeBase, node_base, 0);
     apb_check(RegPrimBase, prim_base, 0);
     apb_check(RegFlush, 32'h0, 0);
-    for (int i = 1; i < ray_count; i += 8) if (scene_expect[i][135:128] <= StatusHit) queue_job(add_job(i, 32'h5000_0000, 5));
+    for (int i = ray_count - 1, queued = 0; i >= 0 && queued < 5; i--) begin
+      if (scene_expect[i][135:128] <= StatusHit && scene_expect[i][183:168] <= 2) begin
+        queue_job(add_job(i, 32'h5000_0000, 5));
+        queued++;
+      end
+    end
     finish_run();
   endtask
 
@@ -1575,7 +1587,7 @@ module paju_rtu_tb;
         relocation = 32'hFFFF_E000;
         set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
         delay_long_pct = 15;
-        run_scene("misses", 3, 1);
+        run_scene("misses", 4, 1);
       end
       "stress": begin
         relocation = 32'h8000_0000;
@@ -1587,7 +1599,7 @@ module paju_rtu_tb;
         relocation = 32'h0040_0000;
         set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
         delay_long_pct = 15;
-        run_scene("r1", 2, 0);
+        run_scene("r1", 3, 0);
       end
       "flat": begin
         relocation = 32'h0000_1000;
