@@ -232,9 +232,12 @@ module rtu_stack (
     .tail_leaf    (tail_leaf)
   );
 
-  // a push that reaches a third word without its slot reserved is dropped, and the ray pops the
-  // same entry again with that slot reserved; six or seven hits at lane 3 or 2 are rare
-  assign retry = write_c & ~table_wide;
+  // Only a pop at lane 3 reserves the second word's slot, and only a marked ray the third, because
+  // most visits push few entries. A push that needs a slot it did not reserve is dropped, and the ray
+  // pops the same entry again, marked, with both slots reserved.
+  wire second_reserved = table_wide | (table_top[1:0] == 2'd3);
+
+  assign retry = (write_b & ~second_reserved) | (write_c & ~table_wide);
 
   wire later_gclk;
 
