@@ -130,29 +130,30 @@ single-port banks, and two visits in flight can need the same bank in the same
 cycle.
 
 The scheduler keeps a table of reserved slots for each bank, 13 cycles ahead. A
-node grant reserves its read in cycle 1, its first write in cycle 12 and, when
-word w + 1 exists, its second write in cycle 13. The scheduler holds back a ray
-whose read or first write would fall on a reserved slot of its bank. The second
-write needs no check, because in that cycle no grant has yet reserved anything
-so far ahead. A push that ends with fewer hits leaves its second slot unused.
+node grant reserves its read in cycle 1 and its first write in cycle 12. Most
+visits push few entries, so the later words are reserved only where they are
+likely: the second word (cycle 13, bank not b) for a pop at lane 3, where two
+hits already reach it, and both the second and third words (cycle 14, bank b)
+for a ray marked by a dropped push. A push that needs a slot that its grant did
+not reserve is dropped, with nothing written and the stack pointer unchanged. The
+ray is marked, and its next grant, which pops the same entry again, reserves
+every word that its push can reach. A slot reserved and not needed goes unused.
 
-The third word is needed only for six or seven hits at lane 3 or seven at lane
-2, so a grant does not reserve it, because the slot in cycle 14 would often hold
-back the next ray. A push that needs the third word without a reservation is
-dropped, with nothing written and the stack pointer unchanged. The ray is then
-marked, and its next grant, which pops the same entry again, also reserves bank b
-in cycle 14. The next node grant must then avoid that bank for its first write,
-which is the one check that looks at a grant still in the grant register. A leaf
-grant reserves only its read in cycle 1. The root entry of a new ray is written
-in any cycle in which its bank has no reservation.
+The scheduler holds back a ray whose read or first write would fall on a
+reserved slot of its bank. The later writes need no check, because in that
+cycle no grant has yet reserved anything so far ahead, except that a marked
+grant's third word in cycle 14 meets the first write of the next node grant,
+which the scheduler checks from the grant register. A leaf grant reserves only
+its read in cycle 1. The root entry of a new ray is written in any cycle in which
+its bank has no reservation.
 
-Example: a ray in slot 6 with top index 10 (word 2, lane 2, bank 0) is granted in
+Example: a ray in slot 6 with top index 11 (word 2, lane 3, bank 0) is granted in
 cycle 0. It reserves bank 0 in cycles 1 and 12 and bank 1 in cycle 13. Its visit
-hits five children, so entries 10 to 14 are written: word 2 (lanes 0 and 1 kept,
-lanes 2 and 3 new) in cycle 12 and word 3 (lanes 0 to 2 new) in cycle 13, and the
-new top index is 14. With seven hits the push would reach word 4 and be dropped;
-the ray's next visit pops entry 10 again and reserves bank 0 in cycle 14 as
-well.
+hits five children, so entries 11 to 15 are written: word 2 (lanes 0 to 2 kept,
+lane 3 new) in cycle 12 and word 3 (all four lanes new) in cycle 13, and the new
+top index is 15. With top index 10 (lane 2) the grant would reserve cycle 12
+only, so five hits would drop the push, and the ray's next visit would pop entry
+10 again with bank 1 reserved in cycle 13 and bank 0 in cycle 14.
 
 Leaf pops
 ---------
