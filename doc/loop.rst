@@ -93,7 +93,7 @@ Macro slots
        reaches a third word
      - Leaf pops, intake
    * - Other stack bank
-     - Write in cycle 13 when the push can reach a second word
+     - Write in cycle 13 when the push reaches a second word
      - Leaf pops, intake
    * - Ray A
      - Read in cycle 2
