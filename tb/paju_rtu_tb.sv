@@ -166,14 +166,12 @@ module paju_rtu_tb;
   int return_gap_pct;
   int beat_gap_pct;
   int stall_burst_pct;
-  bit ray_pause;
   int extra_passes;
   bit apb_busy;
   bit hold_node_returns;
   bit hold_next_node;
   bit hold_next_beat;
   bit flush_active;
-  bit check_rerequest;
   logic [31:0] hold_address [$];
 
   // engine state
@@ -183,7 +181,6 @@ module paju_rtu_tb;
   longint fail_cycle;
   int core_reset_cycles;
   int core_settled_cycles;
-  bit core_reset_seen;
   int offer_job;
   int in_flight;
   int accepted_count;
@@ -240,10 +237,6 @@ module paju_rtu_tb;
 
   function automatic logic [31:0] ray_tmax(logic [415:0] ray);
     return ray[351:320];
-  endfunction
-
-  function automatic logic [7:0] result_status(logic [167:0] result);
-    return result[135:128];
   endfunction
 
   // failure reporting
@@ -383,7 +376,7 @@ module paju_rtu_tb;
           fail($sformatf("%s: node block %h requested again while id %h fetches it since cycle %0d", what, addr, other[6:0], owed_since[other]));
         end
       end
-      if (check_rerequest && !flush_active && core_settled_cycles > ResetSettle && resident_block.exists(addr - node_base)) begin
+      if (!flush_active && core_settled_cycles > ResetSettle && resident_block.exists(addr - node_base)) begin
         fail($sformatf("%s: node block %h requested again although it was filled at cycle %0d and no other block has been filled into set %0d since",
                        what, addr, resident_block[addr - node_base], 6'(addr - node_base)));
       end
@@ -461,7 +454,6 @@ module paju_rtu_tb;
       core_settled_cycles = 0;
       if (core_reset_cycles == 1 && bench_started) begin
         forget_cache();
-        core_reset_seen = 1;
       end
       if (core_reset_cycles > ResetSettle) begin
         if (ray_in_ready) fail("ray_in_ready high during core reset");
@@ -541,7 +533,7 @@ module paju_rtu_tb;
     if (stall_ray > 0) stall_ray--;
     else if (chance(stall_burst_pct)) stall_ray = $urandom_range(60, 10);
     if (offer_job < 0) begin
-      if (bench_started && !ray_pause && send_queue.size() != 0 && in_flight < resident_cap && stall_ray == 0 && !chance(ray_gap_pct)) begin
+      if (bench_started && send_queue.size() != 0 && in_flight < resident_cap && stall_ray == 0 && !chance(ray_gap_pct)) begin
         offer_job = send_queue.pop_front();
         ray_in_valid <= 1;
         {ray_in_tag, ray_in_root, ray_in_tmax, ray_in_tmin, ray_in_rcp, ray_in_dir, ray_in_origin} <= job_ray[offer_job];
@@ -801,10 +793,15 @@ module paju_rtu_tb;
     last_progress = cycle;
   endtask
 
-  task automatic pulse_core_reset(int length);
+  // A job queued once the reset has acted is offered through the rest of the reset,
+  // so that it is on the port in the first cycle after the reset ends.
+  task automatic pulse_core_reset(int length, int offered_job);
     #(core_period * $urandom_range(99, 0) / 100.0);
     core_rst_n = 0;
-    core_cycles(length);
+    core_cycles(ResetSettle + 1);
+    if (offered_job >= 0) send_queue.push_front(offered_job);
+    core_cycles(length - ResetSettle - 1);
+    if (offered_job >= 0 && offer_job != offered_job) fail("bench error: no ray on the port at the end of the core reset");
     #(core_period * $urandom_range(99, 0) / 100.0);
     core_rst_n = 1;
   endtask
@@ -1064,7 +1061,7 @@ module paju_rtu_tb;
              held_node_id[6:0], held_beat_id[6:0], owed_count, in_flight);
     core_cycles($urandom_range(5, 0));
     requests_after_reset = 0;
-    pulse_core_reset(ResetCycles + $urandom_range(8, 0));
+    pulse_core_reset(ResetCycles + $urandom_range(8, 0), add_job(1, 32'h6000_0000, 1));
     first_new = job_total;
     core_cycles(2);
     for (int job = 0; job < first_new; job++) begin
@@ -1082,7 +1079,7 @@ module paju_rtu_tb;
 
     // a base write that meets an idle core reset ends only after it
     fork
-      pulse_core_reset(ResetCycles + 20);
+      pulse_core_reset(ResetCycles + 20, add_job(2, 32'h6000_0000, 2));
       begin
         core_cycles(4);
         apb_write(RegNodeBase, node_base, 0);
@@ -1197,7 +1194,6 @@ module paju_rtu_tb;
   endtask
 
   task automatic run_flush();
-    int first_after;
     logic [511:0] saved [int];
     logic [511:0] empty_node;
     logic [31:0] line;
@@ -1237,7 +1233,6 @@ module paju_rtu_tb;
 
     // rays accepted after the flush see the emptied roots
     hold_node_returns = 1;
-    first_after = job_total;
     for (int i = 0; i < 16 && i < ray_count; i++) begin
       int job;
       job = add_job(i, 32'h4000_0000, 1);
@@ -1355,7 +1350,7 @@ module paju_rtu_tb;
     for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusOverflow) queue_job(add_job(i, 32'h4000_0000, 4));
     wait_jobs_done("apb overflow rays again", 100000);
     error_bits_check(32'h1);
-    pulse_core_reset(ResetCycles);
+    pulse_core_reset(ResetCycles, -1);
     error_bits_check(32'h0);
     apb_check(RegNodeBase, node_base, 0);
     apb_check(RegPrimBase, prim_base, 0);
@@ -1403,7 +1398,6 @@ module paju_rtu_tb;
   task automatic run_race();
     logic [31:0] root;
     int pool [$];
-    int first;
     logic [31:0] roots [3];
     relocation = 32'h0;
     resident_cap = 64;
@@ -1434,7 +1428,6 @@ module paju_rtu_tb;
     // three misses to one set, released together, in reverse and spread out
     for (int order = 0; order < 3; order++) begin
       int held [3];
-      first = job_total;
       for (int k = 0; k < 3; k++) begin
         int job;
         roots[k] = root + SceneLines * (40 + 3 * order + k);
@@ -1499,7 +1492,6 @@ module paju_rtu_tb;
     fail_cycle = 0;
     core_reset_cycles = 0;
     core_settled_cycles = 0;
-    core_reset_seen = 0;
     offer_job = -1;
     in_flight = 0;
     accepted_count = 0;
@@ -1544,14 +1536,12 @@ module paju_rtu_tb;
     intake_wait_log.delete();
     node_request_log.delete();
     resident_cap = 64;
-    ray_pause = 0;
     extra_passes = 0;
     apb_busy = 0;
     hold_node_returns = 0;
     hold_next_node = 0;
     hold_next_beat = 0;
     flush_active = 0;
-    check_rerequest = 1;
     hold_address.delete();
     alias_enable = 0;
     relocation = 0;
