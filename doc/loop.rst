@@ -132,8 +132,8 @@ cycle.
 The scheduler keeps a table of reserved slots for each bank, 13 cycles ahead. A
 node grant reserves its read in cycle 1 and its first write in cycle 12. Most
 visits push few entries, so the later words are reserved only where they are
-likely: the second word (cycle 13, bank not b) for a pop at lane 3, where two
-hits already reach it, and both the second and third words (cycle 14, bank b)
+likely: the second word (cycle 13, bank not b) for a pop at lane 2 or 3, where
+three or two hits already reach it, and both the second and third words (cycle 14, bank b)
 for a ray marked by a dropped push. A push that needs a slot that its grant did
 not reserve is dropped, with nothing written and the stack pointer unchanged. The
 ray is marked, and its next grant, which pops the same entry again, reserves
@@ -151,9 +151,9 @@ Example: a ray in slot 6 with top index 11 (word 2, lane 3, bank 0) is granted i
 cycle 0. It reserves bank 0 in cycles 1 and 12 and bank 1 in cycle 13. Its visit
 hits five children, so entries 11 to 15 are written: word 2 (lanes 0 to 2 kept,
 lane 3 new) in cycle 12 and word 3 (all four lanes new) in cycle 13, and the new
-top index is 15. With top index 10 (lane 2) the grant would reserve cycle 12
+top index is 15. With top index 9 (lane 1) the grant would reserve cycle 12
 only, so five hits would drop the push, and the ray's next visit would pop entry
-10 again with bank 1 reserved in cycle 13 and bank 0 in cycle 14.
+9 again with bank 1 reserved in cycle 13 and bank 0 in cycle 14.
 
 Leaf pops
 ---------

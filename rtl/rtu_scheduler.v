@@ -178,7 +178,7 @@ module rtu_scheduler (
   wire       grant_node = grant_valid_q & ~grant_leaf_q;
   wire       grant_bank = grant_top_q[2] ^ grant_slot_q[0];
   wire [2:0] grant_word = grant_top_q[4:2];
-  wire       grant_second = (grant_wide_q | (grant_top_q[1:0] == 2'd3)) & (grant_word <= 3'd6);
+  wire       grant_second = (grant_wide_q | grant_top_q[1]) & (grant_word <= 3'd6);
   wire       grant_third = grant_wide_q & grant_top_q[1] & (grant_word <= 3'd5);
 
   wire [12:0] first_write = grant_node ? 13'b0010000000000 : 13'd0;

@@ -232,10 +232,10 @@ module rtu_stack (
     .tail_leaf    (tail_leaf)
   );
 
-  // Only a pop at lane 3 reserves the second word's slot, and only a marked ray the third, because
+  // Only a pop at lane 2 or 3 reserves the second word's slot, and only a marked ray the third, because
   // most visits push few entries. A push that needs a slot it did not reserve is dropped, and the ray
   // pops the same entry again, marked, with both slots reserved.
-  wire second_reserved = table_wide | (table_top[1:0] == 2'd3);
+  wire second_reserved = table_wide | table_top[1];
 
   assign retry = (write_b & ~second_reserved) | (write_c & ~table_wide);
 
