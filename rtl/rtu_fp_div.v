@@ -52,9 +52,9 @@ module rtu_fp_div (
   wire clk_iterate;
   wire clk_out;
 
-  rtu_clock_gate u_gate_0       (.clk(clk), .enable(in_valid),            .test_en(test_en), .gclk(clk_0));
-  rtu_clock_gate u_gate_iterate (.clk(clk), .enable(load | step),         .test_en(test_en), .gclk(clk_iterate));
-  rtu_clock_gate u_gate_out     (.clk(clk), .enable(finish),              .test_en(test_en), .gclk(clk_out));
+  rtu_clock_gate u_gate_0       (.clk(clk), .enable(in_valid),     .test_en(test_en), .gclk(clk_0));
+  rtu_clock_gate u_gate_iterate (.clk(clk), .enable(load | step), .test_en(test_en), .gclk(clk_iterate));
+  rtu_clock_gate u_gate_out     (.clk(clk), .enable(finish),       .test_en(test_en), .gclk(clk_out));
 
   // Operand registers
   reg [31:0] op_a;
