@@ -27,7 +27,7 @@ module rtu_box_interval_key #(
       magnitude = rounded;
   end
 
-  wire negative = sign & (magnitude != 23'd0);
+  wire negative = sign & (exp != 8'd0);
 
   assign key = negative ? {1'b0, ~magnitude} : {1'b1, magnitude};
   assign nan = special & (value[22:0] != 23'd0);

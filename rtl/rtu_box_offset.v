@@ -16,6 +16,8 @@ module rtu_box_offset #(
   input  [15:0] origin_sig,
   input  [11:0] origin_exp,
   input  [40:0] origin_fix,
+  input         origin_high,
+  input         origin_fraction,
   input         far_sign,
   input  [15:0] far_sig,
   input  [11:0] far_exp,
@@ -32,8 +34,8 @@ module rtu_box_offset #(
   wire [16:0] low = origin_fix[16:0];
 
   wire plane_zero = (plane == 8'd0);
-  wire high_nonzero = |high;
-  wire low_nonzero = |low;
+  wire high_nonzero = origin_high;
+  wire low_nonzero = origin_fraction;
 
   // small adders
   wire [8:0]  mid_plus = {1'b0, mid} + {1'b0, plane};
@@ -68,8 +70,11 @@ module rtu_box_offset #(
     .zero  (window_zero)
   );
 
+  // Only the top 16 bits of the normalized value are kept; the bits that fall
+  // below them are found with a mask on the unshifted value instead.
   wire [41:0] normal = magnitude << lead_zeros;
-  wire        inexact = |normal[25:0];
+  wire [41:0] below = {42{1'b1}} >> ({1'b0, lead_zeros} + 7'd16);
+  wire        inexact = |(magnitude & below);
   wire        round_away = (ROUND_UP != 0) ? ~window_neg : window_neg;
   wire [11:0] window_exp = 12'd24 - {6'd0, lead_zeros};
 

@@ -3,8 +3,19 @@ module rtu_box_origin_fix (
   input  [15:0] sig,
   input  [11:0] exp,
   input         zero,
-  output [40:0] fix
+  output [40:0] fix,
+  output        high,
+  output        fraction
 );
+
+  function [15:0] bit_reverse;
+    input [15:0] bits;
+    integer b;
+    begin
+      for (b = 0; b < 16; b = b + 1)
+        bit_reverse[b] = bits[15 - b];
+    end
+  endfunction
 
   // |o'| x 2^16 = sig << (exp + 1), taken over a 16-bit fraction
   wire [11:0] amount = exp + 12'd17;
@@ -18,5 +29,20 @@ module rtu_box_origin_fix (
   wire        sticky = below ? ~zero : (~zero & (|placed[15:0]));
 
   assign fix = {whole, sticky};
+
+  // Bits 40..25 nonzero (|o'| >= 2^8) and bits 16..0 nonzero (o' not an
+  // integer), found from the exponent so that the plane subtract need not
+  // reduce the fixed-point copy.
+  wire [3:0] trailing;
+  wire       unused_zero;
+
+  rtu_box_lzc #(.LOG(4)) u_trailing (
+    .value (bit_reverse(sig)),
+    .count (trailing),
+    .zero  (unused_zero)
+  );
+
+  assign high = ~zero & ~exp[11] & (exp > 12'd7);
+  assign fraction = ~zero & (exp[11] | (exp < (12'd15 - {8'd0, trailing})));
 
 endmodule

@@ -1,12 +1,15 @@
-// Plane distance times the transformed reciprocal, exact product
+// Plane distance times the transformed reciprocal, prepared for rounding into Q
 //
 // For a lo plane the product is rounded away from zero when the distance is
 // negative, for a hi plane when it is positive, whichever of entry and exit the
 // plane is. The reciprocal bound is picked to match, so rsel follows from the
-// distance sign alone. The multiplier is radix-4 Booth on the distance with the
-// pending round-up increment as bit -1, which recodes (sig + inc) exactly and
-// saves an incrementer. Partial products are summed modulo 2^34 with the usual
-// sign-extension constants folded into the rows.
+// distance sign alone. The multiplier is radix-8 Booth on the distance with the
+// pending round-up increment as bit -1, which recodes (sig + inc) exactly, and
+// the transform supplies 3 x rsel, so six partial products remain. Only
+// product bits 32 to 15 go on: the sticky bits below each possible rounding
+// point come from the trailing zeros of the two factors, and the exponent range
+// checks for the three possible leading-bit positions are made here, both in
+// parallel with the multiplier.
 module rtu_box_scale #(
   parameter ROUND_UP = 0
 ) (
@@ -19,11 +22,17 @@ module rtu_box_scale #(
   input         recip_inf,
   input         recip_zero,
   input  [15:0] recip_down_sig,
+  input  [17:0] recip_down_triple,
   input  [11:0] recip_down_exp,
   input  [15:0] recip_up_sig,
+  input  [17:0] recip_up_triple,
   input  [11:0] recip_up_exp,
-  output [32:0] product,
-  output [11:0] product_exp,
+  output [17:0] product_high,
+  output [2:0]  product_sticky,
+  output [7:0]  product_biased_exp,
+  output [2:0]  product_underflow,
+  output [2:0]  product_overflow,
+  output [2:0]  product_top,
   output        product_sign,
   output        product_away,
   output        product_nan,
@@ -31,40 +40,61 @@ module rtu_box_scale #(
   output        product_zero
 );
 
+  function [15:0] bit_reverse;
+    input [15:0] bits;
+    integer b;
+    begin
+      for (b = 0; b < 16; b = b + 1)
+        bit_reverse[b] = bits[15 - b];
+    end
+  endfunction
+
   wire away = (ROUND_UP != 0) ? ~dist_sign : dist_sign;
 
   wire [15:0] recip_sig = away ? recip_up_sig : recip_down_sig;
+  wire [17:0] recip_triple = away ? recip_up_triple : recip_down_triple;
   wire [11:0] recip_exp = away ? recip_up_exp : recip_down_exp;
 
-  // Booth digits of {dist_sig, dist_inc}, bit 0 standing for bit -1
-  wire [18:0] booth = {2'b00, dist_sig, dist_inc};
-  wire [305:0] rows;
-  wire [8:0]   negative;
+  // Booth digits of {dist_sig, dist_inc}, bit 0 standing for bit -1. Digit 5
+  // sees only sig bits 15 and 14, so it is never negative and its row needs no
+  // sign handling; the sign-extension constant of rows 0 to 4 sits in row 0.
+  localparam [15:0] HIGH_NEGATIVE = 16'hEDB7;
+  localparam [15:0] HIGH_POSITIVE = 16'hEDB8;
+
+  wire [18:0]  booth = {2'b00, dist_sig, dist_inc};
+  wire [203:0] rows;
+  wire [5:0]   negative;
 
   genvar i;
   generate
-    for (i = 0; i < 9; i = i + 1) begin : digit
-      wire low = booth[2 * i];
-      wire mid = booth[2 * i + 1];
-      wire high = booth[2 * i + 2];
-      wire one = mid ^ low;
-      wire two = (high & ~mid & ~low) | (~high & mid & low);
-      wire [16:0] magnitude = ({17{one}} & {1'b0, recip_sig}) | ({17{two}} & {recip_sig, 1'b0});
-      wire [16:0] partial = magnitude ^ {17{high}};
+    for (i = 0; i < 6; i = i + 1) begin : digit
+      wire       sign = booth[3 * i + 3];
+      wire [2:0] low = booth[3 * i +: 3] ^ {3{sign}};
+      wire       one = ~low[2] & (low[1] ^ low[0]);
+      wire       two = (~low[2] & low[1] & low[0]) | (low[2] & ~low[1] & ~low[0]);
+      wire       three = low[2] & (low[1] ^ low[0]);
+      wire       four = low[2] & low[1] & low[0];
+      wire [17:0] magnitude = ({18{one}} & {2'b00, recip_sig})
+                            | ({18{two}} & {1'b0, recip_sig, 1'b0})
+                            | ({18{three}} & recip_triple)
+                            | ({18{four}} & {recip_sig, 2'b00});
+      wire [17:0] partial = magnitude ^ {18{sign}};
 
-      assign negative[i] = high;
+      assign negative[i] = sign;
 
       if (i == 0) begin : first
-        assign rows[0 +: 34] = {14'd0, ~high, high, high, partial};
-      end else begin : other
-        wire [33:0] placed = {15'd0, 1'b1, ~high, partial} << (2 * i);
-        wire [33:0] carry_in = {33'd0, negative[i - 1]} << (2 * i - 2);
+        assign rows[0 +: 34] = {(sign ? HIGH_NEGATIVE : HIGH_POSITIVE), partial};
+      end else if (i < 5) begin : middle
+        wire [33:0] placed = {15'd0, ~sign, partial} << (3 * i);
+        wire [33:0] carry_in = {33'd0, negative[i - 1]} << (3 * i - 3);
         assign rows[34 * i +: 34] = placed | carry_in;
+      end else begin : last
+        assign rows[34 * i +: 34] = ({16'd0, partial} << (3 * i)) | ({33'd0, negative[i - 1]} << (3 * i - 3));
       end
     end
   endgenerate
 
-  // 9 rows to 2 in four carry-save levels
+  // 6 rows to 2 in three carry-save levels
   wire [33:0] sum_a;
   wire [33:0] carry_a;
   wire [33:0] sum_b;
@@ -73,25 +103,102 @@ module rtu_box_scale #(
   wire [33:0] carry_c;
   wire [33:0] sum_d;
   wire [33:0] carry_d;
-  wire [33:0] sum_e;
-  wire [33:0] carry_e;
-  wire [33:0] sum_f;
-  wire [33:0] carry_f;
-  wire [33:0] sum_g;
-  wire [33:0] carry_g;
 
-  rtu_box_csa u_csa_a (.a(rows[0 +: 34]), .b(rows[34 +: 34]), .c(rows[68 +: 34]), .sum(sum_a), .carry(carry_a));
-  rtu_box_csa u_csa_b (.a(rows[102 +: 34]), .b(rows[136 +: 34]), .c(rows[170 +: 34]), .sum(sum_b), .carry(carry_b));
-  rtu_box_csa u_csa_c (.a(rows[204 +: 34]), .b(rows[238 +: 34]), .c(rows[272 +: 34]), .sum(sum_c), .carry(carry_c));
-  rtu_box_csa u_csa_d (.a(sum_a), .b(carry_a), .c(sum_b), .sum(sum_d), .carry(carry_d));
-  rtu_box_csa u_csa_e (.a(carry_b), .b(sum_c), .c(carry_c), .sum(sum_e), .carry(carry_e));
-  rtu_box_csa u_csa_f (.a(sum_d), .b(carry_d), .c(sum_e), .sum(sum_f), .carry(carry_f));
-  rtu_box_csa u_csa_g (.a(sum_f), .b(carry_f), .c(carry_e), .sum(sum_g), .carry(carry_g));
+  rtu_box_csa u_csa_a (
+    .a     (rows[0 +: 34]),
+    .b     (rows[34 +: 34]),
+    .c     (rows[68 +: 34]),
+    .sum   (sum_a),
+    .carry (carry_a)
+  );
 
-  wire [33:0] total = sum_g + carry_g;
+  rtu_box_csa u_csa_b (
+    .a     (rows[102 +: 34]),
+    .b     (rows[136 +: 34]),
+    .c     (rows[170 +: 34]),
+    .sum   (sum_b),
+    .carry (carry_b)
+  );
 
-  assign product = total[32:0];
-  assign product_exp = dist_exp + recip_exp;
+  rtu_box_csa u_csa_c (
+    .a     (sum_a),
+    .b     (carry_a),
+    .c     (sum_b),
+    .sum   (sum_c),
+    .carry (carry_c)
+  );
+
+  rtu_box_csa u_csa_d (
+    .a     (sum_c),
+    .b     (carry_c),
+    .c     (carry_b),
+    .sum   (sum_d),
+    .carry (carry_d)
+  );
+
+  wire [33:0] total;
+  wire        total_carry;
+
+  rtu_box_adder #(.WIDTH(34)) u_adder (
+    .a         (sum_d),
+    .b         (carry_d),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out (total_carry)
+  );
+
+  assign product_high = total[32:15];
+
+  // Trailing zeros of (sig + inc) x rsel: with inc set they are the trailing
+  // ones of sig, which also covers sig = 0xFFFF (the product is then rsel << 16).
+  wire [3:0] dist_zeros;
+  wire [3:0] dist_ones;
+  wire [3:0] recip_zeros;
+  wire       dist_all_zero;
+  wire       dist_all_ones;
+  wire       recip_all_zero;
+
+  rtu_box_lzc #(.LOG(4)) u_dist_zeros (
+    .value (bit_reverse(dist_sig)),
+    .count (dist_zeros),
+    .zero  (dist_all_zero)
+  );
+
+  rtu_box_lzc #(.LOG(4)) u_dist_ones (
+    .value (bit_reverse(~dist_sig)),
+    .count (dist_ones),
+    .zero  (dist_all_ones)
+  );
+
+  rtu_box_lzc #(.LOG(4)) u_recip_zeros (
+    .value (bit_reverse(recip_sig)),
+    .count (recip_zeros),
+    .zero  (recip_all_zero)
+  );
+
+  wire [4:0] factor_zeros = dist_inc ? {dist_all_ones, dist_ones & {4{~dist_all_ones}}} : {1'b0, dist_zeros};
+  wire [5:0] product_zeros = {1'b0, factor_zeros} + {2'd0, recip_zeros};
+
+  assign product_sticky[0] = product_zeros < 6'd15;
+  assign product_sticky[1] = product_zeros < 6'd16;
+  assign product_sticky[2] = product_zeros < 6'd17;
+
+  // exponent of the product with its leading bit at 30, 31 or 32
+  wire [11:0] exp_sum = dist_exp + recip_exp;
+
+  assign product_biased_exp = exp_sum[7:0] + 8'd127;
+
+  genvar k;
+  generate
+    for (k = 0; k < 3; k = k + 1) begin : lead
+      localparam [11:0] SHIFT = k;
+      wire [11:0] exp_lead = exp_sum + SHIFT;
+      assign product_underflow[k] = exp_lead[11] & (exp_lead < 12'hF82);
+      assign product_overflow[k] = ~exp_lead[11] & (exp_lead > 12'd127);
+      assign product_top[k] = (exp_lead == 12'd127);
+    end
+  endgenerate
+
   assign product_sign = dist_sign ^ recip_sign;
   assign product_away = away;
 

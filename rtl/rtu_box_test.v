@@ -18,10 +18,14 @@ module rtu_box_test #(
   input  [47:0]  lo_origin_sig,
   input  [35:0]  lo_origin_exp,
   input  [122:0] lo_origin_fix,
+  input  [2:0]   lo_origin_high,
+  input  [2:0]   lo_origin_fraction,
   input  [2:0]   hi_origin_large,
   input  [47:0]  hi_origin_sig,
   input  [35:0]  hi_origin_exp,
   input  [122:0] hi_origin_fix,
+  input  [2:0]   hi_origin_high,
+  input  [2:0]   hi_origin_fraction,
   input  [47:0]  hi_far_sig,
   input  [35:0]  hi_far_exp,
   input  [2:0]   recip_sign,
@@ -30,22 +34,23 @@ module rtu_box_test #(
   input  [47:0]  recip_down_sig,
   input  [35:0]  recip_down_exp,
   input  [47:0]  recip_up_sig,
+  input  [53:0]  recip_down_triple,
+  input  [53:0]  recip_up_triple,
   input  [35:0]  recip_up_exp,
   input  [2:0]   no_cull,
   input  [23:0]  tmin_key,
   input  [23:0]  tmax_key,
-  input          ray_pass,
+  input          ray_nan,
   output [BOX_TESTERS - 1:0]      hit,
   output [24 * BOX_TESTERS - 1:0] tnear
 );
 
   localparam FIRST = BOX_TESTERS;
   localparam SECOND = 7 - BOX_TESTERS;
-  localparam SECOND_BITS = (SECOND > 0) ? 48 * SECOND : 1;
 
-  // node planes for both groups
   wire hold_clk;
-  wire second_clk;
+  wire child_clk;
+  wire product_clk;
   wire late_clk;
 
   rtu_clock_gate u_hold_gate (
@@ -55,11 +60,18 @@ module rtu_box_test #(
     .gclk    (hold_clk)
   );
 
-  rtu_clock_gate u_second_gate (
+  rtu_clock_gate u_child_gate (
     .clk     (clk),
-    .enable  (stage_valid[3]),
+    .enable  (stage_valid[2] | stage_valid[3]),
     .test_en (test_en),
-    .gclk    (second_clk)
+    .gclk    (child_clk)
+  );
+
+  rtu_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (stage_valid[3] | stage_valid[4]),
+    .test_en (test_en),
+    .gclk    (product_clk)
   );
 
   rtu_clock_gate u_late_gate (
@@ -69,28 +81,57 @@ module rtu_box_test #(
     .gclk    (late_clk)
   );
 
-  reg [48 * FIRST - 1:0] first_planes;
-  reg [SECOND_BITS - 1:0] held_planes;
-  reg [SECOND_BITS - 1:0] second_planes;
+  // The node planes are held from edge 2, and each tester's input register
+  // takes its first-group child at edge 3 and its second-group child at edge 4.
+  reg [335:0] held_planes;
+  wire [48 * FIRST - 1:0] next_child_planes;
+  reg  [48 * FIRST - 1:0] child_planes;
+
+  genvar k;
+  generate
+    for (k = 0; k < FIRST; k = k + 1) begin : child
+      if (k < SECOND) begin : shared
+        assign next_child_planes[48 * k +: 48] = stage_valid[3] ? held_planes[48 * (FIRST + k) +: 48] : held_planes[48 * k +: 48];
+      end else begin : single
+        assign next_child_planes[48 * k +: 48] = held_planes[48 * k +: 48];
+      end
+    end
+  endgenerate
 
   always @(posedge hold_clk) begin
-    first_planes <= planes[0 +: 48 * FIRST];
-    held_planes <= planes[335 -: SECOND_BITS];
+    held_planes <= planes;
   end
 
-  always @(posedge second_clk) begin
-    second_planes <= held_planes;
+  always @(posedge child_clk) begin
+    child_planes <= next_child_planes;
   end
 
-  // Ray values for stage 2 of the second group and for every stage 3; the
-  // transform outputs are reloaded at the end of the first group's stage 2.
+  // Reciprocal for stage 2 of both groups, taken at edges 4 and 5 while the
+  // transform outputs still hold this node.
+  reg [2:0]  product_recip_sign;
+  reg [2:0]  product_recip_inf;
+  reg [2:0]  product_recip_zero;
+  reg [47:0] product_recip_down_sig;
+  reg [35:0] product_recip_down_exp;
+  reg [47:0] product_recip_up_sig;
+  reg [53:0] product_recip_down_triple;
+  reg [53:0] product_recip_up_triple;
+  reg [35:0] product_recip_up_exp;
+
+  always @(posedge product_clk) begin
+    product_recip_sign <= recip_sign;
+    product_recip_inf <= recip_inf;
+    product_recip_zero <= recip_zero;
+    product_recip_down_sig <= recip_down_sig;
+    product_recip_down_exp <= recip_down_exp;
+    product_recip_up_sig <= recip_up_sig;
+    product_recip_down_triple <= recip_down_triple;
+    product_recip_up_triple <= recip_up_triple;
+    product_recip_up_exp <= recip_up_exp;
+  end
+
+  // ray values for stage 3 of both groups
   reg [2:0]  late_recip_sign;
-  reg [2:0]  late_recip_inf;
-  reg [2:0]  late_recip_zero;
-  reg [47:0] late_recip_down_sig;
-  reg [35:0] late_recip_down_exp;
-  reg [47:0] late_recip_up_sig;
-  reg [35:0] late_recip_up_exp;
   reg [2:0]  late_no_cull;
   reg [23:0] late_tmin_key;
   reg [23:0] late_tmax_key;
@@ -98,45 +139,24 @@ module rtu_box_test #(
 
   always @(posedge late_clk) begin
     late_recip_sign <= recip_sign;
-    late_recip_inf <= recip_inf;
-    late_recip_zero <= recip_zero;
-    late_recip_down_sig <= recip_down_sig;
-    late_recip_down_exp <= recip_down_exp;
-    late_recip_up_sig <= recip_up_sig;
-    late_recip_up_exp <= recip_up_exp;
     late_no_cull <= no_cull;
     late_tmin_key <= tmin_key;
     late_tmax_key <= tmax_key;
-    late_ray_pass <= ray_pass;
+    late_ray_pass <= ~ray_nan & (tmin_key <= tmax_key);
   end
 
-  wire second_distance = stage_valid[4];
-  wire second_product = stage_valid[5];
-
-  wire [2:0]  product_recip_sign = second_product ? late_recip_sign : recip_sign;
-  wire [2:0]  product_recip_inf = second_product ? late_recip_inf : recip_inf;
-  wire [2:0]  product_recip_zero = second_product ? late_recip_zero : recip_zero;
-  wire [47:0] product_recip_down_sig = second_product ? late_recip_down_sig : recip_down_sig;
-  wire [35:0] product_recip_down_exp = second_product ? late_recip_down_exp : recip_down_exp;
-  wire [47:0] product_recip_up_sig = second_product ? late_recip_up_sig : recip_up_sig;
-  wire [35:0] product_recip_up_exp = second_product ? late_recip_up_exp : recip_up_exp;
-
   // testers
-  genvar k;
   generate
     for (k = 0; k < BOX_TESTERS; k = k + 1) begin : tester
-      wire [47:0] child_planes;
-      wire        load_distance;
-      wire        load_product;
-      wire        load_result;
+      wire load_distance;
+      wire load_product;
+      wire load_result;
 
       if (k < SECOND) begin : shared
-        assign child_planes = second_distance ? second_planes[48 * k +: 48] : first_planes[48 * k +: 48];
         assign load_distance = stage_valid[3] | stage_valid[4];
         assign load_product = stage_valid[4] | stage_valid[5];
         assign load_result = stage_valid[5] | stage_valid[6];
       end else begin : single
-        assign child_planes = first_planes[48 * k +: 48];
         assign load_distance = stage_valid[3];
         assign load_product = stage_valid[4];
         assign load_result = stage_valid[5];
@@ -148,17 +168,21 @@ module rtu_box_test #(
         .load_distance     (load_distance),
         .load_product      (load_product),
         .load_result       (load_result),
-        .planes            (child_planes),
+        .planes            (child_planes[48 * k +: 48]),
         .origin_sign       (origin_sign),
         .origin_zero       (origin_zero),
         .lo_origin_large   (lo_origin_large),
         .lo_origin_sig     (lo_origin_sig),
         .lo_origin_exp     (lo_origin_exp),
         .lo_origin_fix     (lo_origin_fix),
+        .lo_origin_high    (lo_origin_high),
+        .lo_origin_fraction (lo_origin_fraction),
         .hi_origin_large   (hi_origin_large),
         .hi_origin_sig     (hi_origin_sig),
         .hi_origin_exp     (hi_origin_exp),
         .hi_origin_fix     (hi_origin_fix),
+        .hi_origin_high    (hi_origin_high),
+        .hi_origin_fraction (hi_origin_fraction),
         .hi_far_sig        (hi_far_sig),
         .hi_far_exp        (hi_far_exp),
         .recip_sign        (product_recip_sign),
@@ -167,6 +191,8 @@ module rtu_box_test #(
         .recip_down_sig    (product_recip_down_sig),
         .recip_down_exp    (product_recip_down_exp),
         .recip_up_sig      (product_recip_up_sig),
+        .recip_down_triple (product_recip_down_triple),
+        .recip_up_triple   (product_recip_up_triple),
         .recip_up_exp      (product_recip_up_exp),
         .result_recip_sign (late_recip_sign),
         .result_no_cull    (late_no_cull),

@@ -19,10 +19,14 @@ module rtu_box_tester (
   input  [47:0] lo_origin_sig,
   input  [35:0] lo_origin_exp,
   input  [122:0] lo_origin_fix,
+  input  [2:0]  lo_origin_high,
+  input  [2:0]  lo_origin_fraction,
   input  [2:0]  hi_origin_large,
   input  [47:0] hi_origin_sig,
   input  [35:0] hi_origin_exp,
   input  [122:0] hi_origin_fix,
+  input  [2:0]  hi_origin_high,
+  input  [2:0]  hi_origin_fraction,
   input  [47:0] hi_far_sig,
   input  [35:0] hi_far_exp,
   input  [2:0]  recip_sign,
@@ -31,6 +35,8 @@ module rtu_box_tester (
   input  [47:0] recip_down_sig,
   input  [35:0] recip_down_exp,
   input  [47:0] recip_up_sig,
+  input  [53:0] recip_down_triple,
+  input  [53:0] recip_up_triple,
   input  [35:0] recip_up_exp,
   input  [2:0]  result_recip_sign,
   input  [2:0]  result_no_cull,
@@ -83,16 +89,24 @@ module rtu_box_tester (
   reg [5:0]  dist_inc;
   reg [71:0] dist_exp;
 
-  wire [197:0] next_product;
-  wire [71:0]  next_product_exp;
+  wire [107:0] next_product_high;
+  wire [17:0]  next_product_sticky;
+  wire [47:0]  next_product_biased_exp;
+  wire [17:0]  next_product_underflow;
+  wire [17:0]  next_product_overflow;
+  wire [17:0]  next_product_top;
   wire [5:0]   next_product_sign;
   wire [5:0]   next_product_away;
   wire [5:0]   next_product_nan;
   wire [5:0]   next_product_inf;
   wire [5:0]   next_product_zero;
 
-  reg [197:0] product;
-  reg [71:0]  product_exp;
+  reg [107:0] product_high;
+  reg [17:0]  product_sticky;
+  reg [47:0]  product_biased_exp;
+  reg [17:0]  product_underflow;
+  reg [17:0]  product_overflow;
+  reg [17:0]  product_top;
   reg [5:0]   product_sign;
   reg [5:0]   product_away;
   reg [5:0]   product_nan;
@@ -115,6 +129,8 @@ module rtu_box_tester (
         .origin_sig   (lo_origin_sig[16 * a +: 16]),
         .origin_exp   (lo_origin_exp[12 * a +: 12]),
         .origin_fix   (lo_origin_fix[41 * a +: 41]),
+        .origin_high  (lo_origin_high[a]),
+        .origin_fraction (lo_origin_fraction[a]),
         .far_sign     (~origin_sign[a]),
         .far_sig      (lo_origin_sig[16 * a +: 16]),
         .far_exp      (lo_origin_exp[12 * a +: 12]),
@@ -133,6 +149,8 @@ module rtu_box_tester (
         .origin_sig   (hi_origin_sig[16 * a +: 16]),
         .origin_exp   (hi_origin_exp[12 * a +: 12]),
         .origin_fix   (hi_origin_fix[41 * a +: 41]),
+        .origin_high  (hi_origin_high[a]),
+        .origin_fraction (hi_origin_fraction[a]),
         .far_sign     (~origin_sign[a]),
         .far_sig      (hi_far_sig[16 * a +: 16]),
         .far_exp      (hi_far_exp[12 * a +: 12]),
@@ -145,72 +163,92 @@ module rtu_box_tester (
 
       // stage 2: products
       rtu_box_scale #(.ROUND_UP(0)) u_lo_scale (
-        .dist_zero      (dist_zero[2 * a]),
-        .dist_sign      (dist_sign[2 * a]),
-        .dist_sig       (dist_sig[32 * a +: 16]),
-        .dist_inc       (dist_inc[2 * a]),
-        .dist_exp       (dist_exp[24 * a +: 12]),
-        .recip_sign     (recip_sign[a]),
-        .recip_inf      (recip_inf[a]),
-        .recip_zero     (recip_zero[a]),
-        .recip_down_sig (recip_down_sig[16 * a +: 16]),
-        .recip_down_exp (recip_down_exp[12 * a +: 12]),
-        .recip_up_sig   (recip_up_sig[16 * a +: 16]),
-        .recip_up_exp   (recip_up_exp[12 * a +: 12]),
-        .product        (next_product[66 * a +: 33]),
-        .product_exp    (next_product_exp[24 * a +: 12]),
-        .product_sign   (next_product_sign[2 * a]),
-        .product_away   (next_product_away[2 * a]),
-        .product_nan    (next_product_nan[2 * a]),
-        .product_inf    (next_product_inf[2 * a]),
-        .product_zero   (next_product_zero[2 * a])
+        .dist_zero          (dist_zero[2 * a]),
+        .dist_sign          (dist_sign[2 * a]),
+        .dist_sig           (dist_sig[16 * (2 * a) +: 16]),
+        .dist_inc           (dist_inc[2 * a]),
+        .dist_exp           (dist_exp[12 * (2 * a) +: 12]),
+        .recip_sign         (recip_sign[a]),
+        .recip_inf          (recip_inf[a]),
+        .recip_zero         (recip_zero[a]),
+        .recip_down_sig     (recip_down_sig[16 * a +: 16]),
+        .recip_down_exp     (recip_down_exp[12 * a +: 12]),
+        .recip_up_sig       (recip_up_sig[16 * a +: 16]),
+        .recip_down_triple  (recip_down_triple[18 * a +: 18]),
+        .recip_up_triple    (recip_up_triple[18 * a +: 18]),
+        .recip_up_exp       (recip_up_exp[12 * a +: 12]),
+        .product_high       (next_product_high[18 * (2 * a) +: 18]),
+        .product_sticky     (next_product_sticky[3 * (2 * a) +: 3]),
+        .product_biased_exp (next_product_biased_exp[8 * (2 * a) +: 8]),
+        .product_underflow  (next_product_underflow[3 * (2 * a) +: 3]),
+        .product_overflow   (next_product_overflow[3 * (2 * a) +: 3]),
+        .product_top        (next_product_top[3 * (2 * a) +: 3]),
+        .product_sign       (next_product_sign[2 * a]),
+        .product_away       (next_product_away[2 * a]),
+        .product_nan        (next_product_nan[2 * a]),
+        .product_inf        (next_product_inf[2 * a]),
+        .product_zero       (next_product_zero[2 * a])
       );
 
       rtu_box_scale #(.ROUND_UP(1)) u_hi_scale (
-        .dist_zero      (dist_zero[2 * a + 1]),
-        .dist_sign      (dist_sign[2 * a + 1]),
-        .dist_sig       (dist_sig[32 * a + 16 +: 16]),
-        .dist_inc       (dist_inc[2 * a + 1]),
-        .dist_exp       (dist_exp[24 * a + 12 +: 12]),
-        .recip_sign     (recip_sign[a]),
-        .recip_inf      (recip_inf[a]),
-        .recip_zero     (recip_zero[a]),
-        .recip_down_sig (recip_down_sig[16 * a +: 16]),
-        .recip_down_exp (recip_down_exp[12 * a +: 12]),
-        .recip_up_sig   (recip_up_sig[16 * a +: 16]),
-        .recip_up_exp   (recip_up_exp[12 * a +: 12]),
-        .product        (next_product[66 * a + 33 +: 33]),
-        .product_exp    (next_product_exp[24 * a + 12 +: 12]),
-        .product_sign   (next_product_sign[2 * a + 1]),
-        .product_away   (next_product_away[2 * a + 1]),
-        .product_nan    (next_product_nan[2 * a + 1]),
-        .product_inf    (next_product_inf[2 * a + 1]),
-        .product_zero   (next_product_zero[2 * a + 1])
+        .dist_zero          (dist_zero[2 * a + 1]),
+        .dist_sign          (dist_sign[2 * a + 1]),
+        .dist_sig           (dist_sig[16 * (2 * a + 1) +: 16]),
+        .dist_inc           (dist_inc[2 * a + 1]),
+        .dist_exp           (dist_exp[12 * (2 * a + 1) +: 12]),
+        .recip_sign         (recip_sign[a]),
+        .recip_inf          (recip_inf[a]),
+        .recip_zero         (recip_zero[a]),
+        .recip_down_sig     (recip_down_sig[16 * a +: 16]),
+        .recip_down_exp     (recip_down_exp[12 * a +: 12]),
+        .recip_up_sig       (recip_up_sig[16 * a +: 16]),
+        .recip_down_triple  (recip_down_triple[18 * a +: 18]),
+        .recip_up_triple    (recip_up_triple[18 * a +: 18]),
+        .recip_up_exp       (recip_up_exp[12 * a +: 12]),
+        .product_high       (next_product_high[18 * (2 * a + 1) +: 18]),
+        .product_sticky     (next_product_sticky[3 * (2 * a + 1) +: 3]),
+        .product_biased_exp (next_product_biased_exp[8 * (2 * a + 1) +: 8]),
+        .product_underflow  (next_product_underflow[3 * (2 * a + 1) +: 3]),
+        .product_overflow   (next_product_overflow[3 * (2 * a + 1) +: 3]),
+        .product_top        (next_product_top[3 * (2 * a + 1) +: 3]),
+        .product_sign       (next_product_sign[2 * a + 1]),
+        .product_away       (next_product_away[2 * a + 1]),
+        .product_nan        (next_product_nan[2 * a + 1]),
+        .product_inf        (next_product_inf[2 * a + 1]),
+        .product_zero       (next_product_zero[2 * a + 1])
       );
 
       // stage 3: keys
       rtu_box_round u_lo_round (
-        .product      (product[66 * a +: 33]),
-        .product_exp  (product_exp[24 * a +: 12]),
-        .product_sign (product_sign[2 * a]),
-        .product_away (product_away[2 * a]),
-        .product_nan  (product_nan[2 * a]),
-        .product_inf  (product_inf[2 * a]),
-        .product_zero (product_zero[2 * a]),
-        .key          (plane_key[48 * a +: 24]),
-        .nan          (plane_nan[2 * a])
+        .product_high       (product_high[18 * (2 * a) +: 18]),
+        .product_sticky     (product_sticky[3 * (2 * a) +: 3]),
+        .product_biased_exp (product_biased_exp[8 * (2 * a) +: 8]),
+        .product_underflow  (product_underflow[3 * (2 * a) +: 3]),
+        .product_overflow   (product_overflow[3 * (2 * a) +: 3]),
+        .product_top        (product_top[3 * (2 * a) +: 3]),
+        .product_sign       (product_sign[2 * a]),
+        .product_away       (product_away[2 * a]),
+        .product_nan        (product_nan[2 * a]),
+        .product_inf        (product_inf[2 * a]),
+        .product_zero       (product_zero[2 * a]),
+        .key                (plane_key[24 * (2 * a) +: 24]),
+        .nan                (plane_nan[2 * a])
       );
 
       rtu_box_round u_hi_round (
-        .product      (product[66 * a + 33 +: 33]),
-        .product_exp  (product_exp[24 * a + 12 +: 12]),
-        .product_sign (product_sign[2 * a + 1]),
-        .product_away (product_away[2 * a + 1]),
-        .product_nan  (product_nan[2 * a + 1]),
-        .product_inf  (product_inf[2 * a + 1]),
-        .product_zero (product_zero[2 * a + 1]),
-        .key          (plane_key[48 * a + 24 +: 24]),
-        .nan          (plane_nan[2 * a + 1])
+        .product_high       (product_high[18 * (2 * a + 1) +: 18]),
+        .product_sticky     (product_sticky[3 * (2 * a + 1) +: 3]),
+        .product_biased_exp (product_biased_exp[8 * (2 * a + 1) +: 8]),
+        .product_underflow  (product_underflow[3 * (2 * a + 1) +: 3]),
+        .product_overflow   (product_overflow[3 * (2 * a + 1) +: 3]),
+        .product_top        (product_top[3 * (2 * a + 1) +: 3]),
+        .product_sign       (product_sign[2 * a + 1]),
+        .product_away       (product_away[2 * a + 1]),
+        .product_nan        (product_nan[2 * a + 1]),
+        .product_inf        (product_inf[2 * a + 1]),
+        .product_zero       (product_zero[2 * a + 1]),
+        .key                (plane_key[24 * (2 * a + 1) +: 24]),
+        .nan                (plane_nan[2 * a + 1])
       );
 
     end
@@ -226,8 +264,12 @@ module rtu_box_tester (
   end
 
   always @(posedge product_clk) begin
-    product <= next_product;
-    product_exp <= next_product_exp;
+    product_high <= next_product_high;
+    product_sticky <= next_product_sticky;
+    product_biased_exp <= next_product_biased_exp;
+    product_underflow <= next_product_underflow;
+    product_overflow <= next_product_overflow;
+    product_top <= next_product_top;
     product_sign <= next_product_sign;
     product_away <= next_product_away;
     product_nan <= next_product_nan;

@@ -26,13 +26,25 @@ module rtu_hit_sort #(
 
   localparam FIRST = BOX_TESTERS;
 
+  // population count of seven bits as a tree of full adders
   function [2:0] ones;
     input [6:0] bits;
-    integer i;
+    reg low_a;
+    reg low_b;
+    reg low_c;
+    reg pair_a;
+    reg pair_b;
+    reg pair_c;
     begin
-      ones = 3'd0;
-      for (i = 0; i < 7; i = i + 1)
-        ones = ones + {2'd0, bits[i]};
+      low_a = bits[0] ^ bits[1] ^ bits[2];
+      pair_a = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+      low_b = bits[3] ^ bits[4] ^ bits[5];
+      pair_b = (bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]);
+      low_c = low_a ^ low_b ^ bits[6];
+      pair_c = (low_a & low_b) | (low_a & bits[6]) | (low_b & bits[6]);
+      ones[0] = low_c;
+      ones[1] = pair_a ^ pair_b ^ pair_c;
+      ones[2] = (pair_a & pair_b) | (pair_a & pair_c) | (pair_b & pair_c);
     end
   endfunction
 

@@ -24,24 +24,39 @@ module rtu_ray_xform (
   output reg [47:0]  lo_origin_sig,
   output reg [35:0]  lo_origin_exp,
   output reg [122:0] lo_origin_fix,
+  output reg [2:0]   lo_origin_high,
+  output reg [2:0]   lo_origin_fraction,
   output reg [2:0]   hi_origin_large,
   output reg [47:0]  hi_origin_sig,
   output reg [35:0]  hi_origin_exp,
   output reg [122:0] hi_origin_fix,
+  output reg [2:0]   hi_origin_high,
+  output reg [2:0]   hi_origin_fraction,
   output reg [47:0]  hi_far_sig,
   output reg [35:0]  hi_far_exp,
   output reg [2:0]   recip_sign,
   output reg [2:0]   recip_inf,
   output reg [2:0]   recip_zero,
   output reg [47:0]  recip_down_sig,
+  output reg [53:0]  recip_down_triple,
   output reg [35:0]  recip_down_exp,
   output reg [47:0]  recip_up_sig,
+  output reg [53:0]  recip_up_triple,
   output reg [35:0]  recip_up_exp,
   output reg [2:0]   no_cull,
   output reg [23:0]  tmin_key,
   output reg [23:0]  tmax_key,
-  output reg         ray_pass
+  output reg         ray_nan
 );
+
+  function [23:0] bit_reverse;
+    input [23:0] bits;
+    integer b;
+    begin
+      for (b = 0; b < 24; b = b + 1)
+        bit_reverse[b] = bits[23 - b];
+    end
+  endfunction
 
   // clock gates
   wire align_clk;
@@ -72,12 +87,12 @@ module rtu_ray_xform (
   // stage 1 registers
   wire [83:0] next_align_sum;
   wire [2:0]  next_align_sign;
-  wire [23:0] next_align_exp;
+  wire [35:0] next_align_exp;
   wire [2:0]  next_align_special;
 
   reg [83:0] align_sum;
   reg [2:0]  align_sign;
-  reg [23:0] align_exp;
+  reg [35:0] align_exp;
   reg [2:0]  align_special;
   reg [23:0] align_extent;
   reg [95:0] align_recip;
@@ -107,13 +122,19 @@ module rtu_ray_xform (
   // stage 3 results
   wire [2:0]   next_lo_large;
   wire [122:0] next_lo_fix;
+  wire [2:0]   next_lo_high;
+  wire [2:0]   next_lo_fraction;
   wire [2:0]   next_hi_large;
   wire [122:0] next_hi_fix;
+  wire [2:0]   next_hi_high;
+  wire [2:0]   next_hi_fraction;
   wire [47:0]  next_far_sig;
   wire [35:0]  next_far_exp;
   wire [2:0]   next_recip_inf;
   wire [2:0]   next_recip_zero;
   wire [47:0]  next_recip_up_sig;
+  wire [53:0]  next_recip_down_triple;
+  wire [53:0]  next_recip_up_triple;
   wire [35:0]  next_recip_down_exp;
   wire [35:0]  next_recip_up_exp;
   wire [2:0]   next_no_cull;
@@ -132,28 +153,70 @@ module rtu_ray_xform (
       wire        o_sign = o[31];
       wire        a_sign = ~anchor_q[23];
 
-      wire [8:0]  exp_diff = {1'b0, o_exp} - {1'b0, a_exp};
-      wire        swap = exp_diff[8] | ((exp_diff == 9'd0) & (a_sig > o_sig));
-      wire [7:0]  big_exp = swap ? a_exp : o_exp;
+      wire [8:0]  o_over_a = {1'b0, o_exp} - {1'b0, a_exp};
+      wire [8:0]  a_over_o = {1'b0, a_exp} - {1'b0, o_exp};
+      wire        swap = o_over_a[8] | ((o_over_a == 9'd0) & (a_sig > o_sig));
       wire [23:0] big_sig = swap ? a_sig : o_sig;
-      wire [23:0] small_sig = swap ? o_sig : a_sig;
-      wire [7:0]  distance = swap ? (8'd0 - exp_diff[7:0]) : exp_diff[7:0];
-      wire [4:0]  shift = (distance > 8'd27) ? 5'd27 : distance[4:0];
+      wire [7:0]  distance = swap ? a_over_o[7:0] : o_over_a[7:0];
 
-      // three guard bits, the lowest one also sticky
-      wire [53:0] shifted = {small_sig, 30'd0} >> shift;
-      wire        sticky = |shifted[26:0];
-      wire [26:0] aligned = {shifted[53:28], shifted[27] | sticky};
+      // Both operands are aligned as the smaller one in parallel, and the swap
+      // picks one afterwards, so the shifters do not wait for the swap decision.
+      wire [53:0] a_shifted = {a_sig, 30'd0} >> o_over_a[4:0];
+      wire [53:0] o_shifted = {o_sig, 30'd0} >> a_over_o[4:0];
+      wire        a_gone = (o_over_a[7:0] > 8'd27);
+      wire        o_gone = (a_over_o[7:0] > 8'd27);
+      wire [26:0] a_window = a_gone ? 27'd0 : a_shifted[53:27];
+      wire [26:0] o_window = o_gone ? 27'd0 : o_shifted[53:27];
+      wire [26:0] shifted = swap ? o_window : a_window;
+
+      // Three guard bits, the lowest one also sticky. The sticky bit comes from
+      // the trailing zeros of the smaller operand so that it does not wait for
+      // the shifter.
+      wire [4:0]  o_trailing;
+      wire [4:0]  a_trailing;
+      wire        o_none;
+      wire        a_none;
+
+      rtu_box_lzc #(.LOG(5)) u_o_trailing (
+        .value ({bit_reverse(o_sig), 8'd0}),
+        .count (o_trailing),
+        .zero  (o_none)
+      );
+
+      rtu_box_lzc #(.LOG(5)) u_a_trailing (
+        .value ({bit_reverse(a_sig), 8'd0}),
+        .count (a_trailing),
+        .zero  (a_none)
+      );
+
+      wire [4:0]  small_trailing = swap ? o_trailing : a_trailing;
+      wire        small_none = swap ? o_none : a_none;
+      wire        sticky = ~small_none & ({3'd0, small_trailing} + 8'd3 < distance);
+      wire [27:0] aligned = {1'b0, shifted[26:1], shifted[0] | sticky};
       wire [27:0] big_ext = {1'b0, big_sig, 3'd0};
-      wire [27:0] sum = (o_sign ^ a_sign) ? (big_ext - {1'b0, aligned}) : (big_ext + {1'b0, aligned});
+      wire        subtract = o_sign ^ a_sign;
+      wire [27:0] sum;
+      wire        sum_carry;
+
+      rtu_box_adder #(.WIDTH(28)) u_adder (
+        .a         (big_ext),
+        .b         (subtract ? ~aligned : aligned),
+        .carry_in  (subtract),
+        .sum       (sum),
+        .carry_out (sum_carry)
+      );
 
       assign next_align_sum[28 * a +: 28] = sum;
       assign next_align_sign[a] = swap ? a_sign : o_sign;
-      assign next_align_exp[8 * a +: 8] = big_exp;
+      wire [11:0] o_base = {4'd0, o_exp} - {4'd0, extent[8 * a +: 8]} + 12'd1;
+      wire [11:0] a_base = {4'd0, a_exp} - {4'd0, extent[8 * a +: 8]} + 12'd1;
+
+      assign next_align_exp[12 * a +: 12] = swap ? a_base : o_base;
       assign next_align_special[a] = (o_exp == 8'hFF);
 
       // stage 2: normalize, scale by 2^(127-e), round down and up
       wire [27:0] sum_reg = align_sum[28 * a +: 28];
+      wire [11:0] base_exp = align_exp[12 * a +: 12];
       wire [4:0]  lead_zeros;
       wire        sum_zero;
 
@@ -164,18 +227,30 @@ module rtu_ray_xform (
       );
 
       wire [27:0] normal = sum_reg << lead_zeros;
+      wire [15:0] mag_down_sig = normal[27:12];
       wire        inexact = |normal[11:0];
-      wire [16:0] sig_up = {1'b0, normal[27:12]} + {16'd0, inexact};
-      wire [11:0] exp_down = {4'd0, align_exp[8 * a +: 8]} - {7'd0, lead_zeros} - {4'd0, align_extent[8 * a +: 8]} + 12'd1;
-      wire [15:0] mag_up_sig = sig_up[16] ? 16'h8000 : sig_up[15:0];
-      wire [11:0] mag_up_exp = exp_down + {11'd0, sig_up[16]};
+      wire [15:0] sig_next;
+      wire        sig_carry;
+
+      rtu_box_adder #(.WIDTH(16)) u_increment (
+        .a         (mag_down_sig),
+        .b         (16'd0),
+        .carry_in  (1'b1),
+        .sum       (sig_next),
+        .carry_out (sig_carry)
+      );
+
+      wire [11:0] exp_down = base_exp - {7'd0, lead_zeros};
+      wire [11:0] exp_next = base_exp + 12'd1 - {7'd0, lead_zeros};
+      wire [15:0] mag_up_sig = inexact ? (sig_carry ? 16'h8000 : sig_next) : mag_down_sig;
+      wire [11:0] mag_up_exp = (inexact & sig_carry) ? exp_next : exp_down;
       wire        negative = align_sign[a];
 
       assign next_normal_sign[a] = negative;
       assign next_normal_zero[a] = sum_zero;
-      assign next_normal_lo_sig[16 * a +: 16] = negative ? mag_up_sig : normal[27:12];
+      assign next_normal_lo_sig[16 * a +: 16] = negative ? mag_up_sig : mag_down_sig;
       assign next_normal_lo_exp[12 * a +: 12] = negative ? mag_up_exp : exp_down;
-      assign next_normal_hi_sig[16 * a +: 16] = negative ? normal[27:12] : mag_up_sig;
+      assign next_normal_hi_sig[16 * a +: 16] = negative ? mag_down_sig : mag_up_sig;
       assign next_normal_hi_exp[12 * a +: 12] = negative ? exp_down : mag_up_exp;
 
       // stage 3: lo planes take o'hi, hi planes take o'lo
@@ -186,17 +261,21 @@ module rtu_ray_xform (
       wire        zero = normal_zero[a];
 
       rtu_box_origin_fix u_lo_fix (
-        .sig  (lo_sig),
-        .exp  (lo_exp),
-        .zero (zero),
-        .fix  (next_lo_fix[41 * a +: 41])
+        .sig      (lo_sig),
+        .exp      (lo_exp),
+        .zero     (zero),
+        .fix      (next_lo_fix[41 * a +: 41]),
+        .high     (next_lo_high[a]),
+        .fraction (next_lo_fraction[a])
       );
 
       rtu_box_origin_fix u_hi_fix (
-        .sig  (hi_sig),
-        .exp  (hi_exp),
-        .zero (zero),
-        .fix  (next_hi_fix[41 * a +: 41])
+        .sig      (hi_sig),
+        .exp      (hi_exp),
+        .zero     (zero),
+        .fix      (next_hi_fix[41 * a +: 41]),
+        .high     (next_hi_high[a]),
+        .fraction (next_hi_fraction[a])
       );
 
       // From 2^24 up a plane value is below half an ulp of o', so the rounded
@@ -219,7 +298,12 @@ module rtu_ray_xform (
 
       assign next_recip_inf[a] = (r_exp == 8'hFF) & (r[22:0] == 23'd0);
       assign next_recip_zero[a] = (r_exp == 8'd0);
-      assign next_recip_up_sig[16 * a +: 16] = r_up[16] ? 16'h8000 : r_up[15:0];
+      wire [15:0] r_down_sig = {1'b1, r[22:8]};
+      wire [15:0] r_up_sig = r_up[16] ? 16'h8000 : r_up[15:0];
+
+      assign next_recip_up_sig[16 * a +: 16] = r_up_sig;
+      assign next_recip_down_triple[18 * a +: 18] = {2'b00, r_down_sig} + {1'b0, r_down_sig, 1'b0};
+      assign next_recip_up_triple[18 * a +: 18] = {2'b00, r_up_sig} + {1'b0, r_up_sig, 1'b0};
       assign next_recip_down_exp[12 * a +: 12] = r_exp_down;
       assign next_recip_up_exp[12 * a +: 12] = r_exp_down + {11'd0, r_up[16]};
       assign next_no_cull[a] = normal_special[a] | ((r_exp == 8'hFF) & (r[22:0] != 23'd0));
@@ -278,10 +362,14 @@ module rtu_ray_xform (
     lo_origin_sig <= normal_hi_sig;
     lo_origin_exp <= normal_hi_exp;
     lo_origin_fix <= next_lo_fix;
+    lo_origin_high <= next_lo_high;
+    lo_origin_fraction <= next_lo_fraction;
     hi_origin_large <= next_hi_large;
     hi_origin_sig <= normal_lo_sig;
     hi_origin_exp <= normal_lo_exp;
     hi_origin_fix <= next_hi_fix;
+    hi_origin_high <= next_hi_high;
+    hi_origin_fraction <= next_hi_fraction;
     hi_far_sig <= next_far_sig;
     hi_far_exp <= next_far_exp;
     recip_sign <= {normal_recip[95], normal_recip[63], normal_recip[31]};
@@ -290,11 +378,13 @@ module rtu_ray_xform (
     recip_down_sig <= {1'b1, normal_recip[86:72], 1'b1, normal_recip[54:40], 1'b1, normal_recip[22:8]};
     recip_down_exp <= next_recip_down_exp;
     recip_up_sig <= next_recip_up_sig;
+    recip_down_triple <= next_recip_down_triple;
+    recip_up_triple <= next_recip_up_triple;
     recip_up_exp <= next_recip_up_exp;
     no_cull <= next_no_cull;
     tmin_key <= next_tmin_key;
     tmax_key <= next_tmax_key;
-    ray_pass <= ~tmin_nan & ~tmax_nan & (next_tmin_key <= next_tmax_key);
+    ray_nan <= tmin_nan | tmax_nan;
   end
 
 endmodule

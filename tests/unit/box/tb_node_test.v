@@ -4,7 +4,7 @@ module tb_node_test;
 
   parameter MAX_VECTORS = 65536;
 
-  // one vector: node, origin, rcp, tmin, tmax, count, format error, entries
+  // one vector: node, tmax, tmin, rcp, origin, {format error, count}, entries
   localparam WIDTH = 1000;
 
   reg clk = 1'b0;
@@ -76,15 +76,15 @@ module tb_node_test;
       end
       index = out_tag[31:0];
       wanted = vector[index];
-      expected_count = wanted[231:228];
+      expected_count = wanted[227:224];
       if (cycle != issue_cycle[out_tag[47:32] * MAX_VECTORS + index] + 64'd9) begin
         errors = errors + 1;
         $display("LATENCY vector %0d issued %0d out %0d", index, issue_cycle[out_tag[47:32] * MAX_VECTORS + index], cycle);
       end
-      if (out_count !== wanted[231:228] || out_format_error !== wanted[224] || out_entry !== wanted[223:0]) begin
+      if (out_count !== wanted[227:224] || out_format_error !== wanted[228] || out_entry !== wanted[223:0]) begin
         errors = errors + 1;
         if (errors < 20)
-          $display("MISMATCH vector %0d pass %0d: count %0d/%0d ferr %0d/%0d\n  got  %h\n  want %h", index, out_tag[47:32], out_count, expected_count, out_format_error, wanted[224], out_entry, wanted[223:0]);
+          $display("MISMATCH vector %0d pass %0d: count %0d/%0d ferr %0d/%0d\n  got  %h\n  want %h", index, out_tag[47:32], out_count, expected_count, out_format_error, wanted[228], out_entry, wanted[223:0]);
       end
       hits = hits + expected_count;
       checked = checked + 1;
@@ -98,10 +98,10 @@ module tb_node_test;
       stimulus = vector[number];
       in_valid = 1'b1;
       in_node = stimulus[999:488];
-      in_origin = stimulus[487:392];
-      in_rcp = stimulus[391:296];
-      in_tmin = stimulus[295:264];
-      in_tmax = stimulus[263:232];
+      in_tmax = stimulus[487:456];
+      in_tmin = stimulus[455:424];
+      in_rcp = stimulus[423:328];
+      in_origin = stimulus[327:232];
       in_tag = {16'd0, pass[15:0], number[31:0]};
       issue_cycle[pass * MAX_VECTORS + number] = cycle;
       issued = issued + 1;
