@@ -111,8 +111,6 @@ module rtu_stack (
   wire       push_now = hits_valid;
   wire       retry;
   wire [2:0] word_a_index = table_top[4:2];
-  wire [2:0] word_b_index = word_a_index + 3'd1;
-  wire [2:0] word_c_index = word_a_index + 3'd2;
   wire [2:0] late_c_index = later_word_q + 3'd2;
   wire [2:0] late_b_index = later_word_q + 3'd1;
 
