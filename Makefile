@@ -3,10 +3,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD ?= build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(wildcard rtl/*.v)
 export FLOW_HOME PYTHON_EXE BUILD
 
 OPENROAD = openroad -exit -no_init -threads 8
+
+# Runs one stage into its folder with a log, and records its run time.
+define stage
+	@mkdir -p $(@D)
+	@start=$$(date +%s); $(2) > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+endef
 SDC = constraints/func.sdc constraints/interface.sdc
 SETUP = flow/settings.tcl flow/setup.tcl $(SDC)
 
@@ -23,37 +30,65 @@ timing: $(BUILD)/timing/timing.rpt
 flow: timing
 
 $(BUILD)/synth/paju_rtu.v: flow/synth.tcl flow/flop_map.v flow/abc.script flow/settings.tcl $(RTL_FILES)
-	@mkdir -p $(@D)
-	OUT=$(@D) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call stage,synth,OUT=$(@D) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
 	@grep -A3 "Chip area for top module" $(@D)/stat.rpt
 
 $(BUILD)/floorplan/floorplan.odb: flow/floorplan.tcl $(SETUP) $(BUILD)/synth/paju_rtu.v
-	@mkdir -p $(@D)
-	OUT=$(@D) NETLIST=$(BUILD)/synth/paju_rtu.v $(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+	$(call stage,floorplan,OUT=$(@D) NETLIST=$(BUILD)/synth/paju_rtu.v $(OPENROAD) flow/floorplan.tcl)
 
 $(BUILD)/macros/macros.odb: flow/macros.tcl $(SETUP) $(BUILD)/floorplan/floorplan.odb
-	@mkdir -p $(@D)
-	OUT=$(@D) $(OPENROAD) flow/macros.tcl > $(@D)/macros.log 2>&1 || (tail -20 $(@D)/macros.log; exit 1)
+	$(call stage,macros,OUT=$(@D) $(OPENROAD) flow/macros.tcl)
 
 $(BUILD)/pins/pins.odb: flow/pins.tcl $(SETUP) $(BUILD)/macros/macros.odb
-	@mkdir -p $(@D)
-	OUT=$(@D) $(OPENROAD) flow/pins.tcl > $(@D)/pins.log 2>&1 || (tail -20 $(@D)/pins.log; exit 1)
+	$(call stage,pins,OUT=$(@D) $(OPENROAD) flow/pins.tcl)
 
 $(BUILD)/pdn/pdn.odb: flow/pdn.tcl $(SETUP) $(BUILD)/pins/pins.odb
-	@mkdir -p $(@D)
-	OUT=$(@D) $(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+	$(call stage,pdn,OUT=$(@D) $(OPENROAD) flow/pdn.tcl)
 
 $(BUILD)/global_place/global_place.odb: flow/global_place.tcl flow/scan_replace.tcl $(SETUP) $(BUILD)/pdn/pdn.odb
-	@mkdir -p $(@D)
-	OUT=$(@D) $(OPENROAD) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
+	$(call stage,global_place,OUT=$(@D) $(OPENROAD) flow/global_place.tcl)
 
 $(BUILD)/place/place.odb: flow/place.tcl $(SETUP) $(BUILD)/global_place/global_place.odb
-	@mkdir -p $(@D)
-	OUT=$(@D) $(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	$(call stage,place,OUT=$(@D) $(OPENROAD) flow/place.tcl)
 
 $(BUILD)/timing/timing.rpt: flow/timing.tcl $(SETUP) $(BUILD)/place/place.odb
-	@mkdir -p $(@D)
-	OUT=$(@D) $(OPENROAD) flow/timing.tcl > $(@D)/timing.log 2>&1 || (tail -20 $(@D)/timing.log; exit 1)
+	$(call stage,timing,OUT=$(@D) STAGE=place $(OPENROAD) flow/timing.tcl)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/timing
+
+# Checks
+check-floorplan: $(BUILD)/global_place/global_place.odb
+	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a spoiled copy of the database, on each of the three faults.
+SPOILED = $(BUILD)/global_place/spoiled
+check-floorplan-bad: $(BUILD)/global_place/global_place.odb
+	ODB=$< BAD=$(SPOILED).odb $(OPENROAD) tests/cases/floorplan_bad/break.tcl > $(SPOILED).log 2>&1
+	@if ODB=$(SPOILED).odb $(OPENROAD) scripts/check_floorplan.tcl > $(SPOILED).check 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a spoiled database"; exit 1; fi
+	@for item in macros "pin sides" "notch cells"; do \
+	  grep -q "^FAIL $$item" $(SPOILED).check || { echo "check-floorplan-bad: no failure on $$item"; exit 1; }; \
+	done
+	@grep "^FAIL" $(SPOILED).check
+
+# CI: the bench, the flow through global placement and the early sign-off
+.PHONY: ci check-floorplan check-floorplan-bad
+ci:
+	@passed=0; failed=0; \
+	for step in ci-bench ci-flow ci-early ci-floorplan; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: ci-bench ci-flow ci-early ci-floorplan
+ci-bench:
+	signoff run signoff/paju_rtu.toml --only lock,design,bench --out build/signoff/ci-bench
+
+ci-flow: global_place
+
+ci-early: $(BUILD)/global_place/global_place.odb
+	signoff run signoff/paju_rtu.toml --early $< --out build/signoff/ci-early
+
+ci-floorplan: check-floorplan check-floorplan-bad

@@ -16,6 +16,9 @@
     "rtl/rtu_fp_fma.v",
     "rtl/rtu_fp_div.v",
     "rtl/rtu_box_lzc.v",
+    "rtl/rtu_box_adder.v",
+    "rtl/rtu_box_csa.v",
+    "rtl/rtu_box_greater.v",
     "rtl/rtu_box_round.v",
     "rtl/rtu_box_scale.v",
     "rtl/rtu_box_offset.v",
@@ -26,6 +29,7 @@
     "rtl/rtu_box_test.v",
     "rtl/rtu_hit_sort.v",
     "rtl/rtu_node_test.v",
+    "rtl/rtu_tri_check.v",
     "rtl/rtu_tri_isect.v",
     "rtl/rtu_sched_slot.v",
     "rtl/rtu_scheduler.v",
@@ -42,27 +46,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "paju_rtu_tb",
-    "files": ["tb/paju_rtu_tb.sv", "tb/fakeram7_64x256.v", "tb/fakeram_256x128.v", "tb/fakeram7_64x28.v"],
+    "files": [
+      "tb/paju_rtu_tb.sv",
+      "tb/fakeram7_64x256.v",
+      "tb/fakeram_256x128.v",
+      "tb/fakeram7_64x28.v"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=visit", "+test=misses", "+test=stress", "+test=r1",
-                 "+test=flat", "+test=core_reset", "+test=apb_reset", "+test=flush",
-                 "+test=apb", "+test=race"]
+    "plusargs": [
+      "+test=workload",
+      "+test=visit",
+      "+test=misses",
+      "+test=stress",
+      "+test=r1",
+      "+test=flat",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=flush",
+      "+test=apb",
+      "+test=race"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rtu_model/traverse.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/capture.sdc", "constraints/interface.sdc"]},
-  "goal": {"figure": "bench_node_interval_cycles", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": ["Memory-Efficient Bounding Volume Hierarchies with Merged Nodes for Hardware Ray Tracing"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/capture.sdc",
+      "constraints/interface.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_node_interval_cycles",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory-Efficient Bounding Volume Hierarchies with Merged Nodes for Hardware Ray Tracing"
+    ]
+  }
 }

@@ -24,6 +24,18 @@ initialize_floorplan -site asap7sc7p5t \
                 $margin [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
+# The global placer spreads a few cells beyond the polygon, and the router's
+# view of the die is its bounding box, so the notch is also blocked for both.
+set block [ord::get_db_block]
+set box [list [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+  [ord::microns_to_dbu $width] [ord::microns_to_dbu $height]]
+odb::dbBlockage_create $block {*}$box
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+}
+
 puts "outline: $width x $height um, notch above y = $notch_y right of x = $notch_x"
 report_design_area
 save_stage $out floorplan

@@ -13,4 +13,9 @@ report_worst_slack -max
 
 scan_replace scan_en
 
+# A failed check keeps the database for a look, under another name.
+if {[catch {check_constrained $out} message]} {
+  write_db $out/global_place-failed.odb
+  error $message
+}
 save_stage $out global_place

@@ -33,7 +33,7 @@ set synth_flavours {RVT LVT}
 set wrappers {rtu_sram_64x256 rtu_sram_256x128 rtu_sram_64x28 rtu_clock_gate rtu_sync rtu_reset_sync}
 
 # Floorplan
-set outline_width 396.0
+set outline_width 408.24
 set target_utilization 0.52
 
 # Placement and repair

@@ -25,9 +25,8 @@ foreach lib [concat [cell_libs FF $place_flavours] $macro_libs] {
   read_liberty -corner fast $lib
 }
 
-
-# Constraints and parasitics of a linked design
-# A name in the constraints that matches nothing stops the flow.
+# Constraints and parasitics of a linked design. A name in the constraints
+# that matches nothing stops the flow.
 proc constrain {} {
   foreach sdc {constraints/func.sdc constraints/interface.sdc} {
     tee -variable messages [list read_sdc $sdc]
@@ -47,9 +46,42 @@ proc load_stage {stage} {
   constrain
 }
 
-# Database, then a picture drawn from a list of shapes
+source scripts/vt_count.tcl
+
+# Every endpoint must have a timing check. Scan inputs that no chain drives
+# yet are left out until the chains are stitched.
+proc check_constrained {out} {
+  set open_scan {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set term [$inst findITerm SI]
+    if {$term ne "NULL" && [$term getNet] eq "NULL"} {
+      dict set open_scan [string map {\\ {}} [$inst getName]]/SI 1
+    }
+  }
+  check_setup -unconstrained_endpoints -verbose > $out/unconstrained.rpt
+  set file [open $out/unconstrained.rpt]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set endpoints {}
+  set skipped 0
+  foreach line [lrange $lines 1 end] {
+    set pin [string map {\\ {}} [string trim $line]]
+    if {[dict exists $open_scan $pin]} {
+      incr skipped
+    } else {
+      lappend endpoints $pin
+    }
+  }
+  puts "unconstrained endpoints: [llength $endpoints], unstitched scan inputs left out: $skipped"
+  if {$endpoints ne ""} {
+    error "unconstrained endpoints, see $out/unconstrained.rpt: [lrange $endpoints 0 3]"
+  }
+}
+
+# Database, cell counts, then a picture drawn from a list of shapes
 proc save_stage {out name} {
   write_db $out/$name.odb
+  vt_count $out/vt.rpt
   set block [ord::get_db_block]
   set shapes [open $out/$name.shapes w]
   set die {}
@@ -70,6 +102,7 @@ proc save_stage {out name} {
     }
   }
   foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
     foreach pin [$term getBPins] {
       foreach shape [$pin getBoxes] {
         puts $shapes "pin [$term getName] [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] { ord::dbu_to_microns $value }]"

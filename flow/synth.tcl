@@ -12,10 +12,13 @@ foreach lib [concat $libs $macro_libs] {
 read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# Units stay as modules so that every cell name carries its unit; the
-# wrappers around kit cells and macros are dissolved into their parents.
+# Units and their main blocks, down to three instance levels, stay as modules
+# so that every cell name carries its unit. Deeper modules and the wrappers
+# around kit cells and macros are dissolved into their parents.
 foreach module [tee -q -s result.string select -list-mod rtu_*] {
-  if {[lindex [split $module $] 0] ni $wrappers} {
+  lassign [split $module $] name path
+  set depth [llength [lsearch -all -regexp [split $path .] {^u_}]]
+  if {$name ni $wrappers && $depth <= 3} {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }

@@ -14,8 +14,8 @@ UNIT_COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
 
 def macro_label(name):
     """The wrapper's instance name, which says what the macro holds."""
-    parts = name.replace(".", "/").split("/")
-    return parts[-2] if len(parts) > 1 else parts[0]
+    parts = name.replace("\\", "").replace(".", "/").split("/")[1:-1]
+    return ".".join(parts[-2:]) if parts and parts[-2:-1] and parts[-2].startswith("g_") else parts[-1]
 
 
 def main(shapes_path, png_path):
@@ -35,6 +35,7 @@ def main(shapes_path, png_path):
         x0, y0, x1, y1 = (float(v) for v in values)
         return db.DBox(x0, y0, x1, y1)
 
+    sums = {}
     with open(shapes_path) as shapes:
         for line in shapes:
             words = line.split()
@@ -45,11 +46,16 @@ def main(shapes_path, png_path):
                 points = [db.DPoint(float(x), float(y)) for x, y in zip(words[1::2], words[2::2])]
                 top.shapes(layer("die", 0x000000, False)).insert(db.DPolygon(points))
             elif kind == "cell":
-                unit = words[1]
+                unit = words[1] if words[1].startswith("u_") else "top"
                 name = "unit " + unit
                 colour = UNIT_COLOURS[len([n for n in layers if n.startswith("unit ")]) % len(UNIT_COLOURS)] \
                     if name not in layers else colours[name][0]
                 top.shapes(layer(name, colour)).insert(box(words[2:6]))
+                centre = box(words[2:6]).center()
+                total = sums.setdefault(unit, [0.0, 0.0, 0])
+                total[0] += centre.x
+                total[1] += centre.y
+                total[2] += 1
             elif kind == "macro":
                 top.shapes(layer("macros", 0x606060)).insert(box(words[2:6]))
                 top.shapes(layer("labels", 0x000000, False)).insert(
@@ -57,7 +63,15 @@ def main(shapes_path, png_path):
             elif kind == "blockage":
                 top.shapes(layer("blockages", 0xff0000, False)).insert(box(words[1:5]))
             elif kind == "pin":
-                top.shapes(layer("pins", 0xd00000)).insert(box(words[2:6]))
+                # Pins are far smaller than a pixel, so each is drawn as a 1 um square.
+                centre = box(words[2:6]).center()
+                top.shapes(layer("pins", 0xd00000)).insert(db.DBox(centre.x - 0.5, centre.y - 0.5,
+                                                                   centre.x + 0.5, centre.y + 0.5))
+
+    # Unit names at the centre of their cells, for units of some size
+    for unit, (x, y, count) in sums.items():
+        if count >= 500 and unit.startswith("u_"):
+            top.shapes(layer("labels", 0x000000, False)).insert(db.DText(unit, x / count, y / count))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
