@@ -34,26 +34,51 @@ module rtu_box_offset #(
   wire [16:0] low = origin_fix[16:0];
 
   wire plane_zero = (plane == 8'd0);
-  wire high_nonzero = origin_high;
-  wire low_nonzero = origin_fraction;
 
   // small adders
   wire [8:0]  mid_plus = {1'b0, mid} + {1'b0, plane};
   wire [8:0]  mid_minus = {1'b0, mid} - {1'b0, plane};
-  wire [7:0]  plane_minus = plane - mid - {7'd0, low_nonzero};
-  wire [16:0] low_neg = 17'd0 - low;
-  wire [16:0] high_inc = {1'b0, high} + 17'd1;
-  wire [15:0] high_dec = high - 16'd1;
+  wire [7:0]  plane_minus = plane - mid - {7'd0, origin_fraction};
+  wire [16:0] low_neg;
+  wire [15:0] high_inc;
+  wire [15:0] high_dec;
+  wire        low_carry;
+  wire        high_carry;
+  wire        high_borrow;
+
+  rtu_box_adder #(.WIDTH(17)) u_low_neg (
+    .a         (~low),
+    .b         (17'd0),
+    .carry_in  (1'b1),
+    .sum       (low_neg),
+    .carry_out (low_carry)
+  );
+
+  rtu_box_adder #(.WIDTH(16)) u_high_inc (
+    .a         (high),
+    .b         (16'd0),
+    .carry_in  (1'b1),
+    .sum       (high_inc),
+    .carry_out (high_carry)
+  );
+
+  rtu_box_adder #(.WIDTH(16)) u_high_dec (
+    .a         (high),
+    .b         (16'hFFFF),
+    .carry_in  (1'b0),
+    .sum       (high_dec),
+    .carry_out (high_borrow)
+  );
 
   // |o'| >= q, so for a positive o' the distance is negative or zero
-  wire covers = high_nonzero | ~mid_minus[8];
+  wire covers = origin_high | ~mid_minus[8];
   wire window_neg = ~origin_sign & covers;
 
   // magnitude on the 2^-17 grid
   reg [41:0] magnitude;
   always @(*) begin
     if (origin_sign)
-      magnitude = {(mid_plus[8] ? high_inc : {1'b0, high}), mid_plus[7:0], low};
+      magnitude = {(mid_plus[8] ? {high_carry, high_inc} : {1'b0, high}), mid_plus[7:0], low};
     else if (covers)
       magnitude = {1'b0, (mid_minus[8] ? high_dec : high), mid_minus[7:0], low};
     else

@@ -1,10 +1,9 @@
 // Box test of the seven children on BOX_TESTERS testers, two cycles per node
 //
 // Children 0 to N-1 enter the testers in the first cycle of a node and the rest
-// in the second, so every tester holds one child per stage and the results of
-// the second group come one cycle after the first. The node planes and the ray
-// values are copied forward every second cycle, when their source may next be
-// reloaded, so each group sees its own node's values in every stage.
+// in the second, so the second group's results come one cycle after the first.
+// Every value a group needs is copied into a register of its own before the
+// next node, two cycles later, can reload its source.
 module rtu_box_test #(
   parameter BOX_TESTERS = 4
 ) (
@@ -163,44 +162,44 @@ module rtu_box_test #(
       end
 
       rtu_box_tester u_tester (
-        .clk               (clk),
-        .test_en           (test_en),
-        .load_distance     (load_distance),
-        .load_product      (load_product),
-        .load_result       (load_result),
-        .planes            (child_planes[48 * k +: 48]),
-        .origin_sign       (origin_sign),
-        .origin_zero       (origin_zero),
-        .lo_origin_large   (lo_origin_large),
-        .lo_origin_sig     (lo_origin_sig),
-        .lo_origin_exp     (lo_origin_exp),
-        .lo_origin_fix     (lo_origin_fix),
-        .lo_origin_high    (lo_origin_high),
+        .clk                (clk),
+        .test_en            (test_en),
+        .load_distance      (load_distance),
+        .load_product       (load_product),
+        .load_result        (load_result),
+        .planes             (child_planes[48 * k +: 48]),
+        .origin_sign        (origin_sign),
+        .origin_zero        (origin_zero),
+        .lo_origin_large    (lo_origin_large),
+        .lo_origin_sig      (lo_origin_sig),
+        .lo_origin_exp      (lo_origin_exp),
+        .lo_origin_fix      (lo_origin_fix),
+        .lo_origin_high     (lo_origin_high),
         .lo_origin_fraction (lo_origin_fraction),
-        .hi_origin_large   (hi_origin_large),
-        .hi_origin_sig     (hi_origin_sig),
-        .hi_origin_exp     (hi_origin_exp),
-        .hi_origin_fix     (hi_origin_fix),
-        .hi_origin_high    (hi_origin_high),
+        .hi_origin_large    (hi_origin_large),
+        .hi_origin_sig      (hi_origin_sig),
+        .hi_origin_exp      (hi_origin_exp),
+        .hi_origin_fix      (hi_origin_fix),
+        .hi_origin_high     (hi_origin_high),
         .hi_origin_fraction (hi_origin_fraction),
-        .hi_far_sig        (hi_far_sig),
-        .hi_far_exp        (hi_far_exp),
-        .recip_sign        (product_recip_sign),
-        .recip_inf         (product_recip_inf),
-        .recip_zero        (product_recip_zero),
-        .recip_down_sig    (product_recip_down_sig),
-        .recip_down_exp    (product_recip_down_exp),
-        .recip_up_sig      (product_recip_up_sig),
-        .recip_down_triple (product_recip_down_triple),
-        .recip_up_triple   (product_recip_up_triple),
-        .recip_up_exp      (product_recip_up_exp),
-        .result_recip_sign (late_recip_sign),
-        .result_no_cull    (late_no_cull),
-        .result_tmin_key   (late_tmin_key),
-        .result_tmax_key   (late_tmax_key),
-        .result_ray_pass   (late_ray_pass),
-        .hit               (hit[k]),
-        .tnear             (tnear[24 * k +: 24])
+        .hi_far_sig         (hi_far_sig),
+        .hi_far_exp         (hi_far_exp),
+        .recip_sign         (product_recip_sign),
+        .recip_inf          (product_recip_inf),
+        .recip_zero         (product_recip_zero),
+        .recip_down_sig     (product_recip_down_sig),
+        .recip_down_exp     (product_recip_down_exp),
+        .recip_up_sig       (product_recip_up_sig),
+        .recip_down_triple  (product_recip_down_triple),
+        .recip_up_triple    (product_recip_up_triple),
+        .recip_up_exp       (product_recip_up_exp),
+        .result_recip_sign  (late_recip_sign),
+        .result_no_cull     (late_no_cull),
+        .result_tmin_key    (late_tmin_key),
+        .result_tmax_key    (late_tmax_key),
+        .result_ray_pass    (late_ray_pass),
+        .hit                (hit[k]),
+        .tnear              (tnear[24 * k +: 24])
       );
     end
   endgenerate

@@ -5,7 +5,8 @@
 // at edge 3 and the second at edge 4, three stages each, and the sort finishes
 // at edges 7 and 8. A node may come at most every second cycle, so every rank
 // that holds a node's data keeps it for two cycles, and the node fields that the
-// sort needs are copied forward every second edge.
+// sort needs are copied forward every second edge. BOX_TESTERS may be 4 to 7;
+// fewer testers would need a third group of children.
 module rtu_node_test #(
   parameter TAG_WIDTH = 64,
   parameter BOX_TESTERS = 4
@@ -43,10 +44,10 @@ module rtu_node_test #(
   wire input_clk;
 
   rtu_clock_gate u_input_gate (
-    .clk               (clk),
-    .enable            (in_valid),
-    .test_en           (test_en),
-    .gclk              (input_clk)
+    .clk     (clk),
+    .enable  (in_valid),
+    .test_en (test_en),
+    .gclk    (input_clk)
   );
 
   reg [511:0]           node;
@@ -82,31 +83,31 @@ module rtu_node_test #(
   wire tag_8_clk;
 
   rtu_clock_gate u_node_2_gate (
-    .clk               (clk),
-    .enable            (valid[1]),
-    .test_en           (test_en),
-    .gclk              (node_2_clk)
+    .clk     (clk),
+    .enable  (valid[1]),
+    .test_en (test_en),
+    .gclk    (node_2_clk)
   );
 
   rtu_clock_gate u_node_4_gate (
-    .clk               (clk),
-    .enable            (valid[3]),
-    .test_en           (test_en),
-    .gclk              (node_4_clk)
+    .clk     (clk),
+    .enable  (valid[3]),
+    .test_en (test_en),
+    .gclk    (node_4_clk)
   );
 
   rtu_clock_gate u_node_6_gate (
-    .clk               (clk),
-    .enable            (valid[5]),
-    .test_en           (test_en),
-    .gclk              (node_6_clk)
+    .clk     (clk),
+    .enable  (valid[5]),
+    .test_en (test_en),
+    .gclk    (node_6_clk)
   );
 
   rtu_clock_gate u_tag_8_gate (
-    .clk               (clk),
-    .enable            (valid[7]),
-    .test_en           (test_en),
-    .gclk              (tag_8_clk)
+    .clk     (clk),
+    .enable  (valid[7]),
+    .test_en (test_en),
+    .gclk    (tag_8_clk)
   );
 
   reg [84:0]            fields_2;
@@ -170,46 +171,46 @@ module rtu_node_test #(
   wire         ray_nan;
 
   rtu_ray_xform u_xform (
-    .clk               (clk),
-    .test_en           (test_en),
-    .load_align        (valid[0]),
-    .load_normal       (valid[1]),
-    .load_frame        (valid[2]),
-    .anchor            (node[71:0]),
-    .extent            (node[95:72]),
-    .origin            (origin),
-    .recip             (rcp),
-    .tmin              (tmin),
-    .tmax              (tmax),
-    .origin_sign       (origin_sign),
-    .origin_zero       (origin_zero),
-    .lo_origin_large   (lo_origin_large),
-    .lo_origin_sig     (lo_origin_sig),
-    .lo_origin_exp     (lo_origin_exp),
-    .lo_origin_fix     (lo_origin_fix),
-    .lo_origin_high    (lo_origin_high),
+    .clk                (clk),
+    .test_en            (test_en),
+    .load_align         (valid[0]),
+    .load_normal        (valid[1]),
+    .load_frame         (valid[2]),
+    .anchor             (node[71:0]),
+    .extent             (node[95:72]),
+    .origin             (origin),
+    .recip              (rcp),
+    .tmin               (tmin),
+    .tmax               (tmax),
+    .origin_sign        (origin_sign),
+    .origin_zero        (origin_zero),
+    .lo_origin_large    (lo_origin_large),
+    .lo_origin_sig      (lo_origin_sig),
+    .lo_origin_exp      (lo_origin_exp),
+    .lo_origin_fix      (lo_origin_fix),
+    .lo_origin_high     (lo_origin_high),
     .lo_origin_fraction (lo_origin_fraction),
-    .hi_origin_large   (hi_origin_large),
-    .hi_origin_sig     (hi_origin_sig),
-    .hi_origin_exp     (hi_origin_exp),
-    .hi_origin_fix     (hi_origin_fix),
-    .hi_origin_high    (hi_origin_high),
+    .hi_origin_large    (hi_origin_large),
+    .hi_origin_sig      (hi_origin_sig),
+    .hi_origin_exp      (hi_origin_exp),
+    .hi_origin_fix      (hi_origin_fix),
+    .hi_origin_high     (hi_origin_high),
     .hi_origin_fraction (hi_origin_fraction),
-    .hi_far_sig        (hi_far_sig),
-    .hi_far_exp        (hi_far_exp),
-    .recip_sign        (recip_sign),
-    .recip_inf         (recip_inf),
-    .recip_zero        (recip_zero),
-    .recip_down_sig    (recip_down_sig),
-    .recip_down_exp    (recip_down_exp),
-    .recip_up_sig      (recip_up_sig),
-    .recip_down_triple (recip_down_triple),
-    .recip_up_triple   (recip_up_triple),
-    .recip_up_exp      (recip_up_exp),
-    .no_cull           (no_cull),
-    .tmin_key          (tmin_key),
-    .tmax_key          (tmax_key),
-    .ray_nan           (ray_nan)
+    .hi_far_sig         (hi_far_sig),
+    .hi_far_exp         (hi_far_exp),
+    .recip_sign         (recip_sign),
+    .recip_inf          (recip_inf),
+    .recip_zero         (recip_zero),
+    .recip_down_sig     (recip_down_sig),
+    .recip_down_exp     (recip_down_exp),
+    .recip_up_sig       (recip_up_sig),
+    .recip_down_triple  (recip_down_triple),
+    .recip_up_triple    (recip_up_triple),
+    .recip_up_exp       (recip_up_exp),
+    .no_cull            (no_cull),
+    .tmin_key           (tmin_key),
+    .tmax_key           (tmax_key),
+    .ray_nan            (ray_nan)
   );
 
   // box test
@@ -217,59 +218,59 @@ module rtu_node_test #(
   wire [24 * BOX_TESTERS - 1:0] tester_tnear;
 
   rtu_box_test #(.BOX_TESTERS(BOX_TESTERS)) u_box_test (
-    .clk               (clk),
-    .test_en           (test_en),
-    .stage_valid       (valid[6:1]),
-    .planes            (node[431:96]),
-    .origin_sign       (origin_sign),
-    .origin_zero       (origin_zero),
-    .lo_origin_large   (lo_origin_large),
-    .lo_origin_sig     (lo_origin_sig),
-    .lo_origin_exp     (lo_origin_exp),
-    .lo_origin_fix     (lo_origin_fix),
-    .lo_origin_high    (lo_origin_high),
+    .clk                (clk),
+    .test_en            (test_en),
+    .stage_valid        (valid[6:1]),
+    .planes             (node[431:96]),
+    .origin_sign        (origin_sign),
+    .origin_zero        (origin_zero),
+    .lo_origin_large    (lo_origin_large),
+    .lo_origin_sig      (lo_origin_sig),
+    .lo_origin_exp      (lo_origin_exp),
+    .lo_origin_fix      (lo_origin_fix),
+    .lo_origin_high     (lo_origin_high),
     .lo_origin_fraction (lo_origin_fraction),
-    .hi_origin_large   (hi_origin_large),
-    .hi_origin_sig     (hi_origin_sig),
-    .hi_origin_exp     (hi_origin_exp),
-    .hi_origin_fix     (hi_origin_fix),
-    .hi_origin_high    (hi_origin_high),
+    .hi_origin_large    (hi_origin_large),
+    .hi_origin_sig      (hi_origin_sig),
+    .hi_origin_exp      (hi_origin_exp),
+    .hi_origin_fix      (hi_origin_fix),
+    .hi_origin_high     (hi_origin_high),
     .hi_origin_fraction (hi_origin_fraction),
-    .hi_far_sig        (hi_far_sig),
-    .hi_far_exp        (hi_far_exp),
-    .recip_sign        (recip_sign),
-    .recip_inf         (recip_inf),
-    .recip_zero        (recip_zero),
-    .recip_down_sig    (recip_down_sig),
-    .recip_down_exp    (recip_down_exp),
-    .recip_up_sig      (recip_up_sig),
-    .recip_down_triple (recip_down_triple),
-    .recip_up_triple   (recip_up_triple),
-    .recip_up_exp      (recip_up_exp),
-    .no_cull           (no_cull),
-    .tmin_key          (tmin_key),
-    .tmax_key          (tmax_key),
-    .ray_nan           (ray_nan),
-    .hit               (tester_hit),
-    .tnear             (tester_tnear)
+    .hi_far_sig         (hi_far_sig),
+    .hi_far_exp         (hi_far_exp),
+    .recip_sign         (recip_sign),
+    .recip_inf          (recip_inf),
+    .recip_zero         (recip_zero),
+    .recip_down_sig     (recip_down_sig),
+    .recip_down_exp     (recip_down_exp),
+    .recip_up_sig       (recip_up_sig),
+    .recip_down_triple  (recip_down_triple),
+    .recip_up_triple    (recip_up_triple),
+    .recip_up_exp       (recip_up_exp),
+    .no_cull            (no_cull),
+    .tmin_key           (tmin_key),
+    .tmax_key           (tmax_key),
+    .ray_nan            (ray_nan),
+    .hit                (tester_hit),
+    .tnear              (tester_tnear)
   );
 
   // hit sort
   rtu_hit_sort #(.BOX_TESTERS(BOX_TESTERS)) u_hit_sort (
-    .clk               (clk),
-    .test_en           (test_en),
-    .load_first        (valid[6]),
-    .load_out          (valid[7]),
-    .hit               (tester_hit),
-    .tnear             (tester_tnear),
-    .empty             (fields_6[84:78]),
-    .leaf_mask         (fields_6[6:0]),
-    .merged_mask       (fields_6[13:7]),
-    .internal_base     (fields_6[45:14]),
-    .leaf_base         (fields_6[77:46]),
-    .count             (out_count),
-    .entry             (out_entry),
-    .format_error      (out_format_error)
+    .clk           (clk),
+    .test_en       (test_en),
+    .load_first    (valid[6]),
+    .load_out      (valid[7]),
+    .hit           (tester_hit),
+    .tnear         (tester_tnear),
+    .empty         (fields_6[84:78]),
+    .leaf_mask     (fields_6[6:0]),
+    .merged_mask   (fields_6[13:7]),
+    .internal_base (fields_6[45:14]),
+    .leaf_base     (fields_6[77:46]),
+    .count         (out_count),
+    .entry         (out_entry),
+    .format_error  (out_format_error)
   );
 
 endmodule

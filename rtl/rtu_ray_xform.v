@@ -4,8 +4,9 @@
 // 24-bit float add with guard and sticky bits, and stage 2 normalizes the sum,
 // scales it by the extent and rounds it down and up to W (o'lo, o'hi). Stage 3
 // prepares what every plane subtract needs from o' (a fixed-point copy on the
-// plane grid and the result for very large o'), and forms r'lo, r'hi and the
-// tmin and tmax keys. The outputs hold for the two cycles of a node.
+// plane grid and the result for very large o'), and forms r'lo, r'hi with their
+// triples for the radix-8 multipliers, and the tmin and tmax keys. The outputs
+// hold for the two cycles of a node.
 module rtu_ray_xform (
   input          clk,
   input          test_en,

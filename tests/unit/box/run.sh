@@ -21,6 +21,7 @@ mkdir -p $out
 python3 $root/model/gen_node_vectors.py $out/seed3 --count 4000 --seed 3
 python3 $root/model/gen_node_vectors.py $out/seed17 --count 4000 --seed 17
 head -n 200 $out/seed3/node_test.hex > $out/short.hex
+head -n 200 $out/seed3/node_detail.hex > $out/short_detail.hex
 
 # Verilator on every vector
 rm -rf $out/verilator
@@ -32,18 +33,18 @@ run() {
   log=$1
   shift
   "$@" > $log 2>&1 || true
-  grep "node test:" $log || echo "box unit test: no summary in $log"
+  grep "node test:\|children:" $log || echo "box unit test: no summary in $log"
   grep -q "^PASS" $log || { grep -m 20 "MISMATCH\|LATENCY\|UNKNOWN\|FAIL" $log; status=1; }
 }
 
 for set in seed3 seed17; do
   count=$(wc -l < $out/$set/node_test.hex)
-  run $out/$set.log $out/verilator/Vtb_node_test +vectors=$out/$set/node_test.hex +count=$count
+  run $out/$set.log $out/verilator/Vtb_node_test +vectors=$out/$set/node_test.hex +details=$out/$set/node_detail.hex +count=$count
 done
 
 # Icarus, four-state, on a short set
 iverilog -g2012 -s tb_node_test -o $out/tb_node_test.vvp $sources > $out/iverilog.log 2>&1 || { cat $out/iverilog.log; exit 1; }
-run $out/short.log vvp -n $out/tb_node_test.vvp +vectors=$out/short.hex +count=200
+run $out/short.log vvp -n $out/tb_node_test.vvp +vectors=$out/short.hex +details=$out/short_detail.hex +count=200
 
 if [ $status -eq 0 ]; then
   echo "box unit test: PASS"

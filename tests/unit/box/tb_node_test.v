@@ -15,6 +15,11 @@ module tb_node_test;
   reg [WIDTH - 1:0] vector [0:MAX_VECTORS - 1];
   integer total;
 
+  // the model's per-child results: {hit, tnear, tfar} of child c in words 3c+2..3c
+  localparam DETAIL = 39 * 32;
+
+  reg [DETAIL - 1:0] detail [0:MAX_VECTORS - 1];
+
   reg          in_valid;
   reg [511:0]  in_node;
   reg [95:0]   in_origin;
@@ -91,6 +96,62 @@ module tb_node_test;
     end
   end
 
+  // Per-child check on the testers' registered results: the first group is
+  // there in the cycle after edge 6 and the second in the cycle after edge 7,
+  // while the tag of rank 6 still names the node.
+  reg [DETAIL - 1:0] child_wanted;
+  reg [511:0]        child_node;
+  reg [23:0]         model_tnear;
+  reg [23:0]         model_key;
+  reg                model_hit;
+  reg                design_hit;
+  reg [23:0]         design_key;
+  integer            child_index;
+  integer            group;
+  integer            tester;
+  integer            child_errors;
+  integer            child_hits;
+
+  always @(posedge clk) begin
+    if (!rst && (dut.valid[6] || dut.valid[7])) begin
+      child_index = dut.tag_6[31:0];
+      child_wanted = detail[child_index];
+      child_node = vector[child_index][999:488];
+      group = dut.valid[7] ? 1 : 0;
+      for (tester = 0; tester < 4; tester = tester + 1) begin
+        if (group == 0 || tester < 3) begin
+          case (tester)
+            0: begin design_hit = dut.tester_hit[0]; design_key = dut.tester_tnear[23:0]; end
+            1: begin design_hit = dut.tester_hit[1]; design_key = dut.tester_tnear[47:24]; end
+            2: begin design_hit = dut.tester_hit[2]; design_key = dut.tester_tnear[71:48]; end
+            default: begin design_hit = dut.tester_hit[3]; design_key = dut.tester_tnear[95:72]; end
+          endcase
+          check_child(4 * group + tester);
+        end
+      end
+    end
+  end
+
+  task check_child(input integer number);
+    begin
+      model_hit = child_wanted[32 * (3 * number + 2)];
+      model_tnear = child_wanted[32 * (3 * number + 1) +: 24];
+      if (model_tnear[22:0] == 23'd0)
+        model_key = 24'h800000;
+      else if (model_tnear[23])
+        model_key = {1'b0, ~model_tnear[22:0]};
+      else
+        model_key = {1'b1, model_tnear[22:0]};
+      design_hit = design_hit & (child_node[96 + 48 * number +: 8] <= child_node[104 + 48 * number +: 8]);
+      if (design_hit !== model_hit || (model_hit && design_key !== model_key)) begin
+        child_errors = child_errors + 1;
+        if (child_errors < 20)
+          $display("CHILD vector %0d child %0d: hit %b/%b tnear key %h/%h", child_index, number, design_hit, model_hit, design_key, model_key);
+      end
+      child_hits = child_hits + model_hit;
+    end
+  endtask
+
   // Inputs change at the falling edge, so the design samples them cleanly at
   // the next rising edge in every simulator.
   task issue(input integer number, input integer pass);
@@ -120,10 +181,11 @@ module tb_node_test;
   integer gap;
 
   reg [1023:0] path;
+  reg [1023:0] detail_path;
 
   initial begin
-    if (!$value$plusargs("vectors=%s", path) || !$value$plusargs("count=%d", total)) begin
-      $display("FAIL: give +vectors=FILE and +count=N");
+    if (!$value$plusargs("vectors=%s", path) || !$value$plusargs("details=%s", detail_path) || !$value$plusargs("count=%d", total)) begin
+      $display("FAIL: give +vectors=FILE, +details=FILE and +count=N");
       $fatal(1, "no vectors");
     end
     if (total < 1 || total > MAX_VECTORS) begin
@@ -131,10 +193,13 @@ module tb_node_test;
       $fatal(1, "bad count");
     end
     $readmemh(path, vector, 0, total - 1);
+    $readmemh(detail_path, detail, 0, total - 1);
     issued = 0;
     checked = 0;
     errors = 0;
     hits = 0;
+    child_errors = 0;
+    child_hits = 0;
     seed = 1;
     in_valid = 1'b0;
     repeat (4) @(negedge clk);
@@ -158,7 +223,8 @@ module tb_node_test;
     if (checked != 2 * total)
       errors = errors + 1;
     $display("node test: %0d vectors, %0d results checked, %0d entries, %0d errors", total, checked, hits, errors);
-    if (errors == 0 && total > 0) begin
+    $display("children: %0d hit children checked with their tnear, %0d errors", child_hits, child_errors);
+    if (errors == 0 && child_errors == 0 && total > 0) begin
       $display("PASS");
       $finish;
     end else begin
