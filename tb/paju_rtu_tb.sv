@@ -12,6 +12,7 @@ module paju_rtu_tb;
   localparam int FailGraceCycles = 200;
   localparam int ExclusionCycles = 300;
   localparam int DelayShort = 12;
+  localparam int ProtectCycles = 2;
   localparam logic [511:0] Unloaded = {16{32'hDEAD_A55A}};
 
   localparam logic [11:0] RegNodeBase = 12'h000;
@@ -220,6 +221,9 @@ module paju_rtu_tb;
   longint last_request;
   int return_stalls;
   int owed_count;
+  int counted_prim_requests;
+  int counted_prim_visits;
+  int counted_node_requests;
 
   // workload window
   int resident_log [$];
@@ -323,6 +327,13 @@ module paju_rtu_tb;
     return {ray_tag(ray), status, ray_tmax(ray), 32'hFFFF_FFFF, 32'h0, 32'h0};
   endfunction
 
+  // Primitive blocks are never cached, so every leaf visit of the model is one request.
+  function automatic void restart_counts();
+    counted_prim_requests = 0;
+    counted_prim_visits = 0;
+    counted_node_requests = 0;
+  endfunction
+
   function automatic bit jobs_pending();
     return send_queue.size() != 0 || offer_job >= 0 || in_flight != 0;
   endfunction
@@ -402,6 +413,8 @@ module paju_rtu_tb;
     foreach (hold_address[i]) if (!prim && hold_address[i] == addr) owed_hold[id] = 1;
     if (prim) requests_prim++;
     else requests_node++;
+    if (prim) counted_prim_requests++;
+    else counted_node_requests++;
     if (!prim) node_request_log.push_back(cycle);
     if (prim && in_flight == 1) begin
       foreach (job_by_tag[tag]) job_triangles[job_by_tag[tag]] += (owed_beat0[id][39:36] > 8) ? 8 : int'(owed_beat0[id][39:36]);
@@ -410,10 +423,12 @@ module paju_rtu_tb;
 
   // Blocks are tracked by node index, as the cache tags them. A fill writes nothing while
   // both ways of its set wait for replays, so a block counts as resident only when no two
-  // other blocks were filled into its set lately.
+  // other blocks were filled into its set lately. Waiters replay 4 cycles after their fill
+  // at the earliest, so two fills within ProtectCycles of this one keep both ways.
   function automatic void complete_return(int id);
     logic [31:0] addr;
     logic [31:0] others [$];
+    logic [31:0] guarded [$];
     logic [31:0] index;
     int set;
     addr = owed_addr[id];
@@ -422,17 +437,22 @@ module paju_rtu_tb;
     owed_count--;
     if (!owed_tracked[id]) return;
     set = int'(index[5:0]);
-    foreach (resident_block[block]) begin
-      if (block[5:0] == index[5:0] && block != index) resident_block.delete(block);
-    end
     while (fill_log_cycle[set].size() != 0 && cycle - fill_log_cycle[set][0] > ExclusionCycles) begin
       void'(fill_log_cycle[set].pop_front());
       void'(fill_log_addr[set].pop_front());
     end
     foreach (fill_log_addr[set][i]) begin
       if (fill_log_addr[set][i] != index && !(fill_log_addr[set][i] inside {others})) others.push_back(fill_log_addr[set][i]);
+      if (fill_log_addr[set][i] != index && cycle - fill_log_cycle[set][i] <= ProtectCycles && !(fill_log_addr[set][i] inside {guarded})) begin
+        guarded.push_back(fill_log_addr[set][i]);
+      end
     end
-    if (others.size() < 2) resident_block[index] = cycle;
+    if (guarded.size() < 2) begin
+      foreach (resident_block[block]) begin
+        if (block[5:0] == index[5:0] && block != index && !(block inside {guarded})) resident_block.delete(block);
+      end
+      if (others.size() < 2) resident_block[index] = cycle;
+    end
     fill_log_cycle[set].push_back(cycle);
     fill_log_addr[set].push_back(index);
   endfunction
@@ -471,6 +491,7 @@ module paju_rtu_tb;
         prev_hit_pending = 0;
         prev_req_pending = 0;
         cache_epoch++;
+        restart_counts();
         last_progress = cycle;
       end
       core_reset_cycles = 0;
@@ -500,6 +521,7 @@ module paju_rtu_tb;
         end
         job_state[job] = JobDone;
         job_completed[job] = cycle;
+        if (got == job_expect[job]) counted_prim_visits += job_prim_visits[job];
         in_flight--;
         completed_count++;
         last_progress = cycle;
@@ -881,6 +903,9 @@ module paju_rtu_tb;
     for (int job = 0; job < job_total; job++) if (job_state[job] == JobQueued || job_state[job] == JobInFlight) missing++;
     if (missing != 0) fail($sformatf("%0d rays never completed", missing));
     if (return_stalls != 0) fail($sformatf("fetch returns held off for %0d cycles", return_stalls));
+    if (counted_prim_requests != counted_prim_visits) begin
+      fail($sformatf("%0d primitive blocks requested where the model's rays visit %0d leaves", counted_prim_requests, counted_prim_visits));
+    end
     $display("fetch requests: %0d node, %0d primitive; returns held off: %0d cycles", requests_node, requests_prim, return_stalls);
     $display("rays: %0d accepted, %0d completed", accepted_count, completed_count);
     $display("FIGURE cycles %0d", cycle);
@@ -892,12 +917,39 @@ module paju_rtu_tb;
     $finish;
   endtask
 
+  // One ray alone on a flushed cache fetches every node block that it visits once, since
+  // no ray visits a block twice, and every primitive block once per leaf visit.
+  task automatic cold_visit(int scene_ray, logic [31:0] tag_flip, int pass);
+    int nodes_before;
+    int prims_before;
+    int job;
+    flush_cache();
+    nodes_before = counted_node_requests;
+    prims_before = counted_prim_requests;
+    job = add_job(scene_ray, tag_flip, pass);
+    queue_job(job);
+    wait_jobs_done("cold visit", 20000);
+    wait_l1_idle("cold visit", 5000);
+    if (counted_node_requests - nodes_before != job_node_visits[job] || counted_prim_requests - prims_before != job_prim_visits[job]) begin
+      fail($sformatf("ray tag %h (scene %s ray %0d) alone on a flushed cache: %0d node and %0d primitive requests, the model visits %0d and %0d",
+                     ray_tag(job_ray[job]), case_name, scene_ray, counted_node_requests - nodes_before, counted_prim_requests - prims_before,
+                     job_node_visits[job], job_prim_visits[job]));
+    end
+  endtask
+
   // runs
-  task automatic run_scene(string name, int stride, bit long_stalls);
+  task automatic run_scene(string name, int stride, bit long_stalls, int cold_leaves);
     load_case(name);
     initial_reset();
     program_bases();
-    queue_every(32'h0, 0, stride);
+
+    // rays with few leaves alone and cold, the others together
+    for (int i = 0; i < ray_count; i += stride) begin
+      if (int'(scene_expect[i][183:168]) <= cold_leaves) cold_visit(i, 32'h0, 0);
+    end
+    for (int i = 0; i < ray_count; i += stride) begin
+      if (int'(scene_expect[i][183:168]) > cold_leaves) queue_job(add_job(i, 32'h0, 0));
+    end
 
     // every slot full of finished rays, then every request held
     if (long_stalls) begin
@@ -1010,6 +1062,7 @@ module paju_rtu_tb;
     load_case("visit");
     initial_reset();
     program_bases();
+    for (int i = 0; i < ray_count; i++) cold_visit(i, 32'h2000_0000, 2);
     queue_pass(32'h0, 0);
     wait_jobs_done("visit warm-up", 100000);
     resident_cap = 1;
@@ -1193,7 +1246,20 @@ module paju_rtu_tb;
     finish_run();
   endtask
 
+  task automatic queue_empty_root_rays(logic [31:0] tag_flip, int pass);
+    for (int i = 0; i < 16 && i < ray_count; i++) begin
+      int job;
+      job = add_job(i, tag_flip, pass);
+      job_expect[job] = empty_root_result(job_ray[job]);
+      job_alternative[job] = job_expect[job];
+      job_node_visits[job] = scene_rays[i][383] ? 0 : 1;
+      job_prim_visits[job] = 0;
+      queue_job(job);
+    end
+  endtask
+
   task automatic run_flush();
+    longint flush_started;
     logic [511:0] saved [int];
     logic [511:0] empty_node;
     logic [31:0] line;
@@ -1229,20 +1295,26 @@ module paju_rtu_tb;
       end
     end
     $display("flush with %0d node fetches held, %0d root blocks emptied", owed_count, saved.num());
+    flush_started = cycle;
     flush_cache();
 
-    // rays accepted after the flush see the emptied roots
+    // rays accepted after the flush see the emptied roots, also after the stale returns
     hold_node_returns = 1;
-    for (int i = 0; i < 16 && i < ray_count; i++) begin
-      int job;
-      job = add_job(i, 32'h4000_0000, 1);
-      job_expect[job] = empty_root_result(job_ray[job]);
-      job_alternative[job] = job_expect[job];
-      queue_job(job);
-    end
+    queue_empty_root_rays(32'h4000_0000, 1);
     core_cycles(200);
+    for (int id = 0; id < 64; id++) begin
+      if (owed[id] && owed_since[id] < flush_started) begin
+        owed_hold[id] = 0;
+        owed_due[id] = cycle;
+      end
+    end
+    core_cycles(60);
+    queue_empty_root_rays(32'h5000_0000, 1);
+    core_cycles(100);
     release_holds();
     wait_jobs_done("flush", 50000);
+    wait_l1_idle("flush", 20000);
+    restart_counts();
 
     // old memory back, one flush between passes and more in mid-traffic
     foreach (saved[index]) memory[index] = saved[index];
@@ -1255,6 +1327,17 @@ module paju_rtu_tb;
       flush_cache();
     end
     finish_run();
+  endtask
+
+  task automatic rebase(logic [31:0] moved);
+    wait_jobs_done("rebase", 100000);
+    wait_l1_idle("rebase", 20000);
+    apb_write(RegNodeBase, scene_config[0] + moved, 0);
+    apb_write(RegPrimBase, scene_config[1] + moved, 0);
+    relocation = moved;
+    node_base = scene_config[0] + moved;
+    prim_base = scene_config[1] + moved;
+    forget_cache();
   endtask
 
   task automatic error_bits_check(logic [31:0] expected);
@@ -1345,6 +1428,15 @@ module paju_rtu_tb;
     error_bits_check(32'h2);
     apb_write(RegError, 32'h3, 0);
     apb_check(RegError, 32'h0, 0);
+
+    // new bases hold for the next ray at once; node addresses now carry through bit 31
+    rebase(32'hFFFF_FEC0);
+    for (int i = 0, queued = 0; i < ray_count && queued < 4; i++) begin
+      if (scene_expect[i][135:128] <= StatusHit && scene_expect[i][183:168] != 0 && scene_expect[i][183:168] <= 2) begin
+        queue_job(add_job(i, 32'h6000_0000, 6));
+        queued++;
+      end
+    end
 
     // a core reset clears the error bits and replays the bases
     for (int i = 0; i < ray_count; i++) if (scene_expect[i][135:128] == StatusOverflow) queue_job(add_job(i, 32'h4000_0000, 4));
@@ -1462,6 +1554,28 @@ module paju_rtu_tb;
       end
       wait_jobs_done("race three misses", 20000);
     end
+
+    // more misses than miss entries, three times, so that an entry that never frees shows
+    for (int round = 0; round < 3; round++) begin
+      int owed_nodes;
+      hold_node_returns = 1;
+      for (int k = 0; k < 20; k++) begin
+        int job;
+        job = add_job(pool[k % pool.size()], 32'h6000_0000 ^ (32'h0010_0000 * (20 * round + k + 1)), 3);
+        job_ray[job][383:352] = root + SceneLines * (60 + 20 * round + k);
+        queue_job(job);
+      end
+      owed_nodes = 0;
+      for (int waited = 0; waited < 3000; waited++) begin
+        core_cycles(1);
+        owed_nodes = 0;
+        for (int id = 0; id < 64; id++) if (owed[id]) owed_nodes++;
+        if (owed_nodes == 16 || (send_queue.size() == 0 && cycle - last_request > 200)) break;
+      end
+      if (owed_nodes != 16) fail($sformatf("race: %0d node fetches owed with 20 rays missing on 20 blocks, where the miss table has 16 entries", owed_nodes));
+      release_holds();
+      wait_jobs_done("race miss table", 20000);
+    end
     finish_run();
   endtask
 
@@ -1577,23 +1691,23 @@ module paju_rtu_tb;
         relocation = 32'hFFFF_E000;
         set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
         delay_long_pct = 15;
-        run_scene("misses", 4, 1);
+        run_scene("misses", 4, 1, -1);
       end
       "stress": begin
-        relocation = 32'h8000_0000;
+        relocation = 32'h7FFF_EFE0;
         set_traffic(20, 70, 70, 1, 100, 20, 30, 1);
         delay_long_pct = 15;
-        run_scene("stress", 1, 0);
+        run_scene("stress", 1, 0, 2);
       end
       "r1": begin
         relocation = 32'h0040_0000;
         set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
         delay_long_pct = 15;
-        run_scene("r1", 3, 0);
+        run_scene("r1", 3, 0, -1);
       end
       "flat": begin
         relocation = 32'h0000_1000;
-        run_scene("flat", 1, 0);
+        run_scene("flat", 1, 0, 1);
       end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
