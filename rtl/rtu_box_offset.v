@@ -42,16 +42,14 @@ module rtu_box_offset #(
   wire [16:0] low_neg;
   wire [15:0] high_inc;
   wire [15:0] high_dec;
-  wire        low_carry;
   wire        high_carry;
-  wire        high_borrow;
 
   rtu_box_adder #(.WIDTH(17)) u_low_neg (
     .a         (~low),
     .b         (17'd0),
     .carry_in  (1'b1),
     .sum       (low_neg),
-    .carry_out (low_carry)
+    .carry_out ()
   );
 
   rtu_box_adder #(.WIDTH(16)) u_high_inc (
@@ -67,7 +65,7 @@ module rtu_box_offset #(
     .b         (16'hFFFF),
     .carry_in  (1'b0),
     .sum       (high_dec),
-    .carry_out (high_borrow)
+    .carry_out ()
   );
 
   // |o'| >= q, so for a positive o' the distance is negative or zero

@@ -34,12 +34,11 @@ module rtu_box_origin_fix (
   // integer), found from the exponent so that the plane subtract need not
   // reduce the fixed-point copy.
   wire [3:0] trailing;
-  wire       unused_zero;
 
   rtu_box_lzc #(.LOG(4)) u_trailing (
     .value (bit_reverse(sig)),
     .count (trailing),
-    .zero  (unused_zero)
+    .zero  ()
   );
 
   assign high = ~zero & ~exp[11] & (exp > 12'd7);

@@ -137,14 +137,13 @@ module rtu_box_scale #(
   );
 
   wire [33:0] total;
-  wire        total_carry;
 
   rtu_box_adder #(.WIDTH(34)) u_adder (
     .a         (sum_d),
     .b         (carry_d),
     .carry_in  (1'b0),
     .sum       (total),
-    .carry_out (total_carry)
+    .carry_out ()
   );
 
   assign product_high = total[32:15];
@@ -154,14 +153,12 @@ module rtu_box_scale #(
   wire [3:0] dist_zeros;
   wire [3:0] dist_ones;
   wire [3:0] recip_zeros;
-  wire       dist_all_zero;
   wire       dist_all_ones;
-  wire       recip_all_zero;
 
   rtu_box_lzc #(.LOG(4)) u_dist_zeros (
     .value (bit_reverse(dist_sig)),
     .count (dist_zeros),
-    .zero  (dist_all_zero)
+    .zero  ()
   );
 
   rtu_box_lzc #(.LOG(4)) u_dist_ones (
@@ -173,7 +170,7 @@ module rtu_box_scale #(
   rtu_box_lzc #(.LOG(4)) u_recip_zeros (
     .value (bit_reverse(recip_sig)),
     .count (recip_zeros),
-    .zero  (recip_all_zero)
+    .zero  ()
   );
 
   wire [4:0] factor_zeros = dist_inc ? {dist_all_ones, dist_ones & {4{~dist_all_ones}}} : {1'b0, dist_zeros};

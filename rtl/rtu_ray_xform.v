@@ -197,14 +197,13 @@ module rtu_ray_xform (
       wire [27:0] big_ext = {1'b0, big_sig, 3'd0};
       wire        subtract = o_sign ^ a_sign;
       wire [27:0] sum;
-      wire        sum_carry;
 
       rtu_box_adder #(.WIDTH(28)) u_adder (
         .a         (big_ext),
         .b         (subtract ? ~aligned : aligned),
         .carry_in  (subtract),
         .sum       (sum),
-        .carry_out (sum_carry)
+        .carry_out ()
       );
 
       assign next_align_sum[28 * a +: 28] = sum;
