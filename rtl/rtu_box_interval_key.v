@@ -12,7 +12,7 @@ module rtu_box_interval_key #(
   wire       special = (exp == 8'hFF);
   wire       away = (ROUND_UP != 0) ? ~sign : sign;
 
-  // F32 and Q share the exponent bias, so only the fraction is cut; a carry out
+  // F32 and Q share the exponent bias, so only the fraction is cut. A carry out
   // of exponent 254 lands on infinity, which is the rule for that direction.
   wire        inexact = |value[7:0];
   wire [22:0] rounded = {exp, value[22:8]} + {22'd0, away & inexact};

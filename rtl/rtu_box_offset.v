@@ -28,7 +28,7 @@ module rtu_box_offset #(
   output [11:0] dist_exp
 );
 
-  // fixed-point fields: bits 40..25 are 2^23..2^8, 24..17 are 2^7..2^0
+  // fixed-point bits 40..25 are 2^23..2^8 and bits 24..17 are 2^7..2^0
   wire [15:0] high = origin_fix[40:25];
   wire [7:0]  mid = origin_fix[24:17];
   wire [16:0] low = origin_fix[16:0];

@@ -48,8 +48,9 @@ module rtu_box_round (
   wire [14:0] fraction = round ? sig_next[14:0] : sig[14:0];
   wire [7:0]  exp_next = biased_exp + 8'd1;
 
-  // magnitude with the range rules; only zero and an underflow rounded toward
-  // zero give a zero magnitude, whose key must not depend on the sign
+  // Magnitude with the range rules. Only a zero product and an underflow
+  // rounded toward zero give a zero magnitude, whose key must not depend on
+  // the sign.
   wire clamp_high = overflow | (carry & top);
   wire magnitude_zero = ~product_inf & (product_zero | (~overflow & underflow & ~product_away));
 

@@ -57,7 +57,7 @@ module rtu_box_scale #(
 
   // Booth digits of {dist_sig, dist_inc}, bit 0 standing for bit -1. Digit 5
   // sees only sig bits 15 and 14, so it is never negative and its row needs no
-  // sign handling; the sign-extension constant of rows 0 to 4 sits in row 0.
+  // sign handling. The sign-extension constant of rows 0 to 4 sits in row 0.
   localparam [15:0] HIGH_NEGATIVE = 16'hEDB7;
   localparam [15:0] HIGH_POSITIVE = 16'hEDB8;
 

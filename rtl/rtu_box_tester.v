@@ -120,7 +120,7 @@ module rtu_box_tester (
   generate
     for (a = 0; a < 3; a = a + 1) begin : axis
 
-      // stage 1: distances
+      // plane distances
       rtu_box_offset #(.ROUND_UP(0)) u_lo_offset (
         .plane           (planes[16 * a +: 8]),
         .origin_sign     (origin_sign[a]),
@@ -161,7 +161,7 @@ module rtu_box_tester (
         .dist_exp        (next_dist_exp[24 * a + 12 +: 12])
       );
 
-      // stage 2: products
+      // products
       rtu_box_scale #(.ROUND_UP(0)) u_lo_scale (
         .dist_zero          (dist_zero[2 * a]),
         .dist_sign          (dist_sign[2 * a]),
@@ -218,7 +218,7 @@ module rtu_box_tester (
         .product_zero       (next_product_zero[2 * a + 1])
       );
 
-      // stage 3: keys
+      // keys
       rtu_box_round u_lo_round (
         .product_high       (product_high[18 * (2 * a) +: 18]),
         .product_sticky     (product_sticky[3 * (2 * a) +: 3]),
@@ -277,7 +277,7 @@ module rtu_box_tester (
     product_zero <= next_product_zero;
   end
 
-  // entry and exit keys: axes x, y, z, then tmin or tmax
+  // entry and exit keys of x, y and z, then tmin or tmax
   wire [95:0] entry_keys;
   wire [95:0] exit_keys;
 

@@ -106,7 +106,7 @@ module rtu_hit_sort #(
       end
     end
 
-    // first group: bit 7c+j is set when child j is ahead of child c
+    // In the first group, bit 7c+j is set when child j is ahead of child c.
     for (c = 0; c < 7; c = c + 1) begin : first_order
       for (j = 0; j < 7; j = j + 1) begin : pair
         if (c < FIRST && j < FIRST && j < c) begin : lower
@@ -142,7 +142,7 @@ module rtu_hit_sort #(
     first_ahead <= next_first_ahead;
   end
 
-  // second stage: keys and live hits of all children, then the full order
+  // second stage keys, live hits and the full order
   wire [167:0] key;
   wire [6:0]   live;
   wire [48:0]  ahead;
@@ -173,7 +173,7 @@ module rtu_hit_sort #(
     end
   endgenerate
 
-  // merged filter, rank among the survivors, placement
+  // merged filter, rank among the survivors and placement
   wire [6:0]  survive;
   wire [20:0] rank;
   wire [48:0] place;

@@ -144,7 +144,7 @@ module rtu_ray_xform (
   generate
     for (a = 0; a < 3; a = a + 1) begin : axis
 
-      // stage 1: o + (-A), larger magnitude first
+      // stage 1, o + (-A) with the larger magnitude first
       wire [31:0] o = origin[32 * a +: 32];
       wire [23:0] anchor_q = anchor[24 * a +: 24];
       wire [7:0]  o_exp = o[30:23];
@@ -214,7 +214,7 @@ module rtu_ray_xform (
       assign next_align_exp[12 * a +: 12] = swap ? a_base : o_base;
       assign next_align_special[a] = (o_exp == 8'hFF);
 
-      // stage 2: normalize, scale by 2^(127-e), round down and up
+      // stage 2, normalized, scaled by 2^(127-e), rounded down and up
       wire [27:0] sum_reg = align_sum[28 * a +: 28];
       wire [11:0] base_exp = align_exp[12 * a +: 12];
       wire [4:0]  lead_zeros;
@@ -253,7 +253,7 @@ module rtu_ray_xform (
       assign next_normal_hi_sig[16 * a +: 16] = negative ? mag_down_sig : mag_up_sig;
       assign next_normal_hi_exp[12 * a +: 12] = negative ? exp_down : mag_up_exp;
 
-      // stage 3: lo planes take o'hi, hi planes take o'lo
+      // stage 3, where lo planes take o'hi and hi planes take o'lo
       wire [15:0] lo_sig = normal_hi_sig[16 * a +: 16];
       wire [11:0] lo_exp = normal_hi_exp[12 * a +: 12];
       wire [15:0] hi_sig = normal_lo_sig[16 * a +: 16];
@@ -311,7 +311,7 @@ module rtu_ray_xform (
     end
   endgenerate
 
-  // ray interval: RD_Q(tmin), RU_Q(tmax)
+  // ray interval RD_Q(tmin) and RU_Q(tmax)
   wire [23:0] next_tmin_key;
   wire [23:0] next_tmax_key;
   wire        tmin_nan;
