@@ -137,6 +137,12 @@ module paju_rtu_tb;
   logic [31:0] node_base;
   logic [31:0] prim_base;
   bit alias_enable;
+  bit private_trees;
+  int next_window;
+  int window_job [int];
+  int window_nodes [int];
+  int window_prims [int];
+  bit window_lines [logic [31:0]];
   bit trace;
 
   // jobs: one ray offered once, with its expected result
@@ -150,6 +156,7 @@ module paju_rtu_tb;
   int job_state [0:MaxJobs-1];
   int job_pass [0:MaxJobs-1];
   int job_triangles [0:MaxJobs-1];
+  int job_window [0:MaxJobs-1];
   longint job_accepted [0:MaxJobs-1];
   longint job_completed [0:MaxJobs-1];
   int job_total;
@@ -302,6 +309,15 @@ module paju_rtu_tb;
     job_state[job] = JobQueued;
     job_pass[job] = pass;
     job_triangles[job] = 0;
+    job_window[job] = 0;
+    if (private_trees && !ray[383]) begin
+      job_window[job] = next_window;
+      window_job[next_window] = job;
+      window_nodes[next_window] = 0;
+      window_prims[next_window] = 0;
+      job_ray[job][383:352] = ray[383:352] + SceneLines * next_window;
+      next_window++;
+    end
     job_accepted[job] = 0;
     job_completed[job] = 0;
     job_total++;
@@ -343,7 +359,7 @@ module paju_rtu_tb;
     logic [31:0] line;
     line = addr - relocation;
     if (line >= SceneLines) begin
-      if (!alias_enable) begin
+      if (!alias_enable && !window_job.exists(int'(line / SceneLines))) begin
         fail($sformatf("%s: address %h lies outside the scene", what, addr));
         return '0;
       end
@@ -354,6 +370,34 @@ module paju_rtu_tb;
       return '0;
     end
     return memory[line[13:0]];
+  endfunction
+
+  // Private trees: the scene is repeated in windows of SceneLines lines, and a node block
+  // served from window k has both base indices moved into window k. A ray whose root lies in
+  // window k then fetches only its own node and primitive blocks, whatever other rays do.
+  function automatic logic [511:0] private_node(logic [511:0] node, int window);
+    logic [31:0] moved;
+    moved = node[477:446] + SceneLines * window;
+    if (!node[477] && !moved[31]) node[477:446] = moved;
+    moved = node[509:478] + SceneLines / 2 * window;
+    if (!node[509] && !moved[31]) node[509:478] = moved;
+    return node;
+  endfunction
+
+  function automatic void count_private_fetch(logic [31:0] addr, bit prim, string what);
+    logic [31:0] line;
+    int window;
+    line = addr - relocation;
+    window = int'(line / SceneLines);
+    if (!window_job.exists(window) || job_state[window_job[window]] != JobInFlight) begin
+      fail($sformatf("%s: address %h lies in the tree of no resident ray", what, addr));
+      return;
+    end
+    if (prim) window_prims[window]++;
+    else if (!window_lines.exists(line)) begin
+      window_lines[line] = 1;
+      window_nodes[window]++;
+    end
   endfunction
 
   function automatic void forget_cache();
@@ -404,6 +448,10 @@ module paju_rtu_tb;
     owed_beat0[id] = scene_line(addr, what);
     owed_beat1[id] = '0;
     if (prim) owed_beat1[id] = scene_line(addr + 32'd1, what);
+    if (addr - relocation >= SceneLines && !alias_enable) begin
+      count_private_fetch(addr, prim, what);
+      if (!prim) owed_beat0[id] = private_node(owed_beat0[id], int'((addr - relocation) / SceneLines));
+    end
     if (!prim && hold_node_returns) owed_hold[id] = 1;
     if (!prim && hold_next_node) begin
       owed_hold[id] = 1;
@@ -518,6 +566,11 @@ module paju_rtu_tb;
           fail($sformatf("ray tag %h (scene %s ray %0d, pass %0d, accepted at cycle %0d, %0d node and %0d primitive visits in the model), expected/got:%s",
                          hit_out_tag, case_name, job_scene_ray[job], job_pass[job], job_accepted[job],
                          job_node_visits[job], job_prim_visits[job], field_report(job_expect[job], got)));
+        end
+        if (job_window[job] > 0 && (window_nodes[job_window[job]] != job_node_visits[job] || window_prims[job_window[job]] != job_prim_visits[job])) begin
+          fail($sformatf("ray tag %h (scene %s ray %0d) on its own tree fetched %0d node and %0d primitive blocks, the model visits %0d and %0d",
+                         hit_out_tag, case_name, job_scene_ray[job], window_nodes[job_window[job]], window_prims[job_window[job]],
+                         job_node_visits[job], job_prim_visits[job]));
         end
         job_state[job] = JobDone;
         job_completed[job] = cycle;
@@ -760,13 +813,6 @@ module paju_rtu_tb;
     if (error != expect_error) fail($sformatf("APB read of %h: pslverr %0d, expected %0d", addr, error, expect_error));
   endtask
 
-  task automatic apb_read(input logic [11:0] addr, output logic [31:0] read_data);
-    bit error;
-    bit aborted;
-    @(posedge apb_clk);
-    apb_access(0, addr, 0, read_data, error, aborted);
-  endtask
-
   task automatic program_bases();
     apb_write(RegNodeBase, node_base, 0);
     apb_write(RegPrimBase, prim_base, 0);
@@ -774,24 +820,15 @@ module paju_rtu_tb;
     apb_check(RegPrimBase, prim_base, 0);
   endtask
 
+  // The flush has completed when its write ends, so rays offered from then on must miss.
   task automatic flush_cache();
-    logic [31:0] value;
-    int polls;
     flush_active = 1;
     forget_cache();
     apb_write(RegFlush, 32'h1, 0);
-    polls = 0;
-    do begin
-      apb_read(RegFlush, value);
-      polls++;
-      if (polls > 2000) begin
-        fail("FLUSH still reads 1 after 2000 reads");
-        break;
-      end
-    end while (value[0]);
     @(negedge core_clk);
     cache_epoch++;
     flush_active = 0;
+    apb_check(RegFlush, 32'h0, 0);
   endtask
 
   // resets
@@ -938,18 +975,16 @@ module paju_rtu_tb;
   endtask
 
   // runs
-  task automatic run_scene(string name, int stride, bit long_stalls, int cold_leaves);
+  // Every ray with a private tree, or every second one, and the rest sharing the scene.
+  task automatic run_scene(string name, int stride, bit long_stalls, bit all_private);
     load_case(name);
     initial_reset();
     program_bases();
-
-    // rays with few leaves alone and cold, the others together
     for (int i = 0; i < ray_count; i += stride) begin
-      if (int'(scene_expect[i][183:168]) <= cold_leaves) cold_visit(i, 32'h0, 0);
+      private_trees = all_private || (i / stride) % 2 == 1;
+      queue_job(add_job(i, 32'h0, 0));
     end
-    for (int i = 0; i < ray_count; i += stride) begin
-      if (int'(scene_expect[i][183:168]) > cold_leaves) queue_job(add_job(i, 32'h0, 0));
-    end
+    private_trees = 0;
 
     // every slot full of finished rays, then every request held
     if (long_stalls) begin
@@ -1139,6 +1174,38 @@ module paju_rtu_tb;
         if (!core_rst_n) fail("a NODE_BASE write ended during a core reset");
       end
     join
+
+    // a root fetch owed across a core reset, whose block has changed since, stays out of the cache
+    begin
+      int stale_id;
+      logic [31:0] line;
+      logic [511:0] saved;
+      hold_node_returns = 1;
+      queue_job(add_job(3, 32'h7000_0000, 3));
+      stale_id = -1;
+      for (int waited = 0; waited < 2000 && stale_id < 0; waited++) begin
+        core_cycles(1);
+        for (int id = 0; id < 64; id++) if (owed[id]) stale_id = id;
+      end
+      if (stale_id < 0) fail("core_reset: no root fetch after a core reset");
+      pulse_core_reset(ResetCycles, -1);
+      line = scene_config[0] + ray_root(scene_rays[0]);
+      saved = memory[line[13:0]];
+      memory[line[13:0]] = empty_node();
+      queue_empty_root_rays(32'h7100_0000, 4, 8);
+      core_cycles(100);
+      if (stale_id >= 0) begin
+        owed_hold[stale_id] = 0;
+        owed_due[stale_id] = cycle;
+      end
+      core_cycles(60);
+      queue_empty_root_rays(32'h7200_0000, 4, 8);
+      core_cycles(100);
+      release_holds();
+      wait_jobs_done("core_reset stale root", 20000);
+      memory[line[13:0]] = saved;
+      pulse_core_reset(ResetCycles, -1);
+    end
     queue_every(32'h2000_0000, 2, 20);
     finish_run();
   endtask
@@ -1246,8 +1313,16 @@ module paju_rtu_tb;
     finish_run();
   endtask
 
-  task automatic queue_empty_root_rays(logic [31:0] tag_flip, int pass);
-    for (int i = 0; i < 16 && i < ray_count; i++) begin
+  // a node block with every child empty (lo x above hi x)
+  function automatic logic [511:0] empty_node();
+    logic [511:0] node;
+    node = '0;
+    for (int child = 0; child < 7; child++) node[96 + 48 * child +: 8] = 8'hFF;
+    return node;
+  endfunction
+
+  task automatic queue_empty_root_rays(logic [31:0] tag_flip, int pass, int count);
+    for (int i = 0; i < count && i < ray_count; i++) begin
       int job;
       job = add_job(i, tag_flip, pass);
       job_expect[job] = empty_root_result(job_ray[job]);
@@ -1261,7 +1336,6 @@ module paju_rtu_tb;
   task automatic run_flush();
     longint flush_started;
     logic [511:0] saved [int];
-    logic [511:0] empty_node;
     logic [31:0] line;
     relocation = 32'h0000_8000;
     resident_cap = 64;
@@ -1269,10 +1343,6 @@ module paju_rtu_tb;
     load_case("workload");
     initial_reset();
     program_bases();
-
-    // empty node: lo x above hi x in every child
-    empty_node = '0;
-    for (int child = 0; child < 7; child++) empty_node[96 + 48 * child +: 8] = 8'hFF;
 
     // old blocks in flight when the memory changes
     hold_node_returns = 1;
@@ -1290,7 +1360,7 @@ module paju_rtu_tb;
         line = scene_config[0] + ray_root(scene_rays[i]);
         if (!saved.exists(int'(line))) begin
           saved[int'(line)] = memory[line[13:0]];
-          memory[line[13:0]] = empty_node;
+          memory[line[13:0]] = empty_node();
         end
       end
     end
@@ -1300,7 +1370,7 @@ module paju_rtu_tb;
 
     // rays accepted after the flush see the emptied roots, also after the stale returns
     hold_node_returns = 1;
-    queue_empty_root_rays(32'h4000_0000, 1);
+    queue_empty_root_rays(32'h4000_0000, 1, 16);
     core_cycles(200);
     for (int id = 0; id < 64; id++) begin
       if (owed[id] && owed_since[id] < flush_started) begin
@@ -1309,7 +1379,7 @@ module paju_rtu_tb;
       end
     end
     core_cycles(60);
-    queue_empty_root_rays(32'h5000_0000, 1);
+    queue_empty_root_rays(32'h5000_0000, 1, 16);
     core_cycles(100);
     release_holds();
     wait_jobs_done("flush", 50000);
@@ -1658,6 +1728,12 @@ module paju_rtu_tb;
     flush_active = 0;
     hold_address.delete();
     alias_enable = 0;
+    private_trees = 0;
+    next_window = 1;
+    window_job.delete();
+    window_nodes.delete();
+    window_prims.delete();
+    window_lines.delete();
     relocation = 0;
     set_traffic(10, 90, 90, 5, 40, 10, 10, 0);
 
@@ -1691,19 +1767,19 @@ module paju_rtu_tb;
         relocation = 32'hFFFF_E000;
         set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
         delay_long_pct = 15;
-        run_scene("misses", 4, 1, -1);
+        run_scene("misses", 4, 1, 0);
       end
       "stress": begin
         relocation = 32'h7FFF_EFE0;
         set_traffic(20, 70, 70, 1, 100, 20, 30, 1);
         delay_long_pct = 15;
-        run_scene("stress", 1, 0, 2);
+        run_scene("stress", 1, 0, 1);
       end
       "r1": begin
         relocation = 32'h0040_0000;
         set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
         delay_long_pct = 15;
-        run_scene("r1", 3, 0, -1);
+        run_scene("r1", 3, 0, 1);
       end
       "flat": begin
         relocation = 32'h0000_1000;
