@@ -222,6 +222,7 @@ module paju_rtu_tb;
   longint resident_block [logic [31:0]];
   longint fill_log_cycle [64][$];
   logic [31:0] fill_log_addr [64][$];
+  bit fill_log_written [64][$];
   int requests_node;
   int requests_prim;
   int requests_after_reset;
@@ -405,6 +406,7 @@ module paju_rtu_tb;
     foreach (fill_log_cycle[set]) begin
       fill_log_cycle[set].delete();
       fill_log_addr[set].delete();
+      fill_log_written[set].delete();
     end
     for (int id = 0; id < 128; id++) owed_tracked[id] = 0;
     cache_epoch++;
@@ -472,7 +474,8 @@ module paju_rtu_tb;
   // Blocks are tracked by node index, as the cache tags them. A fill writes nothing while
   // both ways of its set wait for replays, so a block counts as resident only when no two
   // other blocks were filled into its set lately. Waiters replay 4 cycles after their fill
-  // at the earliest, so two fills within ProtectCycles of this one keep both ways.
+  // at the earliest, so two fills that surely wrote within ProtectCycles of this one keep both
+  // ways, and this one writes nothing.
   function automatic void complete_return(int id);
     logic [31:0] addr;
     logic [31:0] others [$];
@@ -488,10 +491,12 @@ module paju_rtu_tb;
     while (fill_log_cycle[set].size() != 0 && cycle - fill_log_cycle[set][0] > ExclusionCycles) begin
       void'(fill_log_cycle[set].pop_front());
       void'(fill_log_addr[set].pop_front());
+      void'(fill_log_written[set].pop_front());
     end
     foreach (fill_log_addr[set][i]) begin
       if (fill_log_addr[set][i] != index && !(fill_log_addr[set][i] inside {others})) others.push_back(fill_log_addr[set][i]);
-      if (fill_log_addr[set][i] != index && cycle - fill_log_cycle[set][i] <= ProtectCycles && !(fill_log_addr[set][i] inside {guarded})) begin
+      if (fill_log_addr[set][i] != index && fill_log_written[set][i] && cycle - fill_log_cycle[set][i] <= ProtectCycles
+          && !(fill_log_addr[set][i] inside {guarded})) begin
         guarded.push_back(fill_log_addr[set][i]);
       end
     end
@@ -503,6 +508,7 @@ module paju_rtu_tb;
     end
     fill_log_cycle[set].push_back(cycle);
     fill_log_addr[set].push_back(index);
+    fill_log_written[set].push_back(resident_block.exists(index) && resident_block[index] == cycle);
   endfunction
 
   function automatic int pick_return();
@@ -975,11 +981,26 @@ module paju_rtu_tb;
   endtask
 
   // runs
+  // Rays whose root has bit 31 set end at once with FORMAT. They move the intake's next slot,
+  // so that the scene's rays take slots in the middle of the table.
+  function automatic void queue_format_rays(int count);
+    for (int k = 0; k < count; k++) begin
+      int job;
+      job = add_job(k % ray_count, 32'h0F00_0000 + (k << 16), 9);
+      job_ray[job][383] = 1'b1;
+      job_expect[job] = empty_root_result(job_ray[job]);
+      job_node_visits[job] = 0;
+      job_prim_visits[job] = 0;
+      queue_job(job);
+    end
+  endfunction
+
   // Every ray with a private tree, or every second one, and the rest sharing the scene.
-  task automatic run_scene(string name, int stride, bit long_stalls, bit all_private);
+  task automatic run_scene(string name, int stride, bit long_stalls, bit all_private, int slot_shift);
     load_case(name);
     initial_reset();
     program_bases();
+    queue_format_rays(slot_shift);
     for (int i = 0; i < ray_count; i += stride) begin
       private_trees = all_private || (i / stride) % 2 == 1;
       queue_job(add_job(i, 32'h0, 0));
@@ -1587,16 +1608,32 @@ module paju_rtu_tb;
       race_trial(pool[(2 * gap) % pool.size()], pool[(2 * gap + 1) % pool.size()], root + SceneLines * (gap + 1), 32'h0100_0000 * (gap + 1), gap);
     end
 
-    // three misses to one set, released together, in reverse and spread out
-    for (int order = 0; order < 3; order++) begin
+    // three misses to one set, released together, back to back in both orders and spread out,
+    // with no other miss entry busy or with eleven held, so that entries 11 to 13 take them
+    for (int trial = 0; trial < 5; trial++) begin
       int held [3];
+      int background;
+      int spacing;
+      bit reverse;
+      background = trial >= 3 ? 11 : 0;
+      spacing = trial == 0 ? 0 : trial == 2 ? 4 : 1;
+      reverse = trial == 1 || trial == 4;
+      hold_node_returns = background != 0;
+      for (int k = 0; k < background; k++) begin
+        int job;
+        job = add_job(pool[k % pool.size()], 32'h3000_0000 ^ (32'h0010_0000 * (16 * trial + k + 1)), 2);
+        job_ray[job][383:352] = root + SceneLines * (200 + 16 * trial + k);
+        queue_job(job);
+      end
+      while (background != 0 && owed_count < background && fail_count == 0) core_cycles(1);
       for (int k = 0; k < 3; k++) begin
         int job;
-        roots[k] = root + SceneLines * (40 + 3 * order + k);
+        roots[k] = root + SceneLines * (40 + 3 * trial + k);
         hold_address.push_back(node_base + roots[k]);
-        job = add_job(pool[(order + k) % pool.size()], 32'h4000_0000 ^ (32'h0010_0000 * (3 * order + k + 1)), 2);
+        job = add_job(pool[(trial + k) % pool.size()], 32'h4000_0000 ^ (32'h0010_0000 * (3 * trial + k + 1)), 2);
         job_ray[job][383:352] = roots[k];
         queue_job(job);
+        core_cycles(2);
       end
       foreach (held[k]) held[k] = -1;
       for (int waited = 0; waited < 5000 && (held[0] < 0 || held[1] < 0 || held[2] < 0); waited++) begin
@@ -1609,19 +1646,20 @@ module paju_rtu_tb;
       end
       for (int k = 0; k < 3; k++) begin
         int job;
-        job = add_job(pool[(order + k + 3) % pool.size()], 32'h5000_0000 ^ (32'h0010_0000 * (3 * order + k + 1)), 2);
+        job = add_job(pool[(trial + k + 3) % pool.size()], 32'h5000_0000 ^ (32'h0010_0000 * (3 * trial + k + 1)), 2);
         job_ray[job][383:352] = roots[k];
         queue_job(job);
       end
-      core_cycles(order + 1);
-      hold_address.delete();
+      core_cycles(trial + 1);
       for (int k = 0; k < 3; k++) begin
         int id;
-        id = held[order == 1 ? 2 - k : k];
+        id = held[reverse ? 2 - k : k];
         owed_hold[id] = 0;
         owed_due[id] = cycle;
-        if (order != 0) core_cycles(order == 1 ? 1 : 4);
+        if (spacing != 0) core_cycles(spacing);
       end
+      core_cycles(100);
+      release_holds();
       wait_jobs_done("race three misses", 20000);
     end
 
@@ -1767,23 +1805,23 @@ module paju_rtu_tb;
         relocation = 32'hFFFF_E000;
         set_traffic(30, 60, 70, 1, 150, 20, 30, 2);
         delay_long_pct = 15;
-        run_scene("misses", 4, 1, 0);
+        run_scene("misses", 4, 1, 0, 12);
       end
       "stress": begin
         relocation = 32'h7FFF_EFE0;
         set_traffic(20, 70, 70, 1, 100, 20, 30, 1);
         delay_long_pct = 15;
-        run_scene("stress", 1, 0, 1);
+        run_scene("stress", 1, 0, 1, 0);
       end
       "r1": begin
         relocation = 32'h0040_0000;
         set_traffic(10, 80, 80, 1, 60, 10, 20, 1);
         delay_long_pct = 15;
-        run_scene("r1", 3, 0, 1);
+        run_scene("r1", 3, 0, 1, 26);
       end
       "flat": begin
         relocation = 32'h0000_1000;
-        run_scene("flat", 1, 0, 1);
+        run_scene("flat", 1, 0, 1, 40);
       end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
