@@ -14,7 +14,7 @@ define stage
 	@start=$$(date +%s); $(2) > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 endef
-SDC = constraints/func.sdc constraints/interface.sdc
+SDC = constraints/func.sdc constraints/capture.sdc constraints/interface.sdc
 SETUP = flow/settings.tcl flow/setup.tcl $(SDC)
 
 .PHONY: synth floorplan macros pins pdn global_place place timing flow clean-flow
@@ -82,8 +82,13 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: ci-bench ci-flow ci-early ci-floorplan
+.PHONY: ci-bench ci-flow ci-early ci-floorplan design-files
+# design.json lists every RTL file, leaves first; the list is generated.
+design-files:
+	python3 scripts/design_files.py
+
 ci-bench:
+	python3 scripts/design_files.py && git diff --quiet -- design.json || { echo "design.json is not up to date with rtl/"; exit 1; }
 	signoff run signoff/paju_rtu.toml --only lock,design,bench --out build/signoff/ci-bench
 
 ci-flow: global_place

@@ -3,45 +3,45 @@
   "files": [
     "rtl/rtu_clock_gate.v",
     "rtl/rtu_sync.v",
-    "rtl/rtu_reset_sync.v",
-    "rtl/rtu_sram_64x256.v",
-    "rtl/rtu_sram_256x128.v",
-    "rtl/rtu_sram_64x28.v",
+    "rtl/rtu_apb_regs.v",
     "rtl/rtu_add32.v",
-    "rtl/rtu_first64.v",
-    "rtl/rtu_pick8.v",
-    "rtl/rtu_fp_lzc.v",
-    "rtl/rtu_fp_add.v",
-    "rtl/rtu_fp_compound_add.v",
-    "rtl/rtu_fp_fma.v",
-    "rtl/rtu_fp_div.v",
-    "rtl/rtu_box_lzc.v",
+    "rtl/rtu_fetch.v",
+    "rtl/rtu_hit_out.v",
+    "rtl/rtu_intake.v",
+    "rtl/rtu_miss_table.v",
+    "rtl/rtu_sram_64x256.v",
+    "rtl/rtu_sram_64x28.v",
+    "rtl/rtu_node_cache.v",
     "rtl/rtu_box_adder.v",
-    "rtl/rtu_box_csa.v",
-    "rtl/rtu_box_greater.v",
-    "rtl/rtu_box_round.v",
-    "rtl/rtu_box_scale.v",
+    "rtl/rtu_box_lzc.v",
     "rtl/rtu_box_offset.v",
-    "rtl/rtu_box_origin_fix.v",
-    "rtl/rtu_box_interval_key.v",
-    "rtl/rtu_ray_xform.v",
+    "rtl/rtu_box_round.v",
+    "rtl/rtu_box_csa.v",
+    "rtl/rtu_box_scale.v",
     "rtl/rtu_box_tester.v",
     "rtl/rtu_box_test.v",
     "rtl/rtu_hit_sort.v",
+    "rtl/rtu_box_interval_key.v",
+    "rtl/rtu_box_origin_fix.v",
+    "rtl/rtu_ray_xform.v",
     "rtl/rtu_node_test.v",
-    "rtl/rtu_tri_check.v",
-    "rtl/rtu_tri_isect.v",
+    "rtl/rtu_ray_store.v",
+    "rtl/rtu_reset_sync.v",
+    "rtl/rtu_first64.v",
+    "rtl/rtu_pick8.v",
     "rtl/rtu_sched_slot.v",
     "rtl/rtu_scheduler.v",
+    "rtl/rtu_sram_256x128.v",
+    "rtl/rtu_stack_bank.v",
     "rtl/rtu_stack_push.v",
     "rtl/rtu_stack.v",
-    "rtl/rtu_miss_table.v",
-    "rtl/rtu_node_cache.v",
-    "rtl/rtu_fetch.v",
-    "rtl/rtu_ray_store.v",
-    "rtl/rtu_intake.v",
-    "rtl/rtu_hit_out.v",
-    "rtl/rtu_apb_regs.v",
+    "rtl/rtu_fp_compound_add.v",
+    "rtl/rtu_fp_lzc.v",
+    "rtl/rtu_fp_add.v",
+    "rtl/rtu_fp_div.v",
+    "rtl/rtu_fp_fma.v",
+    "rtl/rtu_tri_check.v",
+    "rtl/rtu_tri_isect.v",
     "rtl/paju_rtu.v"
   ],
   "inc": [],

@@ -89,4 +89,24 @@ foreach name [concat $stacks $low $high $rays $tags] {
 }
 puts "macro row ends at x = $macro_row_end um"
 
+# Legality: on the core, clear of the notch and of each other, R0 or MY only
+set placed [concat $stacks $low $high $rays $tags]
+set die [$block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach name $placed {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]
+      || ([$box xMax] > $notch_x && [$box yMax] > $notch_y)} {
+    error "$name lies off the core"
+  }
+  foreach other $placed {
+    if {$other eq $name} continue
+    set next [[$block findInst $other] getBBox]
+    if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+      error "$name overlaps $other"
+    }
+  }
+}
+
 save_stage $out macros

@@ -28,7 +28,7 @@ foreach lib [concat [cell_libs FF $place_flavours] $macro_libs] {
 # Constraints and parasitics of a linked design. A name in the constraints
 # that matches nothing stops the flow.
 proc constrain {} {
-  foreach sdc {constraints/func.sdc constraints/interface.sdc} {
+  foreach sdc {constraints/func.sdc constraints/capture.sdc constraints/interface.sdc} {
     tee -variable messages [list read_sdc $sdc]
     if {[regexp {STA-0(349|35[0-9]|36[0-9]|471)[^\n]*} $messages unmatched]} {
       error "$sdc: $unmatched"

@@ -43,4 +43,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 report_design_area > $out/area.rpt
 vt_count $out/vt.rpt
 
+# Static IR drop with the default activity, as a first look; the sign-off
+# figure comes from the workload. The macros' power is not in their views.
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+tee -file $out/ir.rpt [list analyze_power_grid -net VDD -corner slow -source_type STRAPS]
+
 exec cat $out/timing.rpt >@ stdout
