@@ -119,12 +119,12 @@ module paju_rtu (
   wire        grant_leaf;
   wire [5:0]  grant_slot;
   wire [4:0]  grant_top;
-  wire        grant_wide;
   wire        grant_tail_below;
   wire        grant_owes;
   wire [3:0]  grant_entry;
   wire        grant_buf;
-  wire [1:0]  bank_free;
+  wire [1:0]  bank_busy;
+  wire [1:0]  root_room;
   wire        free_valid;
   wire [5:0]  free_slot;
   wire        done_valid;
@@ -152,7 +152,6 @@ module paju_rtu (
   wire        push_valid;
   wire [5:0]  push_slot;
   wire        push_done;
-  wire        push_retry;
   wire [1:0]  push_error;
   wire [4:0]  push_top;
   wire        push_top_leaf;
@@ -186,7 +185,6 @@ module paju_rtu (
     .push_valid       (push_valid),
     .push_slot        (push_slot),
     .push_done        (push_done),
-    .push_retry       (push_retry),
     .push_error       (push_error),
     .push_top         (push_top),
     .push_top_leaf    (push_top_leaf),
@@ -199,16 +197,15 @@ module paju_rtu (
     .release_valid    (hit_read),
     .release_slot     (hit_slot),
     .buf_busy         (buf_busy),
+    .bank_busy        (bank_busy),
     .grant_valid      (grant_valid),
     .grant_leaf       (grant_leaf),
     .grant_slot       (grant_slot),
     .grant_top        (grant_top),
-    .grant_wide       (grant_wide),
     .grant_tail_below (grant_tail_below),
     .grant_owes       (grant_owes),
     .grant_entry      (grant_entry),
     .grant_buf        (grant_buf),
-    .bank_free        (bank_free),
     .free_valid       (free_valid),
     .free_slot        (free_slot),
     .done_valid       (done_valid),
@@ -237,7 +234,6 @@ module paju_rtu (
     .grant_leaf       (grant_leaf),
     .grant_slot       (grant_slot),
     .grant_top        (grant_top),
-    .grant_wide       (grant_wide),
     .grant_tail_below (grant_tail_below),
     .grant_owes       (grant_owes),
     .grant_entry      (grant_entry),
@@ -265,12 +261,13 @@ module paju_rtu (
     .push_valid       (push_valid),
     .push_slot        (push_slot),
     .push_done        (push_done),
-    .push_retry       (push_retry),
     .push_error       (push_error),
     .push_top         (push_top),
     .push_top_leaf    (push_top_leaf),
     .push_tail_mask   (push_tail_mask),
-    .push_tail_leaf   (push_tail_leaf)
+    .push_tail_leaf   (push_tail_leaf),
+    .bank_busy        (bank_busy),
+    .root_room        (root_room)
   );
 
   // node cache
@@ -425,7 +422,7 @@ module paju_rtu (
     .cfg_ready     (cfg_ready),
     .free_valid    (free_valid),
     .free_slot     (free_slot),
-    .bank_free     (bank_free),
+    .root_room     (root_room),
     .store_request (intake_request),
     .store_write   (intake_store),
     .ray_a         (intake_ray_a),

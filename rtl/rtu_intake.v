@@ -19,7 +19,7 @@ module rtu_intake (
   input          cfg_ready,
   input          free_valid,
   input  [5:0]   free_slot,
-  input  [1:0]   bank_free,
+  input  [1:0]   root_room,
 
   // ray store write
   output         store_request,
@@ -50,7 +50,7 @@ module rtu_intake (
   wire rooted = rooted_q | root_write | root_format;
 
   assign store_request = claimed_q & ~stored_q;
-  assign root_write = claimed_q & ~rooted_q & ~root_format & bank_free[slot_q[0]];
+  assign root_write = claimed_q & ~rooted_q & ~root_format & root_room[slot_q[0]];
   assign done = claimed_q & stored & rooted;
 
   wire full_next = (full_q & ~done) | capture;

@@ -19,7 +19,6 @@ module rtu_sched_slot (
   input  [3:0] wake_entry,
   input        push,
   input        push_done,
-  input        push_retry,
   input  [1:0] push_error,
   input  [4:0] push_top,
   input        push_top_leaf,
@@ -39,7 +38,6 @@ module rtu_sched_slot (
   output [3:0] entry,
   output       woken,
   output       owes_lookup,
-  output       wide,
   output [1:0] status
 );
 
@@ -66,7 +64,6 @@ module rtu_sched_slot (
   reg [3:0] entry_q;
   reg       woken_q;
   reg       owes_q;
-  reg       wide_q;
   reg [1:0] status_q;
 
   wire woken_up = wake & (phase == WAIT) & (entry_q == wake_entry);
@@ -91,7 +88,6 @@ module rtu_sched_slot (
       top_leaf_q <= 1'b0;
       woken_q <= 1'b0;
       owes_q <= 1'b0;
-      wide_q <= 1'b0;
       status_q <= intake_format ? STATUS_FORMAT : STATUS_MISS;
     end else if (grant) begin
       phase <= grant_leaf ? LEAF : LOOP;
@@ -112,15 +108,11 @@ module rtu_sched_slot (
       phase <= READY;
       woken_q <= 1'b1;
       owes_q <= 1'b1;
-    end else if (push & push_retry) begin
-      phase <= READY;
-      wide_q <= 1'b1;
     end else if (push) begin
       phase <= push_done ? DONE : READY;
       top_q <= push_top;
       top_leaf_q <= push_top_leaf;
       tail_q <= (tail_q & ~push_tail_mask) | (push_tail_leaf & push_tail_mask);
-      wide_q <= 1'b0;
       if (push_error != 2'b00)
         status_q <= push_error;
     end else if (result) begin
@@ -143,7 +135,6 @@ module rtu_sched_slot (
   assign entry = entry_q;
   assign woken = woken_q;
   assign owes_lookup = owes_q;
-  assign wide = wide_q;
   assign status = status_q;
 
 endmodule

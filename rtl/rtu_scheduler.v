@@ -1,8 +1,8 @@
 // The scheduler keeps the state of the 64 ray slots and grants one pop per cycle: node pops in even
 // cycles and leaf pops in odd cycles. The pick is registered in two levels, groups of eight first and
 // then the eight group candidates, with woken rays ahead and otherwise circular order from the
-// allocation pointer. A reservation table per stack bank holds the read and push slots of the
-// visits in flight, and a ray whose read or first push write would collide is held back.
+// allocation pointer. Pop reads always get their stack bank, because pushes go through the banks'
+// write buffers, so a ray is held back only while its bank's buffer is nearly full.
 module rtu_scheduler (
   input         clk,
   input         rst,
@@ -33,7 +33,6 @@ module rtu_scheduler (
   input         push_valid,
   input  [5:0]  push_slot,
   input         push_done,
-  input         push_retry,
   input  [1:0]  push_error,
   input  [4:0]  push_top,
   input         push_top_leaf,
@@ -51,18 +50,16 @@ module rtu_scheduler (
   input  [5:0]  release_slot,
 
   input  [1:0]  buf_busy,
+  input  [1:0]  bank_busy,
 
   output        grant_valid,
   output        grant_leaf,
   output [5:0]  grant_slot,
   output [4:0]  grant_top,
-  output        grant_wide,
   output        grant_tail_below,
   output        grant_owes,
   output [3:0]  grant_entry,
   output        grant_buf,
-
-  output [1:0]  bank_free,
 
   output        free_valid,
   output [5:0]  free_slot,
@@ -88,7 +85,6 @@ module rtu_scheduler (
   reg        grant_leaf_q;
   reg  [5:0] grant_slot_q;
   reg  [4:0] grant_top_q;
-  reg        grant_wide_q;
 
   // the granted slot in one-hot halves, which level 1 masks while the slot is still ready
   reg  [7:0] grant_group_q;
@@ -106,7 +102,6 @@ module rtu_scheduler (
   wire [3:0]  slot_entry [0:63];
   wire [63:0] slot_woken;
   wire [63:0] slot_owes;
-  wire [63:0] slot_wide;
   wire [1:0]  slot_status [0:63];
 
   genvar i;
@@ -131,7 +126,6 @@ module rtu_scheduler (
         .wake_entry     (wake_entry),
         .push           (push_hit[i]),
         .push_done      (push_done),
-        .push_retry     (push_retry),
         .push_error     (push_error),
         .push_top       (push_top),
         .push_top_leaf  (push_top_leaf),
@@ -150,7 +144,6 @@ module rtu_scheduler (
         .entry          (slot_entry[i]),
         .woken          (slot_woken[i]),
         .owes_lookup    (slot_owes[i]),
-        .wide           (slot_wide[i]),
         .status         (slot_status[i])
       );
     end
@@ -171,37 +164,6 @@ module rtu_scheduler (
     end
   end
 
-  // bank reservations, entry k is the edge that ends the cycle k from now
-  reg  [12:0] reserved0;
-  reg  [12:0] reserved1;
-
-  wire       grant_node = grant_valid_q & ~grant_leaf_q;
-  wire       grant_bank = grant_top_q[2] ^ grant_slot_q[0];
-  wire [2:0] grant_word = grant_top_q[4:2];
-  wire       grant_second = (grant_wide_q | grant_top_q[1]) & (grant_word <= 3'd6);
-  wire       grant_third = grant_wide_q & grant_top_q[1] & (grant_word <= 3'd5);
-
-  wire [12:0] first_write = grant_node ? 13'b0010000000000 : 13'd0;
-  wire [12:0] second_write = (grant_node & grant_second) ? 13'b0100000000000 : 13'd0;
-  wire [12:0] third_write = (grant_node & grant_third) ? 13'b1000000000000 : 13'd0;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      reserved0 <= 13'd0;
-      reserved1 <= 13'd0;
-    end else begin
-      reserved0 <= (reserved0 >> 1) | (grant_bank ? second_write : (first_write | third_write));
-      reserved1 <= (reserved1 >> 1) | (grant_bank ? (first_write | third_write) : second_write);
-    end
-  end
-
-  // the grant in the register reads this cycle and has not yet entered the table
-  assign bank_free[0] = ~reserved0[0] & ~(grant_valid_q & ~grant_bank);
-  assign bank_free[1] = ~reserved1[0] & ~(grant_valid_q & grant_bank);
-
-  wire [1:0] read_busy = {reserved1[2], reserved0[2]};
-  reg  [1:0] write_busy;
-
   // level 1: one candidate per group of eight, of the kind granted next cycle
   wire        pick_leaf = ~leaf_turn;
   wire [63:0] eligible;
@@ -209,8 +171,8 @@ module rtu_scheduler (
   generate
     for (i = 0; i < 64; i = i + 1) begin : g_eligible
       wire bank = slot_top[i][2] ^ i[0];
-      wire node_ok = ~slot_top_leaf[i] & ~read_busy[bank] & ~write_busy[bank];
-      wire leaf_ok = slot_top_leaf[i] & ~read_busy[bank];
+      wire node_ok = ~slot_top_leaf[i] & ~bank_busy[bank];
+      wire leaf_ok = slot_top_leaf[i] & ~bank_busy[bank];
       wire granted = grant_group_q[i / 8] & grant_index_q[i % 8];
       assign eligible[i] = slot_ready[i] & ~granted & (pick_leaf ? leaf_ok : node_ok);
     end
@@ -221,8 +183,8 @@ module rtu_scheduler (
   wire [7:0] group_wrapped;
   wire [2:0] group_index [0:7];
   wire [4:0] group_top [0:7];
-  wire [7:0] group_wide;
   reg        group_leaf;
+  reg  [2:0] home_group;
 
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_group
@@ -246,11 +208,11 @@ module rtu_scheduler (
       );
 
       reg       valid_q;
+      reg       bank_q;
       reg       wrapped_q;
       reg       woken_q;
       reg [2:0] index_q;
       reg [4:0] top_q;
-      reg       wide_q;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -258,29 +220,31 @@ module rtu_scheduler (
         end else begin
           valid_q <= pick_valid;
         end
+        bank_q <= top[2] ^ pick_index[0];
         woken_q <= pick_woken;
         wrapped_q <= home & (pick_index < pointer[2:0]);
         index_q <= pick_index;
         top_q <= top;
-        wide_q <= slot_wide[slot];
       end
 
-      assign group_valid[i] = valid_q;
+      // a bank whose buffer filled since level 1 drops its candidates here too
+      assign group_valid[i] = valid_q & ~bank_busy[bank_q];
       assign group_woken[i] = woken_q;
       assign group_wrapped[i] = wrapped_q;
       assign group_index[i] = index_q;
       assign group_top[i] = top_q;
-      assign group_wide[i] = wide_q;
     end
   endgenerate
 
+  // Level 2 orders the groups by the pointer that level 1 used. An intake can move the pointer
+  // in between, and a wrapped candidate would then belong to no pool and be lost.
   always @(posedge clk) begin
     group_leaf <= pick_leaf;
+    home_group <= pointer[5:3];
   end
 
   // level 2: the grant, in the order woken, woken wrapped, ready, ready wrapped
   wire [7:0] straight = group_valid & ~group_wrapped;
-  wire [2:0] home_group = pointer[5:3];
   wire       home_wrapped = group_valid[home_group] & group_wrapped[home_group];
   wire       home_woken = group_woken[home_group];
   wire       any_woken;
@@ -307,30 +271,22 @@ module rtu_scheduler (
   wire [1:0] buf_free = ~buf_busy & ~reserved_buf_1 & ~reserved_buf_2;
   wire       grant_next = final_valid & (~group_leaf | (|buf_free));
 
-  // a grant with its third word reserved holds that bank for the first write of the next grant
-  wire [4:0] next_top = group_top[final_group];
-  wire       next_bank = next_top[2] ^ group_index[final_group][0];
-  wire       next_third = group_wide[final_group] & next_top[1] & (next_top[4:2] <= 3'd5);
-
   always @(posedge clk) begin
     if (rst) begin
       reserved_buf_1 <= 2'b00;
       reserved_buf_2 <= 2'b00;
       grant_valid_q <= 1'b0;
       grant_group_q <= 8'd0;
-      write_busy <= 2'b00;
     end else begin
       reserved_buf_1 <= new_reserve;
       reserved_buf_2 <= reserved_buf_1;
       grant_valid_q <= grant_next;
       grant_group_q <= grant_next ? (8'd1 << final_group) : 8'd0;
-      write_busy <= (grant_next & ~group_leaf & next_third) ? (next_bank ? 2'b10 : 2'b01) : 2'b00;
     end
     grant_index_q <= 8'd1 << group_index[final_group];
     grant_leaf_q <= group_leaf;
     grant_slot_q <= {final_group, group_index[final_group]};
     grant_top_q <= group_top[final_group];
-    grant_wide_q <= group_wide[final_group];
     grant_buf_q <= ~buf_free[0];
   end
 
@@ -338,7 +294,6 @@ module rtu_scheduler (
   assign grant_leaf = grant_leaf_q;
   assign grant_slot = grant_slot_q;
   assign grant_top = grant_top_q;
-  assign grant_wide = grant_wide_q;
 
   // fields needed only from cycle 2 on are read out of the granted slot in cycle 1
   wire [6:0] grant_tail = slot_tail[grant_slot_q];

@@ -1,7 +1,8 @@
 // The stack unit owns the two stack banks. It reads the popped word in cycle 1 of a visit, hands
 // the top entry to the cache or the fetch unit in cycle 2, and keeps the entries below the popped
 // one in a visit table until the box test returns the sorted hits in cycle 12. The push then writes
-// the popped word and up to two more in cycles 12 to 14, in slots the scheduler reserved at the grant.
+// the popped word and the next in cycle 12, one to each bank, and a third word in cycle 13. A pop
+// read always has its bank, and a push word that meets it waits in that bank's write buffer.
 module rtu_stack (
   input          clk,
   input          rst,
@@ -12,7 +13,6 @@ module rtu_stack (
   input          grant_leaf,
   input  [5:0]   grant_slot,
   input  [4:0]   grant_top,
-  input          grant_wide,
   input          grant_tail_below,
   input          grant_owes,
   input  [3:0]   grant_entry,
@@ -49,12 +49,15 @@ module rtu_stack (
   output         push_valid,
   output [5:0]   push_slot,
   output         push_done,
-  output         push_retry,
   output [1:0]   push_error,
   output [4:0]   push_top,
   output         push_top_leaf,
   output [6:0]   push_tail_mask,
-  output [6:0]   push_tail_leaf
+  output [6:0]   push_tail_leaf,
+
+  // write buffer levels
+  output [1:0]   bank_busy,
+  output [1:0]   root_room
 );
 
   localparam VISITS = 5;
@@ -64,7 +67,6 @@ module rtu_stack (
   reg        pop_leaf_q;
   reg  [5:0] pop_slot_q;
   reg  [4:0] pop_top_q;
-  reg        pop_wide_q;
   reg        pop_tail_q;
   reg        pop_owes_q;
   reg  [3:0] pop_entry_q;
@@ -83,14 +85,13 @@ module rtu_stack (
     pop_leaf_q <= grant_leaf;
     pop_slot_q <= grant_slot;
     pop_top_q <= grant_top;
-    pop_wide_q <= grant_wide;
     pop_tail_q <= grant_tail_below;
     pop_owes_q <= grant_owes;
     pop_entry_q <= grant_entry;
     pop_buf_q <= grant_buf;
   end
 
-  // push words two and three wait one and two cycles for their slots
+  // the third push word waits one cycle, so that each bank takes one word per cycle
   wire [127:0] word_a;
   wire [127:0] word_b;
   wire [127:0] word_c;
@@ -98,59 +99,101 @@ module rtu_stack (
   wire         write_b;
   wire         write_c;
 
-  reg  [127:0] word_b_q;
   reg  [127:0] word_c_q;
-  reg  [5:0]   later_slot_q;
-  reg  [2:0]   later_word_q;
-  reg          write_b_q;
+  reg  [7:0]   word_c_addr_q;
+  reg          word_c_bank_q;
   reg          write_c_q;
-  reg          write_c_qq;
 
   wire [5:0] table_slot;
   wire [4:0] table_top;
-  wire       push_now = hits_valid;
-  wire       retry;
-  wire [2:0] word_a_index = table_top[4:2];
-  wire [2:0] late_c_index = later_word_q + 3'd2;
-  wire [2:0] late_b_index = later_word_q + 3'd1;
+  wire [2:0] word_index = table_top[4:2];
+  wire [2:0] next_index = word_index + 3'd1;
+  wire [2:0] third_index = word_index + 3'd2;
+  wire       push_bank = word_index[0] ^ table_slot[0];
+  wire       push_a = hits_valid & write_a;
+  wire       push_b = hits_valid & write_b;
+  wire [7:0] word_a_addr = {table_slot, word_index[2:1]};
+  wire [7:0] word_b_addr = {table_slot, next_index[2:1]};
+  wire       reach_next = ({1'b0, hits_count} + {3'd0, table_top[1:0]} >= 5'd5);
 
-  // bank ports: one user per bank and cycle, as reserved by the scheduler
-  wire        read_now = grant_valid;
+  // bank ports
   wire        read_bank = grant_top[2] ^ grant_slot[0];
   wire [7:0]  read_addr = {grant_slot, grant_top[4:3]};
-  wire        push_a_now = push_now & write_a & ~retry;
-  wire [7:0]  push_a_addr = {table_slot, word_a_index[2:1]};
-  wire [7:0]  push_b_addr = {later_slot_q, late_b_index[2:1]};
-  wire [7:0]  push_c_addr = {later_slot_q, late_c_index[2:1]};
   wire [7:0]  intake_addr = {intake_slot, 2'b00};
   wire [127:0] intake_word = {96'd0, 1'b0, intake_root};
 
   wire [127:0] rdata [0:1];
+  wire [1:0]   read_hit;
+  wire [127:0] read_entry [0:1];
+  wire [1:0]   empty;
 
   genvar b;
   generate
     for (b = 0; b < 2; b = b + 1) begin : g_bank
-      wire use_read = read_now & (read_bank == b);
-      wire use_a = push_a_now & ((word_a_index[0] ^ table_slot[0]) == b);
-      wire use_b = write_b_q & ((late_b_index[0] ^ later_slot_q[0]) == b);
-      wire use_c = write_c_qq & ((late_c_index[0] ^ later_slot_q[0]) == b);
-      wire use_intake = intake_write & (intake_slot[0] == b);
-      wire [7:0] addr = ({8{use_read}} & read_addr) | ({8{use_a}} & push_a_addr) | ({8{use_b}} & push_b_addr) | ({8{use_c}} & push_c_addr) | ({8{use_intake}} & intake_addr);
-      wire [127:0] wdata = ({128{use_a}} & word_a) | ({128{use_b}} & word_b_q) | ({128{use_c}} & word_c_q) | ({128{use_intake}} & intake_word);
+      // The word sources of a bank never meet in one cycle: pushes come in the node parity, third
+      // words in the other, and a root only where no push word can fall. The selects are taken
+      // before the overflow and format checks, which gate only the insert.
+      wire here_a = hits_valid & (push_bank == b) & (hits_count != 4'd0);
+      wire here_b = hits_valid & (push_bank != b) & reach_next;
+      wire here_c = write_c_q & (word_c_bank_q == b);
+      wire here_intake = intake_write & (intake_slot[0] == b);
+      wire [7:0] addr = ({8{here_a}} & word_a_addr) | ({8{here_b}} & word_b_addr) | ({8{here_c}} & word_c_addr_q) | ({8{here_intake}} & intake_addr);
+      wire [127:0] wdata = ({128{here_a}} & word_a) | ({128{here_b}} & word_b) | ({128{here_c}} & word_c_q) | ({128{here_intake}} & intake_word);
+      wire use_a = push_a & here_a;
+      wire use_b = push_b & (push_bank != b);
+      wire use_c = here_c;
+      wire use_intake = here_intake;
 
-      rtu_sram_256x128 u_bank (
-        .clk   (clk),
-        .ce    (use_read | use_a | use_b | use_c | use_intake),
-        .we    (~use_read),
-        .addr  (addr),
-        .wdata (wdata),
-        .rdata (rdata[b])
+      wire read = grant_valid & (read_bank == b);
+
+      rtu_stack_bank u_bank (
+        .clk         (clk),
+        .rst         (rst),
+        .test_en     (test_en),
+        .read        (read),
+        .read_addr   (read_addr),
+        .read_data   (rdata[b]),
+        .read_hit    (read_hit[b]),
+        .read_entry  (read_entry[b]),
+        .insert_hint (here_a | here_b | here_c | here_intake),
+        .insert      (use_a | use_b | use_c | use_intake),
+        .insert_addr (addr),
+        .insert_data (wdata),
+        .busy        (bank_busy[b]),
+        .empty       (empty[b])
       );
+
+      // a root is written straight into a bank with no read and no push word in the cycle
+      assign root_room[b] = empty[b] & ~read & ~here_a & ~here_b & ~here_c;
     end
   endgenerate
 
+  // a buffered copy of the popped word is newer than the macro's
+  reg          forward_q;
+  reg  [127:0] forward_word_q;
+  wire         forward = read_hit[read_bank];
+  wire         forward_gclk;
+
+  rtu_clock_gate u_forward_gate (
+    .clk     (clk),
+    .enable  (grant_valid & forward),
+    .test_en (test_en),
+    .gclk    (forward_gclk)
+  );
+
+  always @(posedge forward_gclk) begin
+    forward_word_q <= read_entry[read_bank];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      forward_q <= 1'b0;
+    else
+      forward_q <= grant_valid & forward;
+  end
+
   // top entry and the type of the one below it
-  wire [127:0] popped = rdata[pop_top_q[2] ^ pop_slot_q[0]];
+  wire [127:0] popped = forward_q ? forward_word_q : rdata[pop_top_q[2] ^ pop_slot_q[0]];
   wire [1:0]   lane = pop_top_q[1:0];
   wire [31:0]  top_entry = popped[32*lane +: 32];
   wire [1:0]   below_lane = lane - 2'd1;
@@ -172,14 +215,14 @@ module rtu_stack (
   assign leaf_below = below_leaf;
 
   // visit table, written in cycle 2 and read in cycle 12
-  wire [108:0] visit_record [0:VISITS-1];
-  wire [108:0] new_record = {pop_wide_q, pop_slot_q, pop_top_q, below_leaf, popped[95:0]};
+  wire [107:0] visit_record [0:VISITS-1];
+  wire [107:0] new_record = {pop_slot_q, pop_top_q, below_leaf, popped[95:0]};
 
   genvar v;
   generate
     for (v = 0; v < VISITS; v = v + 1) begin : g_visit
       wire gclk;
-      reg [108:0] record_q;
+      reg [107:0] record_q;
 
       rtu_clock_gate u_gate (
         .clk     (clk),
@@ -196,8 +239,7 @@ module rtu_stack (
     end
   endgenerate
 
-  wire [108:0] record = visit_record[hits_visit];
-  wire         table_wide = record[108];
+  wire [107:0] record = visit_record[hits_visit];
 
   assign table_slot = record[107:102];
   assign table_top = record[101:97];
@@ -230,45 +272,31 @@ module rtu_stack (
     .tail_leaf    (tail_leaf)
   );
 
-  // Only a pop at lane 2 or 3 reserves the second word's slot, and only a marked ray the third, because
-  // most visits push few entries. A push that needs a slot it did not reserve is dropped, and the ray
-  // pops the same entry again, marked, with both slots reserved.
-  wire second_reserved = table_wide | table_top[1];
+  wire c_gclk;
 
-  assign retry = (write_b & ~second_reserved) | (write_c & ~table_wide);
-
-  wire later_gclk;
-
-  rtu_clock_gate u_later_gate (
+  rtu_clock_gate u_c_gate (
     .clk     (clk),
-    .enable  (push_now),
+    .enable  (hits_valid & write_c),
     .test_en (test_en),
-    .gclk    (later_gclk)
+    .gclk    (c_gclk)
   );
 
-  always @(posedge later_gclk) begin
-    word_b_q <= word_b;
+  always @(posedge c_gclk) begin
     word_c_q <= word_c;
-    later_slot_q <= table_slot;
-    later_word_q <= word_a_index;
+    word_c_addr_q <= {table_slot, third_index[2:1]};
+    word_c_bank_q <= push_bank;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      write_b_q <= 1'b0;
+    if (rst)
       write_c_q <= 1'b0;
-      write_c_qq <= 1'b0;
-    end else begin
-      write_b_q <= push_now & write_b & ~retry;
-      write_c_q <= push_now & write_c & ~retry;
-      write_c_qq <= write_c_q;
-    end
+    else
+      write_c_q <= hits_valid & write_c;
   end
 
-  assign push_valid = push_now;
+  assign push_valid = hits_valid;
   assign push_slot = table_slot;
   assign push_done = done;
-  assign push_retry = retry;
   assign push_error = error;
   assign push_top = new_top;
   assign push_top_leaf = new_top_leaf;

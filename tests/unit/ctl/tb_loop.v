@@ -2,7 +2,8 @@
 // node blocks carry their own sorted hits, a randomized L1 and a reference traversal per ray.
 // Runs: +test=basic, +test=flush (memory changed and flushed in mid-traffic), +test=reset (core
 // reset alone in mid-traffic with returns held across it), +test=both (both resets together),
-// +test=rate (node visits per cycle with 24 rays or more resident on a warm cache, no leaves).
+// +test=rate (node grants per node slot with exactly 24 rays resident on a warm cache, about 3% of
+// pops on leaves and a slow intersector, so that rays queue for leaf work as in the workload).
 `timescale 1ps/1ps
 module tb_loop;
 
@@ -189,7 +190,9 @@ module tb_loop;
     end
   endtask
 
-  // a complete binary tree of 63 nodes without leaves, every ray visits all of it
+  // A complete binary tree of 63 nodes, every ray visits all of it. Nodes 3 and 40 also hold a
+  // leaf, and node 9 also points to five childless nodes, so that its push of seven reaches a
+  // third word. A ray makes 68 node pops and 2 leaf pops (2.9%).
   task make_rate_scene;
     integer k;
     reg [511:0] block;
@@ -201,8 +204,19 @@ module tb_loop;
           block[5 +: 32] = 7 + 2 * k + 1;
           block[37 +: 32] = 7 + 2 * k + 2;
         end
+        if ((k == 3) || (k == 40)) begin
+          block[5 + 32 * block[3:0] +: 32] = {1'b1, 31'd0} | (k + 5);
+          block[3:0] = block[3:0] + 4'd1;
+        end
         mem[NODE_BASE + 7 + k] = block;
+        if ((k == 3) || (k == 40))
+          mem[PRIM_BASE + 2 * (k + 5)][31:0] = 32'h00100000 + k;
       end
+      block = mem[NODE_BASE + 7 + 9];
+      block[3:0] = 4'd7;
+      for (k = 2; k < 7; k = k + 1)
+        block[5 + 32 * k +: 32] = 7 + 48 + k;
+      mem[NODE_BASE + 7 + 9] = block;
     end
   endtask
 
@@ -320,14 +334,51 @@ module tb_loop;
       unknown = unknown + 1;
   end
 
-  // one user per stack bank and cycle
+  // Stack write buffers: one word in per bank and cycle, never into a full buffer, never to the
+  // address being read in that cycle, and the highest fill level seen
   integer collisions = 0;
+  integer fill_peak = 0;
+  integer busy_cycles = 0;
+  integer third_words = 0;
+
+  task check_bank;
+    input       insert;
+    input       use_a;
+    input       use_b;
+    input       use_c;
+    input       use_intake;
+    input [7:0] valid;
+    input       full;
+    input       matched;
+    input       read;
+    input [7:0] read_addr;
+    input [7:0] insert_addr;
+    integer     fill;
+    integer     k;
+    begin
+      fill = 0;
+      for (k = 0; k < 8; k = k + 1)
+        fill = fill + valid[k];
+      if (fill > fill_peak)
+        fill_peak = fill;
+      if ((use_a + use_b + use_c + use_intake) > 1)
+        collisions = collisions + 1;
+      if (insert && !matched && full && read)
+        collisions = collisions + 1;
+      if (insert && read && (read_addr == insert_addr))
+        collisions = collisions + 1;
+    end
+  endtask
 
   always @(posedge core_clk) begin
-    if ((dut.u_stack.g_bank[0].use_read + dut.u_stack.g_bank[0].use_a + dut.u_stack.g_bank[0].use_b + dut.u_stack.g_bank[0].use_c + dut.u_stack.g_bank[0].use_intake) > 1)
-      collisions = collisions + 1;
-    if ((dut.u_stack.g_bank[1].use_read + dut.u_stack.g_bank[1].use_a + dut.u_stack.g_bank[1].use_b + dut.u_stack.g_bank[1].use_c + dut.u_stack.g_bank[1].use_intake) > 1)
-      collisions = collisions + 1;
+    check_bank(dut.u_stack.g_bank[0].u_bank.insert, dut.u_stack.g_bank[0].use_a, dut.u_stack.g_bank[0].use_b, dut.u_stack.g_bank[0].use_c, dut.u_stack.g_bank[0].use_intake,
+               dut.u_stack.g_bank[0].u_bank.valid_q, &dut.u_stack.g_bank[0].u_bank.valid_q, |dut.u_stack.g_bank[0].u_bank.match, dut.u_stack.g_bank[0].u_bank.read, dut.u_stack.g_bank[0].u_bank.read_addr, dut.u_stack.g_bank[0].u_bank.insert_addr);
+    check_bank(dut.u_stack.g_bank[1].u_bank.insert, dut.u_stack.g_bank[1].use_a, dut.u_stack.g_bank[1].use_b, dut.u_stack.g_bank[1].use_c, dut.u_stack.g_bank[1].use_intake,
+               dut.u_stack.g_bank[1].u_bank.valid_q, &dut.u_stack.g_bank[1].u_bank.valid_q, |dut.u_stack.g_bank[1].u_bank.match, dut.u_stack.g_bank[1].u_bank.read, dut.u_stack.g_bank[1].u_bank.read_addr, dut.u_stack.g_bank[1].u_bank.insert_addr);
+    if (dut.u_stack.bank_busy != 2'b00)
+      busy_cycles = busy_cycles + 1;
+    if (dut.u_stack.write_c_q)
+      third_words = third_words + 1;
   end
 
   reg [6:0] pick;
@@ -416,7 +467,10 @@ module tb_loop;
   integer r;
 
   always @(posedge core_clk) begin
-    hit_out_ready <= ($random(seed) & 3) != 0;
+    if (test == "rate")
+      hit_out_ready <= 1'b1;
+    else
+      hit_out_ready <= ($random(seed) & 3) != 0;
     if (hit_out_valid && hit_out_ready) begin
       r = hit_out_tag;
       if ((r < 0) || (r >= RAYS) || seen[r]) begin
@@ -433,13 +487,41 @@ module tb_loop;
     end
   end
 
-  // node visits while 24 rays or more are resident, once the first rays have warmed the cache
+  // Node slots, grants and visits in the cycles with 24 rays resident, once the first rays have
+  // warmed the cache. The grant register alternates between node and leaf kind in every cycle,
+  // so each cycle in which it holds the node kind is one node slot. A slot without a grant is
+  // charged to the stack when a node-ready ray other than the one in the grant register was
+  // waiting two cycles before, when the pick of that slot began.
   integer window = 0;
+  integer slots = 0;
+  integer node_grants = 0;
+  integer leaf_grants = 0;
   integer visits = 0;
+  integer node_ready = 0;
+  integer lost_waiting = 0;
+  integer ready_now = 0;
+  integer ready_1 = 0;
+  integer ready_2 = 0;
+  integer k_ready;
 
   always @(posedge core_clk) begin
-    if ((expected - results >= 24) && (results >= 8)) begin
+    ready_2 = ready_1;
+    ready_1 = ready_now;
+    ready_now = 0;
+    for (k_ready = 0; k_ready < 64; k_ready = k_ready + 1)
+      if (dut.u_scheduler.slot_ready[k_ready] && !dut.u_scheduler.slot_top_leaf[k_ready] && !(dut.grant_valid && (dut.grant_slot == k_ready)))
+        ready_now = ready_now + 1;
+    if ((expected - results == 24) && (results >= 8)) begin
       window = window + 1;
+      node_ready = node_ready + ready_now;
+      if (!dut.grant_leaf)
+        slots = slots + 1;
+      if (!dut.grant_leaf && !dut.grant_valid && (ready_2 != 0))
+        lost_waiting = lost_waiting + 1;
+      if (dut.grant_valid && !dut.grant_leaf)
+        node_grants = node_grants + 1;
+      if (dut.grant_valid && dut.grant_leaf)
+        leaf_grants = leaf_grants + 1;
       if (dut.block_valid)
         visits = visits + 1;
     end
@@ -461,12 +543,13 @@ module tb_loop;
         @(posedge core_clk);
       ray_in_valid <= 1'b0;
       expected = expected + 1;
-      while (($random(seed) & 3) == 0)
+      while ((test != "rate") && (($random(seed) & 3) == 0))
         @(posedge core_clk);
     end
   endtask
 
   integer ray;
+  integer leaf_bound;
   integer first;
   integer last;
   integer wait_cycles;
@@ -477,6 +560,7 @@ module tb_loop;
       test = "basic";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    leaf_bound = $test$plusargs("leaf_bound");
     make_scene;
     if (test == "rate")
       make_rate_scene;
@@ -504,12 +588,13 @@ module tb_loop;
 
     first = 0;
     last = RAYS;
-    if (test == "rate")
-      last = 64;
     if (test == "flush" || test == "reset" || test == "both")
       last = RAYS / 2;
-    for (ray = first; ray < last; ray = ray + 1)
+    for (ray = first; ray < last; ray = ray + 1) begin
+      while ((test == "rate") && (expected - results >= 24))
+        @(posedge core_clk);
       send_ray(ray);
+    end
 
     if (test == "flush") begin
       // new contents for every node block; rays resident now may see either
@@ -582,11 +667,13 @@ module tb_loop;
       failures = failures + 1;
     end
     if (test == "rate") begin
-      if ((window < 1000) || (window > 2 * visits)) begin
-        $display("FAIL: %0d node visits in %0d cycles with 24 rays resident", visits, window);
+      $display("rate: %0d cycles with 24 rays resident, %0d node slots, %0d node grants (%0.3f cycles per node), %0d node visits, leaf pops %0.1f%%, %0.1f node-ready rays",
+               window, slots, node_grants, 2.0 * slots / node_grants, visits, 100.0 * leaf_grants / (leaf_grants + node_grants), 1.0 * node_ready / window);
+      $display("rate: %0d node slots lost while a node-ready ray waited, stack write buffer peak fill %0d, %0d cycles with a bank held back, %0d third push words",
+               lost_waiting, fill_peak, busy_cycles, third_words);
+      if ((window < 5000) || (lost_waiting != 0) || (!leaf_bound && (node_grants != slots)) || (visits < node_grants - 2) || (third_words == 0) || (leaf_grants * 50 < node_grants)) begin
+        $display("FAIL: node slots lost or the run is not like the workload");
         failures = failures + 1;
-      end else begin
-        $display("rate: %0d node visits in %0d cycles with 24 rays or more resident", visits, window);
       end
     end
     if (failures == 0)

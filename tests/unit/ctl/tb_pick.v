@@ -1,6 +1,7 @@
 // Scheduler pick: circular order from the allocation pointer, woken rays first, node grants in one
-// parity and leaf grants in the other, a ray held back by the third-word reservation of a ray whose
-// push was dropped once, and a leaf grant held back until a primitive buffer slot is free
+// parity and leaf grants in the other, rays held back while their stack bank's write buffer is
+// nearly full, a wrapped candidate kept when an intake moves the pointer between the two levels,
+// and a leaf grant held back until a primitive buffer slot is free
 `timescale 1ps/1ps
 module tb_pick;
 
@@ -21,8 +22,8 @@ module tb_pick;
   reg  [5:0] push_slot = 6'd0;
   reg  [4:0] push_top = 5'd0;
   reg        push_top_leaf = 1'b0;
-  reg        push_retry = 1'b0;
   reg  [1:0] buf_busy = 2'b00;
+  reg  [1:0] bank_busy = 2'b00;
   wire       grant_valid;
   wire       grant_leaf;
   wire [5:0] grant_slot;
@@ -57,7 +58,6 @@ module tb_pick;
     .push_valid       (push_valid),
     .push_slot        (push_slot),
     .push_done        (1'b0),
-    .push_retry       (push_retry),
     .push_error       (2'b00),
     .push_top         (push_top),
     .push_top_leaf    (push_top_leaf),
@@ -70,16 +70,15 @@ module tb_pick;
     .release_valid    (1'b0),
     .release_slot     (6'd0),
     .buf_busy         (buf_busy),
+    .bank_busy        (bank_busy),
     .grant_valid      (grant_valid),
     .grant_leaf       (grant_leaf),
     .grant_slot       (grant_slot),
     .grant_top        (grant_top),
-    .grant_wide       (),
     .grant_tail_below (grant_tail_below),
     .grant_owes       (grant_owes),
     .grant_entry      (grant_entry),
     .grant_buf        (grant_buf),
-    .bank_free        (),
     .free_valid       (free_valid),
     .free_slot        (free_slot),
     .done_valid       (done_valid),
@@ -157,6 +156,7 @@ module tb_pick;
 
   integer i;
   integer first;
+  integer now;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -211,36 +211,51 @@ module tb_pick;
     if ((grants - first != 2) || (log_slot[first] != 7) || (log_slot[first + 1] != 1))
       fail("woken ray not first");
 
-    // slot 3 at top index 2 (word 0, bank 1 in an odd slot), with its third word reserved, holds
-    // bank 1 in cycles 12 and 14; slot 4 (word 1, bank 1) must wait behind it, and slot 6 (word 0,
-    // bank 0) goes first although it comes later in the order
+    // Bank 1's buffer is nearly full. Slot 3 at top index 2 (word 0, bank 1 in an odd slot) and
+    // slot 4 at top index 4 (word 1, bank 1) wait, and slot 6 (word 0, bank 0) goes first although
+    // it comes later in the order. Once bank 1 drains, slots 3 and 4 follow in order.
     park(1, 4'd9);
     park(3, 4'd7);
-    park(4, 4'd8);
-    park(6, 4'd8);
+    park(4, 4'd7);
+    park(6, 4'd7);
     set_ray(3, 5'd2, 1'b0);
     set_ray(4, 5'd4, 1'b0);
     set_ray(6, 5'd0, 1'b0);
     repeat (20) step;
-    push_valid = 1'b1;
-    push_retry = 1'b1;
-    push_slot = 6'd3;
-    step;
-    push_retry = 1'b0;
-    repeat (20) step;
     park(3, 4'd7);
-    park(4, 4'd8);
-    park(6, 4'd8);
+    park(4, 4'd7);
+    park(6, 4'd7);
+    bank_busy = 2'b10;
+    first = grants;
     wake_valid = 1'b1;
     wake_entry = 4'd7;
     step;
-    first = grants + 1;
-    wake_valid = 1'b1;
-    wake_entry = 4'd8;
-    step;
     repeat (10) step;
-    if ((grants - first != 2) || (log_slot[first] != 6) || (log_slot[first + 1] != 4) || (log_slot[first - 1] != 3) || (log_cycle[first] - log_cycle[first - 1] != 2))
-      fail("bank reservation not kept");
+    if ((grants - first != 1) || (log_slot[first] != 6))
+      fail("ray granted on a busy bank");
+    bank_busy = 2'b00;
+    repeat (10) step;
+    if ((grants - first != 3) || (log_slot[first + 1] != 3) || (log_slot[first + 2] != 4) || (log_cycle[first + 2] - log_cycle[first + 1] != 2))
+      fail("rays not granted once the bank drained");
+
+    // An intake into slot 15 moves the pointer from slot 10 to slot 16, into the next group,
+    // between the two pick levels. Slot 8, in the pointer's group and below it, is the only
+    // candidate and must still be granted.
+    park(8, 4'd11);
+    repeat (4) step;
+    wake_valid = 1'b1;
+    wake_entry = 4'd11;
+    step;
+    while (dut.pick_leaf)
+      step;
+    first = grants;
+    now = cycle;
+    intake_valid = 1'b1;
+    intake_slot = 6'd15;
+    step;
+    repeat (6) step;
+    if ((grants == first) || (log_slot[first] != 8) || (log_cycle[first] != now + 2))
+      fail("wrapped candidate lost when the pointer moved");
 
     // a leaf ray waits for a free buffer slot and is granted in the other parity
     park(5, 4'd10);

@@ -1,6 +1,7 @@
 // Stand-in for the intersector in the control unit tests: two buffer slots, jobs in order, and a
-// result after a fixed delay. Word 0 of the block (v) gives a hit at t = v when v is below tmax,
-// all ones is a malformed block, and u records the order of leaves as u = rotl(u, 1) ^ v.
+// result after a fixed delay (+tri_delay, 20 cycles unless given). Word 0 of the block (v) gives a
+// hit at t = v when v is below tmax, all ones is a malformed block, and u records the order of
+// leaves as u = rotl(u, 1) ^ v.
 module rtu_tri_isect (
   input          clk,
   input          rst,
@@ -34,7 +35,13 @@ module rtu_tri_isect (
   reg [5:0]   slot_q;
   reg [255:0] a_q;
   reg [255:0] b_q;
-  reg [4:0]   delay;
+  reg [7:0]   delay;
+  integer     latency;
+
+  initial begin
+    if (!$value$plusargs("tri_delay=%d", latency))
+      latency = 20;
+  end
   reg         res_q;
 
   assign buf_busy = busy;
@@ -74,13 +81,13 @@ module rtu_tri_isect (
         slot_q <= job_slot;
         a_q <= job_ray_a;
         b_q <= job_ray_b;
-        delay <= 5'd20;
+        delay <= latency;
       end
       if (running && !res_q && beats[job_buf_q] == 2'b11) begin
-        if (delay == 5'd0)
+        if (delay == 8'd0)
           res_q <= 1'b1;
         else
-          delay <= delay - 5'd1;
+          delay <= delay - 8'd1;
       end
       if (res_q && res_ready) begin
         res_q <= 1'b0;
