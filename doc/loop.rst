@@ -11,7 +11,10 @@ of its primitive block have been tested.
 
 Node grants are made only in even cycles and leaf grants only in odd cycles, by a
 free-running phase bit. Every unit of the loop can then give each node visit a
-fixed set of macro slots, and a leaf pop never takes the place of a node.
+fixed set of macro slots, and a leaf pop never takes the place of a node. The
+stack banks give a pop read the macro in every cycle, and a push word that meets
+a read waits in a small write buffer, so no node-ready ray is ever held back for
+a stack bank in normal operation.
 
 Stage table
 -----------
@@ -36,13 +39,14 @@ clock edge that ends the cycle.
      - The group candidates are compared and the grant register is loaded.
    * - 1
      - Stack
-     - Read of the word that holds the top entry, in its bank.
+     - Read of the word that holds the top entry, in its bank. The bank's
+       write buffer is searched for the same word.
    * - 2
      - Stack, cache
-     - The top entry is selected from the word, and both tags and all four
-       data macros of its set (index bits 5 to 0) are read. The ray's A word
-       is read. The entries below the top in the same
-       word are kept in the visit table.
+     - The top entry is selected from the word, or from the buffered copy if
+       there is one, and both tags and all four data macros of its set (index
+       bits 5 to 0) are read. The ray's A word is read. The entries below the
+       top in the same word are kept in the visit table.
    * - 3
      - Cache
      - Tag compare, way select of the 512-bit block, miss-table check. On a hit
@@ -60,23 +64,24 @@ clock edge that ends the cycle.
    * - 12
      - Stack, scheduler
      - Push words are built from the sorted entries and the kept entries. The
-       word of the popped entry is written, the stack pointer and top type are
-       updated and the ray is ready again.
+       word of the popped entry and the next word, which is in the other bank,
+       are written. The stack pointer and top type are updated and the ray is
+       ready again.
    * - 13
      - Stack, scheduler
-     - The second push word is written. The ray's group can pick it again.
+     - The third push word is written. The ray's group can pick it again.
    * - 14
-     - Stack, scheduler
-     - The third push word is written. The ray can be granted again (its next
-       cycle 0).
+     - Scheduler
+     - The ray can be granted again (its next cycle 0).
 
 The next pop's read is at the end of cycle 15, so pop to pop is 14 cycles. With
 one node every 2 cycles, seven visits are in flight, and at 24 resident rays the
 others wait as ready candidates, on fills or at the intersector.
 
 The box test has a fixed latency of 8 cycles and cannot stall, so everything
-after cycle 3 runs at a fixed time. The push never waits for a bank, because its
-slots were reserved at the grant (see Stack banks for the one exception).
+after cycle 3 runs at a fixed time. The push never waits either. A push word
+whose bank is being read in its cycle goes into that bank's write buffer and
+reaches the macro later (see Stack banks).
 
 Macro slots
 -----------
@@ -89,12 +94,13 @@ Macro slots
      - Node visit
      - Other users
    * - Stack bank of the top word
-     - Read in cycle 1, write in cycle 12, and a write in cycle 14 when the push
+     - Read in cycle 1, write in cycle 12, and a write in cycle 13 when the push
        reaches a third word
-     - Leaf pops, intake
+     - Leaf pops, which read first. Intake and buffered words in cycles left
+       free.
    * - Other stack bank
-     - Write in cycle 13 when the push reaches a second word
-     - Leaf pops, intake
+     - Write in cycle 12 when the push reaches a second word
+     - The same
    * - Ray A
      - Read in cycle 2
      - Intake, intersector jobs and results, hit output, in every cycle with
@@ -119,41 +125,54 @@ the bank taken from the word number alone, nearly every pop would read word 0
 and every push write it, so one bank would carry a read and a write per node
 visit, all of its slots at one node every 2 cycles, and intake and leaf pops
 would find it busy. With the slot bit, rays in even and odd slots keep their
-word 0 in different banks, and the scheduler can alternate between them.
+word 0 in different banks, so successive visits spread their reads and writes
+over both banks.
 
 A push after popping entry 4w + l writes entries from position 4w + l upwards.
 The first word is the popped word, rebuilt from its kept lanes below l and the
 new entries. With up to seven hits it can reach word w + 1 and, for l of 2 or 3,
 word w + 2. The banks of these words are b, not b and b, where b is the bank of
-word w. A visit can therefore need one read and up to three writes over two
-single-port banks, and two visits in flight can need the same bank in the same
-cycle.
+word w. The first two words are written in cycle 12, one in each bank, and the
+third in cycle 13.
 
-The scheduler keeps a table of reserved slots for each bank, 13 cycles ahead. A
-node grant reserves its read in cycle 1 and its first write in cycle 12. Most
-visits push few entries, so the later words are reserved only where they are
-likely: the second word (cycle 13, bank not b) for a pop at lane 2 or 3, where
-three or two hits already reach it, and both the second and third words (cycle 14, bank b)
-for a ray marked by a dropped push. A push that needs a slot that its grant did
-not reserve is dropped, with nothing written and the stack pointer unchanged. The
-ray is marked, and its next grant, which pops the same entry again, reserves
-every word that its push can reach. A slot reserved and not needed goes unused.
+Node pops read in odd cycles and leaf pops in even cycles, one pop per cycle.
+Pushes write in even cycles and third words in odd cycles. Each bank therefore
+meets at most one read and one word to write in any cycle, and the root of a new
+ray is written only into a bank that has neither in that cycle.
 
-The scheduler holds back a ray whose read or first write would fall on a
-reserved slot of its bank. The later writes need no check, because in that
-cycle no grant has yet reserved anything so far ahead, except that a marked
-grant's third word in cycle 14 meets the first write of the next node grant,
-which the scheduler checks from the grant register. A leaf grant reserves only
-its read in cycle 1. The root entry of a new ray is written in any cycle in which
-its bank has no reservation.
+Reads come first. A word that meets no read in its bank is written straight
+into the macro. A word that meets a read goes into the bank's write buffer,
+which holds three words with their addresses, and is written in a later cycle
+in which the bank has neither a read nor a new word, lowest entry first. The
+buffer keeps at most one entry per address. A newer word for a buffered address
+replaces that entry, or drops it when the newer word is written straight into
+the macro.
+
+The copy in the buffer is newer than the one in the macro, so a pop compares its
+address with the buffer's entries in cycle 1, and when it finds its word there,
+cycle 2 takes the buffered copy instead of the macro output. The entry cannot
+change in between, because nothing drains in a read cycle and only a newer word
+of the same address could replace it. A push thus always merges with the newest
+copy of the word that its own pop read, as design review R1 requires.
+
+Each bank raises a busy flag, registered, when its buffer holds two words or
+more. The scheduler then picks no ray whose next pop reads that bank, at level 1
+and again at level 2, until the buffer drains. A read granted before the flag
+rose can still meet one more word, so the buffer reaches three words at most and
+never overflows. The buffer gains a word only when a read and a word meet in its
+bank, which in normal operation happens when a leaf pop falls on a push word or
+a node pop on a third word. In the testbench's workload run and the loop unit
+test's rate runs the buffers hold one word at most, and two in one cycle of
+18,000 in the rate run with the slower intersector. The flag is a guard for
+scenes in which reads and words meet far more often.
 
 Example: a ray in slot 6 with top index 11 (word 2, lane 3, bank 0) is granted in
-cycle 0. It reserves bank 0 in cycles 1 and 12 and bank 1 in cycle 13. Its visit
-hits five children, so entries 11 to 15 are written: word 2 (lanes 0 to 2 kept,
-lane 3 new) in cycle 12 and word 3 (all four lanes new) in cycle 13, and the new
-top index is 15. With top index 9 (lane 1) the grant would reserve cycle 12
-only, so five hits would drop the push, and the ray's next visit would pop entry
-9 again with bank 1 reserved in cycle 13 and bank 0 in cycle 14.
+cycle 0 and reads bank 0 in cycle 1. Its visit hits five children, so entries 11
+to 15 are written in cycle 12: word 2 (lanes 0 to 2 kept, lane 3 new) in bank 0
+and word 3 (all four lanes new) in bank 1, and the new top index is 15. If a leaf
+pop reads bank 1 in that cycle, word 3 waits in bank 1's buffer and is written
+in the next cycle that leaves bank 1 free. Should the ray's next pop come first,
+it finds word 3 in the buffer and takes entry 15 from there.
 
 Leaf pops
 ---------
@@ -181,11 +200,12 @@ the same entry again later.
 Scheduler pick
 --------------
 
-A ray is a node candidate when it is ready, its top entry is a node and its bank
-slots are free, and a leaf candidate likewise. The pick is registered in two
-levels so that no 64-wide chain sits in one cycle. In the cycle before a grant,
-each of the eight groups of eight slots picks one candidate of the kind that the
-next cycle grants. In the grant cycle, the eight group candidates are compared.
+A ray is a node candidate when it is ready, its top entry is a node and the bank
+of its next pop is not busy, and a leaf candidate likewise. The pick is
+registered in two levels so that no 64-wide chain sits in one cycle. In the
+cycle before a grant, each of the eight groups of eight slots picks one
+candidate of the kind that the next cycle grants. In the grant cycle, the eight
+group candidates are compared.
 
 Woken rays, those whose miss has just been filled, come first. Among the rest,
 the order is the slot order, circular from the slot after the most recently
@@ -193,7 +213,11 @@ allocated one. Slots are allocated in that circular order, so this is the intake
 order, oldest first, except where a slot was skipped because it was still busy.
 A group candidate cannot go stale between the two levels, because only its own
 grant takes a ray out of the ready state and the grant in between is of the
-other kind.
+other kind. Level 2 drops a candidate whose bank has turned busy since level 1.
+It also orders the groups by the allocation pointer that level 1 used, which is
+registered with the candidates. An intake can move the pointer into the next
+group between the two levels, and a candidate taken from below the old pointer
+would then belong to neither pool of level 2 and its slot would be lost.
 
 Ray store
 ---------
@@ -346,7 +370,8 @@ high. ray_in_ready is high when the intake register is empty, a slot is free,
 the core is out of reset and the register file has delivered both bases. In the
 next cycle the intake claims the next free slot. The A and B words are then
 written when the ray-store port is free, and the root, as the ray's only stack
-entry, when the bank of the slot's word 0 is free, each in its own cycle. The
+entry, in a cycle in which the bank of the slot's word 0 has no read, no push
+word and an empty write buffer, each in its own cycle. The
 first visit pops the root like any other entry. The ray is ready when both
 writes are in. Its B word starts with primitive ID 0xFFFFFFFF and u, v of zero. A
 ray whose root has bit 31 set gets no stack write and is done at once with
@@ -395,9 +420,6 @@ Per-ray state
    * - Woken, owes lookup
      - 2
      - Scheduler priority, and the count-down of the miss entry
-   * - Wide
-     - 1
-     - The last push was dropped for want of its third word
    * - Status
      - 2
      - Miss, hit (a triangle replaced tmax), overflow or format
@@ -411,8 +433,9 @@ Core reset alone
 The reset synchronizer delays core_rst_n by two edges, so a core reset acts at
 the third rising edge of core_clk after core_rst_n falls, and the ports take
 traffic again from the third edge after it rises. A core reset alone frees every
-slot without a result and clears the stack pointers, the reservation tables, the valid and LRU bits, the miss table, the
-primitive request queue and the hit output register. The pipelines of the loop,
+slot without a result and clears the stack pointers, the stack write buffers,
+the valid and LRU bits, the miss table, the primitive request queue and the hit
+output register. The pipelines of the loop,
 the box test and the intersector are emptied. The owed record and the beat phase
 are kept, so that each return still owed from before the reset is dropped when
 it arrives and its ID is not issued again before that. While the reset is
