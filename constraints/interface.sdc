@@ -58,7 +58,7 @@ set_output_delay {*}$apb_arrival -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # Reset ports
-set_input_delay -clock core_clk 0 [get_ports {core_rst_n apb_rst_n}]
+set_input_delay {*}$core_arrival 0 [get_ports {core_rst_n apb_rst_n}]
 # Both resets are asynchronous and enter through two-flop synchronizers, so
 # their setup is bounded to one core_clk period instead of a port budget.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]

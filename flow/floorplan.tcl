@@ -24,8 +24,8 @@ initialize_floorplan -site asap7sc7p5t \
                 $margin [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# The global placer spreads a few cells beyond the polygon, and the router's
-# view of the die is its bounding box, so the notch is also blocked for both.
+# The placers and the router work on the bounding box of the die, so the
+# notch is blocked for placement and obstructed on every layer.
 set block [ord::get_db_block]
 set box [list [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
   [ord::microns_to_dbu $width] [ord::microns_to_dbu $height]]

@@ -13,6 +13,10 @@ report_worst_slack -max
 
 scan_replace scan_en
 
+# Legalize, which also brings back the few cells that the placer spread
+# into the notch, so that every later check sees rows and sites.
+detailed_placement
+
 # A failed check keeps the database for a look, under another name.
 if {[catch {check_constrained $out} message]} {
   write_db $out/global_place-failed.odb
