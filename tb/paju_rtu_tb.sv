@@ -1547,6 +1547,178 @@ module paju_rtu_tb;
     finish_run();
   endtask
 
+
+  // Box-boundary rays. Each ray has its own root node with one non-empty child, and touches
+  // that child's box exactly (tnear equals tfar in real arithmetic on its F32 inputs), so the
+  // outward-rounded box test must hit it and the ray must visit the child's leaf once. All
+  // positions are built in fixed point with FixFraction fraction bits and checked exact.
+  localparam int FixFraction = 40;
+  localparam int BoxRays = 336;
+
+  function automatic bit exact_float(longint value, int significand, output logic [31:0] bits);
+    longint magnitude;
+    int top;
+    longint field;
+    bits = '0;
+    if (value == 0) return 1;
+    magnitude = value < 0 ? -value : value;
+    top = 62;
+    while (!magnitude[top]) top--;
+    if (top > significand && (magnitude & ((64'd1 << (top - significand)) - 1)) != 0) return 0;
+    field = top >= significand ? magnitude >> (top - significand) : magnitude << (significand - top);
+    field = field & ((64'd1 << significand) - 1);
+    if (significand == 23) bits = {value < 0, 8'(top - FixFraction + 127), 23'(field)};
+    else bits = {8'd0, value < 0, 8'(top - FixFraction + 127), 15'(field)};
+    return 1;
+  endfunction
+
+  function automatic longint next_random(inout longint state);
+    state = state * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return state >> 33;
+  endfunction
+
+  function automatic bit build_box_ray(int number, longint seed, output logic [511:0] node, output logic [415:0] ray);
+    longint state;
+    longint anchor [3];
+    longint position [3];
+    longint offset [3];
+    longint origin [3];
+    longint distance;
+    int scale [3];
+    int shift [3];
+    int low [3];
+    int high [3];
+    bit negative [3];
+    bit infinite;
+    int child;
+    int axis_a;
+    int axis_b;
+    int third;
+    int limits;
+    logic [31:0] word;
+    logic [31:0] origin_bits [3];
+    logic [31:0] dir_bits [3];
+    logic [31:0] rcp_bits [3];
+    logic [31:0] t_bits;
+    longint t_fixed;
+    int pairs [6][2];
+    pairs = '{'{0, 1}, '{1, 0}, '{1, 2}, '{2, 1}, '{2, 0}, '{0, 2}};
+    state = seed;
+    child = number % 7;
+    axis_a = pairs[(number / 7) % 6][0];
+    axis_b = pairs[(number / 7) % 6][1];
+    third = 3 - axis_a - axis_b;
+    negative[axis_a] = (number / 42) % 2;
+    negative[axis_b] = (number / 84) % 2;
+    limits = (number / 168) % 2 == 0 ? 0 : 1 + number % 2;
+    infinite = (number % 3) == 0;
+    negative[third] = next_random(state) % 2;
+    node = '0;
+
+    // frame, box and direction per axis
+    for (int axis = 0; axis < 3; axis++) begin
+      case (next_random(state) % 4)
+        0: anchor[axis] = 0;
+        1: anchor[axis] = (64'd1 << FixFraction) + ((next_random(state) % 32768) << (FixFraction - 15));
+        2: anchor[axis] = -((64'd1 << (FixFraction - 1)) + ((next_random(state) % 32768) << (FixFraction - 16)));
+        default: anchor[axis] = (64'd3 << (FixFraction - 2)) + ((next_random(state) % 4096) << (FixFraction - 14));
+      endcase
+      scale[axis] = 6 + 2 * (next_random(state) % 3);
+      shift[axis] = next_random(state) % 4;
+      low[axis] = 8 + next_random(state) % 100;
+      high[axis] = low[axis] + 20 + next_random(state) % 100;
+      if (!exact_float(anchor[axis], 15, word)) return 0;
+      node[24 * axis +: 24] = word[23:0];
+      node[72 + 8 * axis +: 8] = 8'(127 - scale[axis]);
+    end
+
+    // the touch point: exit plane of axis a, entry plane of axis b, the middle of the third
+    position[axis_a] = anchor[axis_a] + (longint'(negative[axis_a] ? low[axis_a] : high[axis_a]) << (FixFraction - scale[axis_a]));
+    position[axis_b] = anchor[axis_b] + (longint'(negative[axis_b] ? high[axis_b] : low[axis_b]) << (FixFraction - scale[axis_b]));
+    position[third] = anchor[third] + (longint'(low[third] + high[third]) << (FixFraction - scale[third] - 1));
+
+    // t at the touch has 20 significant bits, and the ray starts 64 to 128 steps of axis a away
+    distance = ((64'd1 << 19) + next_random(state) % (64'd1 << 19)) << (FixFraction - scale[axis_a] + 6 - 19);
+    t_fixed = distance << shift[axis_a];
+    for (int axis = 0; axis < 3; axis++) begin
+      offset[axis] = t_fixed >>> shift[axis];
+      if ((offset[axis] << shift[axis]) != t_fixed) return 0;
+      if (axis == third && infinite) offset[axis] = 0;
+      origin[axis] = position[axis] - (negative[axis] ? -offset[axis] : offset[axis]);
+      if (!exact_float(origin[axis], 23, origin_bits[axis])) return 0;
+      if (axis == third && infinite) begin
+        dir_bits[axis] = {negative[axis], 31'd0};
+        rcp_bits[axis] = {negative[axis], 8'hFF, 23'd0};
+      end else begin
+        dir_bits[axis] = {negative[axis], 8'(127 - shift[axis]), 23'd0};
+        rcp_bits[axis] = {negative[axis], 8'(127 + shift[axis]), 23'd0};
+      end
+    end
+    if (!exact_float(t_fixed, 23, t_bits)) return 0;
+
+    // the target child, six empty ones, all leaves at leaf base 0
+    for (int c = 0; c < 7; c++) begin
+      if (c == child) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          node[96 + 48 * c + 16 * axis +: 8] = 8'(low[axis]);
+          node[104 + 48 * c + 16 * axis +: 8] = 8'(high[axis]);
+        end
+      end else begin
+        node[96 + 48 * c +: 8] = 8'hFF;
+      end
+    end
+    node[438:432] = 7'h7F;
+
+    // ray: {tag, root, tmax, tmin, rcp, dir, origin}
+    ray = {32'h0B0C_0000 | 32'(number), 32'(number), limits != 0 ? t_bits : 32'h7F80_0000, limits == 2 ? t_bits : 32'h0,
+           rcp_bits[2], rcp_bits[1], rcp_bits[0], dir_bits[2], dir_bits[1], dir_bits[0], origin_bits[2], origin_bits[1], origin_bits[0]};
+    return 1;
+  endfunction
+
+  task automatic run_boxes();
+    logic [511:0] node;
+    logic [415:0] ray;
+    logic [511:0] block;
+    int built;
+    relocation = 32'h0;
+    resident_cap = 64;
+    set_traffic(10, 80, 80, 2, 30, 10, 10, 0);
+    delay_long_pct = 20;
+    case_name = "boxes";
+    for (int i = 0; i < SceneLines; i++) memory[i] = Unloaded;
+    scene_config[0] = 32'h100;
+    scene_config[1] = 32'h1000;
+    block = '0;
+    block[35:32] = 4'd1;
+    memory[14'h1000] = block;
+    memory[14'h1001] = '0;
+    built = 0;
+    for (int number = 0; number < BoxRays; number++) begin
+      bit ok;
+      ok = 0;
+      for (int attempt = 0; attempt < 64 && !ok; attempt++) ok = build_box_ray(number, 64'(number) * 977 + 64'(attempt) * 131 + 1, node, ray);
+      if (!ok) begin
+        fail($sformatf("bench error: no exact box-boundary ray %0d", number));
+        continue;
+      end
+      memory[14'h100 + 14'(number)] = node;
+      scene_rays[built] = ray;
+      scene_expect[built] = {16'd1, 16'd1, ray[415:384], StatusMiss, ray[351:320], 32'hFFFF_FFFF, 32'h0, 32'h0};
+      built++;
+    end
+    ray_count = built;
+    scene_config[2] = 32'(built);
+    node_base = scene_config[0];
+    prim_base = scene_config[1];
+    $display("scene boxes: %0d box-boundary rays built in the bench", ray_count);
+    initial_reset();
+    program_bases();
+    private_trees = 1;
+    queue_pass(32'h0, 0);
+    private_trees = 0;
+    finish_run();
+  endtask
+
   task automatic race_trial(int scene_ray, int partner, logic [31:0] alias_root, logic [31:0] flip, int gap);
     int first;
     int second;
@@ -1828,6 +2000,7 @@ module paju_rtu_tb;
       "flush": run_flush();
       "apb": run_apb();
       "race": run_race();
+      "boxes": run_boxes();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
