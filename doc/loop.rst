@@ -149,11 +149,10 @@ replaces that entry, or drops it when the newer word is written straight into
 the macro.
 
 The copy in the buffer is newer than the one in the macro, so a pop compares its
-address with the buffer's entries in cycle 1, and when it finds its word there,
-cycle 2 takes the buffered copy instead of the macro output. The entry cannot
-change in between, because nothing drains in a read cycle and only a newer word
-of the same address could replace it. A push thus always merges with the newest
-copy of the word that its own pop read, as design review R1 requires.
+address with the buffer's entries in cycle 1. When it finds its word there, the
+stack unit registers that copy, and cycle 2 takes it instead of the macro
+output. A push thus always merges with the newest copy of the word that its own
+pop read, as design review R1 requires.
 
 Each bank raises a busy flag, registered, when its buffer holds two words or
 more. The scheduler then picks no ray whose next pop reads that bank, at level 1
