@@ -1554,6 +1554,7 @@ module paju_rtu_tb;
   // positions are built in fixed point with FixFraction fraction bits and checked exact.
   localparam int FixFraction = 40;
   localparam int BoxRays = 336;
+  localparam int TriangleRays = 96;
 
   function automatic bit exact_float(longint value, int significand, output logic [31:0] bits);
     longint magnitude;
@@ -1675,6 +1676,138 @@ module paju_rtu_tb;
     return 1;
   endfunction
 
+
+  // Triangle rays. Two triangles of one block lie in planes across the ray's axis, with
+  // power-of-two edges along the other two axes, and the ray's direction is a power of two,
+  // so every step of the triangle test is exact and the nearest hit is known: t, u and v in
+  // closed form, and the earlier triangle when both are at the same t.
+  function automatic bit build_triangle_ray(int number, longint seed, int leaf, output logic [511:0] node,
+                                            output logic [1023:0] block, output logic [415:0] ray, output logic [167:0] result);
+    longint state;
+    longint corner [3];
+    longint plane [2];
+    longint side [2];
+    longint along [2];
+    longint origin [3];
+    longint travel;
+    longint hit_t [2];
+    int axes [3];
+    int perms [6][3];
+    logic [31:0] bits;
+    logic [31:0] origin_bits [3];
+    logic [31:0] dir_bits [3];
+    logic [31:0] rcp_bits [3];
+    logic [31:0] t_bits;
+    logic [31:0] u_bits;
+    logic [31:0] v_bits;
+    int direction_shift;
+    bit direction_negative;
+    int nearest;
+    perms = '{'{0, 1, 2}, '{1, 2, 0}, '{2, 0, 1}, '{1, 0, 2}, '{2, 1, 0}, '{0, 2, 1}};
+    state = seed;
+    axes = perms[number % 6];
+    direction_shift = int'(next_random(state) % 3) - 1;
+    direction_negative = next_random(state) % 2;
+    node = '0;
+    block = '0;
+
+    // triangle corner, edges of +-2^-2 to +-1 along axes 0 and 1 of the triangle, two planes
+    corner[0] = (longint'(next_random(state) % 96) - 48) <<< (FixFraction - 4);
+    corner[1] = (longint'(next_random(state) % 96) - 48) <<< (FixFraction - 4);
+    for (int k = 0; k < 2; k++) begin
+      side[k] = (64'd1 << (FixFraction - int'(next_random(state) % 3)));
+      if (next_random(state) % 2) side[k] = -side[k];
+      along[k] = longint'(1 + next_random(state) % 30) <<< (FixFraction - 6);
+    end
+    plane[0] = (longint'(next_random(state) % 64) - 32) <<< (FixFraction - 3);
+    case (number % 4)
+      0: plane[1] = plane[0];
+      default: plane[1] = plane[0] + ((longint'(next_random(state) % 32) - 16) <<< (FixFraction - 4));
+    endcase
+
+    // the ray crosses both planes at u, v of the corner frame, from t = travel before plane 0
+    travel = longint'(8 + next_random(state) % 120) <<< (FixFraction - 5);
+    origin[axes[0]] = corner[0] + scale_fixed(along[0], side[0]);
+    origin[axes[1]] = corner[1] + scale_fixed(along[1], side[1]);
+    origin[axes[2]] = plane[0] - (direction_negative ? -1 : 1) * shift_fixed(travel, -direction_shift);
+    for (int k = 0; k < 2; k++) begin
+      hit_t[k] = shift_fixed((direction_negative ? -1 : 1) * (plane[k] - origin[axes[2]]), direction_shift);
+    end
+    if (hit_t[0] <= 0 || hit_t[1] <= 0) return 0;
+    nearest = hit_t[1] < hit_t[0] ? 1 : 0;
+
+    // ray words
+    for (int a = 0; a < 3; a++) begin
+      if (!exact_float(origin[a], 23, origin_bits[a])) return 0;
+      if (a == axes[2]) begin
+        dir_bits[a] = {direction_negative, 8'(127 - direction_shift), 23'd0};
+        rcp_bits[a] = {direction_negative, 8'(127 + direction_shift), 23'd0};
+      end else begin
+        dir_bits[a] = 32'h0;
+        rcp_bits[a] = 32'h7F80_0000;
+      end
+    end
+    if (!exact_float(hit_t[nearest], 23, t_bits)) return 0;
+    if (!exact_float(along[0], 23, u_bits)) return 0;
+    if (!exact_float(along[1], 23, v_bits)) return 0;
+
+    // block: six vertices, triangles (0, 1, 2) and (3, 4, 5), base ID from the ray number
+    block[31:0] = 32'h0001_0000 + 32'(number) * 4;
+    block[35:32] = 4'd6;
+    block[39:36] = 4'd2;
+    block[40 +: 12] = {4'd2, 4'd1, 4'd0};
+    block[52 +: 12] = {4'd5, 4'd4, 4'd3};
+    for (int k = 0; k < 2; k++) begin
+      for (int vertex = 0; vertex < 3; vertex++) begin
+        longint position [3];
+        position[axes[0]] = corner[0] + (vertex == 1 ? side[0] : 0);
+        position[axes[1]] = corner[1] + (vertex == 2 ? side[1] : 0);
+        position[axes[2]] = plane[k];
+        for (int a = 0; a < 3; a++) begin
+          if (!exact_float(position[a], 23, bits)) return 0;
+          block[160 + 96 * (3 * k + vertex) + 32 * a +: 32] = bits;
+        end
+      end
+    end
+
+    // root node: child 0 a leaf box over [-8, 8) on every axis
+    for (int a = 0; a < 3; a++) begin
+      node[24 * a +: 24] = {1'b1, 8'd130, 15'd0};
+      node[72 + 8 * a +: 8] = 8'd123;
+      node[96 + 16 * a +: 8] = 8'd0;
+      node[104 + 16 * a +: 8] = 8'd255;
+    end
+    for (int c = 1; c < 7; c++) node[96 + 48 * c +: 8] = 8'hFF;
+    node[438:432] = 7'h7F;
+    node[509:478] = 32'(leaf);
+
+    ray = {32'h0B0D_0000 | 32'(number), 32'(number), 32'h7F80_0000, 32'h0,
+           rcp_bits[2], rcp_bits[1], rcp_bits[0], dir_bits[2], dir_bits[1], dir_bits[0], origin_bits[2], origin_bits[1], origin_bits[0]};
+    result = {ray[415:384], StatusHit, t_bits, block[31:0] + 32'(nearest), u_bits, v_bits};
+    return 1;
+  endfunction
+
+  // value times a signed power of two held as a fixed-point number
+  function automatic longint scale_fixed(longint value, longint power);
+    longint magnitude;
+    int shift;
+    magnitude = power < 0 ? -power : power;
+    shift = 0;
+    while (magnitude > (64'd1 << FixFraction)) begin
+      magnitude = magnitude >> 1;
+      shift++;
+    end
+    while (magnitude < (64'd1 << FixFraction)) begin
+      magnitude = magnitude << 1;
+      shift--;
+    end
+    return (power < 0 ? -1 : 1) * shift_fixed(value, shift);
+  endfunction
+
+  function automatic longint shift_fixed(longint value, int shift);
+    return shift >= 0 ? value <<< shift : value >>> (-shift);
+  endfunction
+
   task automatic run_boxes();
     logic [511:0] node;
     logic [415:0] ray;
@@ -1704,6 +1837,26 @@ module paju_rtu_tb;
       memory[14'h100 + 14'(number)] = node;
       scene_rays[built] = ray;
       scene_expect[built] = {16'd1, 16'd1, ray[415:384], StatusMiss, ray[351:320], 32'hFFFF_FFFF, 32'h0, 32'h0};
+      built++;
+    end
+    for (int number = 0; number < TriangleRays; number++) begin
+      logic [1023:0] triangles;
+      logic [167:0] result;
+      bit ok;
+      ok = 0;
+      for (int attempt = 0; attempt < 64 && !ok; attempt++) begin
+        ok = build_triangle_ray(number, 64'(number) * 613 + 64'(attempt) * 89 + 7, number + 1, node, triangles, ray, result);
+      end
+      if (!ok) begin
+        fail($sformatf("bench error: no exact triangle ray %0d", number));
+        continue;
+      end
+      ray[383:352] = 32'(BoxRays + number);
+      memory[14'h100 + 14'(BoxRays + number)] = node;
+      memory[14'h1002 + 14'(2 * number)] = triangles[511:0];
+      memory[14'h1003 + 14'(2 * number)] = triangles[1023:512];
+      scene_rays[built] = ray;
+      scene_expect[built] = {16'd1, 16'd1, result};
       built++;
     end
     ray_count = built;
