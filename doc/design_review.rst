@@ -7,8 +7,10 @@ step by step: ordinary operation, limits, errors and mode changes, and the
 budgets of area, pins, cycles, timing and power. Each fault below was shown with
 a failing case and is fixed in the specification. R1 to R12 came from the
 review of the plan, and S1 to S4 from a second reading of the plan against its
-own arithmetic and protocols. S5 was found when the workload run was first
-measured on the RTL, and it changed the stack organisation of the plan.
+own arithmetic and protocols. S5 to S9 were found later by tests and runs on
+the RTL and its first synthesis. S5 and S6 changed the stack of the plan, and S9
+changed how the node cache tags its blocks. Faults of the flow scripts are kept
+in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ measured on the RTL, and it changed the stack organisation of the plan.
      - High
      - No forwarding. Every visit pops, and its push merges into the word that
        the pop read. Intake writes the root as the first entry.
-     - Bench runs r1 and workload against the model, and the stack unit test at
-       offsets 1, 2 and 3
+     - Bench runs r1 and workload against the model, and the push-build unit
+       test at every lane offset
    * - R2
      - Miss entry 0 requests block X, the core is reset, entry 0 is reused for
        block Y, and X's late return is filled under Y's tag. A second beat that
@@ -52,7 +54,7 @@ measured on the RTL, and it changed the stack organisation of the plan.
      - Planes as (q - o') x r'. A NaN then needs an origin exactly on a plane
        with an infinite reciprocal, and that axis does not cull.
      - Model property test, box unit tests with zero direction components, and
-       bench run stress
+       bench runs stress and boxes
    * - R5
      - A lookup reads the tags one cycle before a fill of its block and
        compares one cycle after. It misses and requests the block again, which
@@ -71,8 +73,9 @@ measured on the RTL, and it changed the stack organisation of the plan.
      - The stack and cache macros stand in one row along the bottom edge as
        facing pairs, the intersector takes the rest of the leg, and the
        ray-state pair stands above the stack pair.
-     - Floorplan at the estimated outline with check_placement, the CI
-       floorplan check and the early sign-off on the placed database
+     - Floorplan at the outline sized from the first synthesis with
+       check_placement, the CI floorplan check and the early sign-off on the
+       placed database
    * - R7
      - The 256x128 pins lie along its 84 um edge. Upright the pins face
        sideways, and turned by 90 degrees the two macros need 168 um side by
@@ -96,7 +99,8 @@ measured on the RTL, and it changed the stack organisation of the plan.
        count adds idle testers.
      - Medium
      - N = 4. The planned cell count follows the count measured at N = 4.
-     - Cell count of the first synthesis, and node_interval_cycles in workload
+     - Cell count of the first synthesis (about 171,000, now the planned
+       size), and node_interval_cycles in workload
    * - R10
      - With the nearest child forwarded, a ray pops again only after two
        visits, about 28 cycles, on the commonest path.
@@ -118,7 +122,7 @@ measured on the RTL, and it changed the stack organisation of the plan.
      - Count corrected. The macro clock offset is designed to cover the 50 ps
        hold time.
      - Hold-buffer count and worst hold slack at the macro pins after clock
-       tree synthesis, in the run record
+       tree synthesis, in its run record (not yet run)
    * - S1
      - Flat node with anchor 0, y planes 0 and y extent exponent -126, and a
        ray with origin y 4 and direction y -0.5. The 1-8-15 transform gives
@@ -163,3 +167,50 @@ measured on the RTL, and it changed the stack organisation of the plan.
        keep word 0 in different banks. Intake writes the ray words and the root
        entry in separate free cycles.
      - node_interval_cycles in workload, and the loop unit test's node rate
+   * - S6
+     - The workload with about 6 node-ready rays of the 24 resident. Pop reads
+       meet the push writes reserved on the single-port stack banks, so 1% of
+       node slots go without a grant. A push that needs a third word that was
+       not reserved is dropped and done again, and node_visit_cycles reads
+       14.583.
+     - Medium
+     - A write buffer of three words per bank. Pop reads always take the
+       macro, a push word that meets a read waits in the buffer until the bank
+       is free, and a pop whose word is buffered takes the buffered copy. The
+       scheduler holds back rays for a bank only while its buffer holds two
+       words or more.
+     - Stack bank unit test against a reference memory, the loop unit test's
+       rate runs with leaf pops, node_interval_cycles in workload (a grant in
+       every node slot) and node_visit_cycles in visit (14.0)
+   * - S7
+     - The scheduler's level 2 orders the group candidates by the current
+       allocation pointer, while level 1 marked the candidates below the
+       pointer against its value one cycle earlier. An intake that moves the
+       pointer into the next group between the levels leaves such a candidate
+       in neither pool, and its node slot is lost (8 of 1,611 in one workload
+       run).
+     - Low
+     - The pointer's group is registered with the level-1 candidates, and
+       level 2 orders by it.
+     - Directed case in the pick unit test, which fails on the old logic, and
+       node_interval_cycles in workload
+   * - S8
+     - At core_clk periods of 3 ns and slower, a write of 1 to FLUSH ends once
+       the core has taken it, before the core's flush has completed, so the
+       next access reads FLUSH as 1.
+     - Low
+     - The register file ends a FLUSH write one cycle after its flush has
+       completed.
+     - Register-file unit test at core periods of 1.1 to 20 ns, with an access
+       right after every crossing write, and bench runs flush and apb, which
+       read FLUSH as 0 once the write has ended
+   * - S9
+     - The first top-level synthesis. The node address NODE_BASE + index is
+       added after the stack macro's access time and before the tag read in
+       cycle 2, and misses setup by 86 ps.
+     - Medium
+     - Cache blocks are tagged by node index, and the fetch unit adds
+       NODE_BASE when it sends the request. A change of NODE_BASE flushes the
+       cache, so a tag always names the block at the current base.
+     - Cache unit test with a new base, and bench run apb, which moves both
+       bases between rays
