@@ -61,7 +61,8 @@ Every core_clk interface uses valid and ready. A transfer takes place at a
 rising edge where both are high. Once valid is high, it stays high with stable
 data until the transfer. Ready may rise and fall at any time, and the block
 never waits for valid before raising ready. The only exception is a core reset,
-which drops the block's own valid outputs at once (see Reset behaviour).
+which drops the block's own valid outputs without a transfer (see Reset
+behaviour).
 
 No latency is guaranteed at any port. The throughput and pop-to-pop figures of
 the specification are measured at the ports, and a testbench should bound each
@@ -361,17 +362,25 @@ error.
 
 NODE_BASE and PRIM_BASE read back the register file's own copy, which is the
 value that the core holds, except after an APB reset alone (see Reset
-behaviour). The ERROR bits are kept sticky in core_clk, and a read returns
-their synchronized copy. A ray that ends with an error sets its bit before its
+behaviour). When the core takes a NODE_BASE that differs from the one it holds,
+it flushes the node cache as a FLUSH write does, although FLUSH does not read 1
+for it. Node blocks cached or requested before the change are then not used,
+and every node block is fetched again from the new base.
+
+The ERROR bits are kept sticky in core_clk, and a read returns their
+synchronized copy. A ray that ends with an error sets its bit before its
 result is offered at the hit port, and a read that starts 4 apb_clk cycles or
 more after that result was accepted sees the bit.
 
-A write of 1 to FLUSH ends when the core has taken the request, and the core
-takes it only when no earlier flush is in progress. Every such write therefore
-gives its own flush, which starts after the write. The core completes the
-flush within two core_clk cycles of taking it, which is before the write ends,
-so a read of FLUSH after the write returns 0. Rays offered after the write has
-ended see only blocks fetched after the flush. A write of 0 to FLUSH starts nothing.
+A write of 1 to FLUSH ends when the core has taken the request and completed
+the flush, whatever the ratio of the two clocks. The core takes it only when no
+earlier flush is in progress, and an earlier flush can still be running only
+when an APB reset has cut a FLUSH write short. Every such write therefore gives
+its own flush, which runs within the write, so the next access reads FLUSH as 0.
+FLUSH reads 1 only while the flush of a FLUSH write that an APB reset dropped
+is still running. Rays
+offered after the write has ended see only blocks fetched after the flush. A
+write of 0 to FLUSH starts nothing.
 
 Test
 ====
@@ -434,8 +443,11 @@ at least 8 apb_clk cycles.
 Reset behaviour
 ===============
 
-A reset of one domain alone leaves the other domain running. The outputs behave
-as follows while each reset is asserted.
+A reset of one domain alone leaves the other domain running. Each reset pin
+passes through a two-flop synchronizer, so the reset takes effect at the third
+rising edge of its own clock after the pin falls, and the logic runs again from
+the third edge after the pin rises. The outputs behave as follows from that
+edge on while each reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +477,14 @@ as follows while each reset is asserted.
      - Unchanged
      - 0
 
+For example, with core_rst_n falling just after edge 0 of core_clk, ray_in_ready,
+hit_out_valid, fetch_req_valid and fetch_rsp_ready are low after edge 3. A
+transfer at edge 1 or 2 still takes place. A ray or return taken then is lost
+with the rest of the core's state, a result taken then has been delivered, and a
+request taken then is owed like any other. When core_rst_n rises just after an
+edge, fetch_rsp_ready is high after the third edge that follows, so the first
+return can be taken at the fourth.
+
 Core reset alone
 ----------------
 
@@ -474,9 +494,10 @@ record of owed fetch IDs and the beat phase of the return port are kept. After
 the reset, a return whose ID was owed before the reset is accepted and dropped,
 including the second beat of a primitive return whose first beat came before
 the reset, and an owed ID is not requested again until its return has been
-dropped. The core then asks the register file to replay NODE_BASE and PRIM_BASE
-and raises ray_in_ready when both have arrived, holding the values that the
-register file has at that time. A ray offered in the first cycle after the reset
+dropped. A FLUSH write that meets the reset is taken again after it, and its
+flush runs on the emptied cache before the write ends. The core then asks the
+register file to replay NODE_BASE and PRIM_BASE and raises ray_in_ready when
+both have arrived, holding the values that the register file has at that time. A ray offered in the first cycle after the reset
 ends stays offered and is taken when ray_in_ready rises.
 
 APB reset alone
@@ -502,6 +523,11 @@ only while the L1 is reset as well, because a running L1 would still send the
 forgotten returns, and one of them could be taken as the answer to a new
 request with the same ID. A shader core that resets the block while its L1
 runs asserts core_rst_n and apb_rst_n one at a time.
+
+At power-up both resets must be asserted together once, because the owed-fetch
+record and the beat phase have no other reset. Until then the block may hold
+back fetch IDs or take a return for the wrong beat. The L1 holds no request of
+the block at power-up, so this meets the rule above.
 
 Where requests meet
 ===================
@@ -543,11 +569,17 @@ Where requests meet
        at the change may use either base on each visit, and their results are
        not specified, so software writes the bases only while no ray is
        resident.
+   * - A new NODE_BASE written while no ray is resident
+     - The node cache is flushed when the core takes the value. Later rays use
+       no block cached before it and fetch every node block from the new base.
+       A node return still owed from the old base writes nothing into the
+       cache.
    * - An ERROR clear in the same core cycle as a new error of that bit
      - The bit stays set.
    * - A FLUSH write while a flush is in progress
-     - The write ends after the first flush has completed and the second has
-       been taken, and both flushes run.
+     - Possible only after an APB reset has cut a FLUSH write short. The write
+       ends after the first flush and then its own flush have completed, so
+       both flushes run.
    * - Both resets while the L1 runs
      - Not allowed (see Both resets).
    * - Results of different rays
