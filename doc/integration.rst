@@ -32,6 +32,11 @@ core_rst_n and apb_rst_n are active low and asynchronous, and each is
 synchronized inside the block. Both clocks must run while either reset is
 asserted, and each reset must be held for at least 8 cycles of its own clock.
 
+At power-up the two resets must be asserted together once, because the block's
+record of owed fetches and the beat phase of its return port have no other
+reset. The L1 holds no request of the block at power-up, so this agrees with
+the rule below.
+
 The shader core may reset either domain of the block alone at any time, with
 traffic in flight. The block then keeps its record of owed fetches and drops the
 returns that answer requests made before the reset. The two resets may be
@@ -89,11 +94,11 @@ Pins and outline
    * - apb_*, clocks, resets, scan_en, test_mode, scan_in, scan_out
      - Bottom edge, left of the macro row
 
-The outline is a W x W/2 rectangle with its upper-right quarter removed. The
-first estimate is W = 316 um and H = 158 um, and the final size is the one in
-the hand-off LEF. If the die is drawn as the full rectangle, the notch carries
-a placement blockage and routing obstructions on every layer, so the shader core
-may use the notch freely.
+The outline is a W x W/2 rectangle with its upper-right quarter removed. It is
+sized from the first synthesis at W = 408.24 um and H = 204.12 um, and the final
+size is the one in the hand-off LEF. If the die is drawn as the full rectangle,
+the notch carries a placement blockage and routing obstructions on every layer,
+so the shader core may use the notch freely.
 
 Power
 =====
