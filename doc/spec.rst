@@ -28,9 +28,10 @@ hit. When the stack is empty, the result goes out at the hit port and the slot
 is freed.
 
 The block is hardened flat, as one level named ``paju_rtu``, in ASAP7 at
-900 MHz (1.111 ns) at SS, 0.63 V and 100 C. It has about 50,000 placed cells
-and ten SRAM macros. At this size a partition would add abstracts, budgets and
-a flat-timing step without shortening a run enough to pay for them. The ports,
+900 MHz (1.111 ns) at SS, 0.63 V and 100 C. It has ten SRAM macros, and its
+planned size is the cell count of its first synthesis, about 171,000 (see
+Throughput and sizing). At this size a partition would add abstracts, budgets
+and a flat-timing step without shortening a run enough to pay for them. The ports,
 registers and reset behaviour seen from outside are specified in the interface
 specification, and the integrator's obligations in the integration notes.
 
@@ -670,6 +671,15 @@ parameter BOX_TESTERS is N, and we build N = 4.
        and intake share the same single-port macros. The loop cannot issue a
        node every cycle, so three testers would stand idle.
 
+The first synthesis at N = 4 counted about 171,000 cells, and about 153,900
+once the scan swap has absorbed the private inverter of every flop, against the
+50,000 first planned. The four box testers are 42% of that count. Each tester
+scales the six plane distances of its child by the ray's reciprocal in every
+cycle, a 16 x 16 significand product for each plane, so the four testers carry
+24 multipliers, and these are most of their cells. The planned size is
+therefore the measured count. N stays at 4 for the reasons above, and nothing is
+added or cut to reach a size (design review R9).
+
 At one node every 2 cycles each single-port macro has two access slots per
 node, and the node's own reads take one slot on each macro that they use. The
 loop chapter assigns the other slots to fills, pushes, leaf pops, intake, the
@@ -773,36 +783,39 @@ leg's top edge, and they meet at the inside corner.
 Area
 ----
 
-The outline is fixed from the measured cell area when the RTL is frozen. The
-first estimate below is what the floorplan is planned on.
+The first estimate, 60,000 cells at about 0.12 um2 plus the macros at 52%
+utilization, gave H = 158 um and W = 316 um. The first synthesis is far larger
+(see Throughput and sizing), so the outline is sized from its measured area.
+It is fixed from the measured area again when the RTL is frozen.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 70 30
 
    * - Item
-     - First estimate
      - Area (um2)
-   * - Standard cells, the planned 50,000 with a fifth added for repair and
-       hold buffers
-     - 60,000 at 0.12 um2
-     - 7,200
-   * - 6 fakeram7_64x256, 33.25 x 46.8 um
-     -
-     - 9,337
-   * - 2 fakeram_256x128, 16.72 x 84 um
-     -
-     - 2,809
-   * - 2 fakeram7_64x28, 14.63 x 6 um
-     -
-     - 176
-   * - Total at 52% utilization
-     -
-     - 37,540
+   * - Standard cells of the first synthesis
+     - 18,920
+   * - Less the 17,240 private flop inverters that the scan swap absorbs
+     - -754
+   * - Scan swap, DFFHQNx1 to SDFHx1
+     - +1,257
+   * - Taps and end caps, about 5,700
+     - +83
+   * - Six fakeram7_64x256 (33.25 x 46.8 um), two fakeram_256x128 (16.72 x
+       84 um) and two fakeram7_64x28 (14.63 x 6 um)
+     - 12,321
+   * - Total
+     - 31,827
 
-The L covers 1.5 H^2, so H = sqrt(37,540 / 1.5), about 158 um, and W about
-316 um. Utilization counts cells, taps and macros over the L-shaped core, and it
-is computed by our own script, because the sign-off figure uses the bounding box.
+At 52% the core must hold 31,827 / 0.52 = 61,206 um2. The core is the L inset by
+m = 1.08 um (four rows) on every side, so its area is (W - 2m)(H - 2m) - WH/4,
+which is 3W^2/8 - 3mW + 4m^2 with H = W/2. That gives W = 408.3 um. Both halves
+of the height are kept to whole pairs of rows, so the outline is W = 408.24 um
+and H = 204.12 um, with the notch above y = 102.06 um and right of
+x = 204.12 um. Utilization counts cells, taps and macros over the L-shaped core,
+and it is computed by our own script, because the sign-off figure uses the
+bounding box.
 
 Macros
 ------
@@ -811,42 +824,45 @@ The kit's macro pins all lie on M4 along one long edge (the left edge in R0),
 and M1 to M4 are blocked over the whole macro. The macros are therefore placed
 only in R0 and MY, never turned by 90 degrees, so that their pins stay on M4
 tracks and face the logic that uses them. Two macros stand as a facing pair with
-their pins toward each other across a channel of at least 10 um. A pair of
-64x256 macros is then 76.5 x 46.8 um and the stack pair 43.4 x 84 um. The leg is
-only about 79 um tall, so two rows of 64x256 macros cannot stand in it, and the
-84 um stack macros fit only in the square.
+their pins toward each other across a channel of at least 10 um. The stack pair
+is then 43.4 x 84 um, and a pair of cache data macros 82.5 x 46.8 um with its
+16 um channel. At the first estimate the leg was only 79 um tall, too low for
+two rows of 64x256 macros or for the 84 um stack macros (design review R6). The
+single row below was planned for that, and it is kept at the sized outline,
+whose leg is 102 um tall.
 
 The stack and cache data macros stand in one row along the bottom edge, flush
 with it, so that no sliver of rows is left under them and the node-visit loop
-lies along one strip. From the left, with about 4 um between pairs:
+lies along one strip. From the left, with 4 um between pairs:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - x (um)
-     - Bottom row (first estimate)
-   * - 0 to 30
+     - Bottom row
+   * - 0 to 31
      - Bottom-edge pins (APB, clocks, resets, test) and the register file
-   * - 30 to 74
+   * - 31 to 74.5
      - The stack pair, with the pop and push logic at the top of its channel
-   * - 78 to 154
+   * - 78.5 to 161
      - Cache data pair of the low halves of both ways, with that half's way
        select in its channel
-   * - 158 to 234
-     - Cache data pair of the high halves, in the leg
-   * - 234 to 316
+   * - 165 to 247.5
+     - Cache data pair of the high halves, under the inside corner
+   * - 247.5 to 408
      - Triangle intersector and its block buffer, in the leg under the notch
        edge
 
 The loop's strip (ray transform, box testers and hit sort) lies above the cache
-pairs and around the inside corner, with the tag macros at the mouths of the
-cache channels. The ray-state pair stands above the stack pair (y from about 95
-to 142) with its channel opening down onto the strip, because ray A is read at
-the pop and needed only at the ray transform. The scheduler and the miss table
-are in the centre of the square, and intake and the hit queue lie along the left
-edge behind the ray ports. The row needs about 240 um before the intersector, so
-it fits any outline that the estimate can give.
+pairs and around the inside corner, with the tag pair over the mouth of the low
+halves' channel. The ray-state pair stands flush with the top edge above the
+stack pair (y from about 156 to 203) with its channel opening down towards the
+strip, because ray A is read at the pop and needed only at the ray transform.
+The scheduler and the miss table are in the centre of the square, and intake
+and the hit queue lie along the left edge behind the ray ports. The row ends at
+x = 247.5 um, which leaves about 160 um of the leg to the intersector and the
+logic that spreads there.
 
 Pins
 ----
@@ -948,6 +964,10 @@ fetch_rsp_valid is never held off by fetch_rsp_ready (zero cycles expected).
    * - race
      - Lookups one cycle before and in the same cycle as a fill of their
        block, and three misses to one set
+   * - boxes
+     - Rays built in the bench to touch one child box exactly at an edge or a
+       corner, some with an infinite reciprocal or with tmin or tmax at the
+       touch, which the outward-rounded box test must hit
 
 .. list-table::
    :header-rows: 1
