@@ -1553,7 +1553,7 @@ module paju_rtu_tb;
   // outward-rounded box test must hit it and the ray must visit the child's leaf once. All
   // positions are built in fixed point with FixFraction fraction bits and checked exact.
   localparam int FixFraction = 40;
-  localparam int BoxRays = 336;
+  localparam int BoxRays = 504;
   localparam int TriangleRays = 96;
 
   function automatic bit exact_float(longint value, int significand, output logic [31:0] bits);
@@ -1591,6 +1591,7 @@ module paju_rtu_tb;
     int high [3];
     bit negative [3];
     bit infinite;
+    bit tight;
     int child;
     int axis_a;
     int axis_b;
@@ -1611,18 +1612,21 @@ module paju_rtu_tb;
     third = 3 - axis_a - axis_b;
     negative[axis_a] = (number / 42) % 2;
     negative[axis_b] = (number / 84) % 2;
-    limits = (number / 168) % 2 == 0 ? 0 : 1 + number % 2;
-    infinite = (number % 3) == 0;
+    tight = (number / 168) % 3 == 1;
+    limits = (number / 168) % 3 == 2 ? 1 + number % 2 : 0;
+    infinite = tight || (number % 3) == 0;
     negative[third] = next_random(state) % 2;
     node = '0;
 
     // frame, box and direction per axis
     for (int axis = 0; axis < 3; axis++) begin
-      case (next_random(state) % 4)
+      case (next_random(state) % 6)
         0: anchor[axis] = 0;
         1: anchor[axis] = (64'd1 << FixFraction) + ((next_random(state) % 32768) << (FixFraction - 15));
         2: anchor[axis] = -((64'd1 << (FixFraction - 1)) + ((next_random(state) % 32768) << (FixFraction - 16)));
-        default: anchor[axis] = (64'd3 << (FixFraction - 2)) + ((next_random(state) % 4096) << (FixFraction - 14));
+        3: anchor[axis] = (64'd3 << (FixFraction - 2)) + ((next_random(state) % 4096) << (FixFraction - 14));
+        4: anchor[axis] = -((64'd1 << (FixFraction + 3)) + ((next_random(state) % 32768) << (FixFraction - 12)));
+        default: anchor[axis] = (64'd1 << (FixFraction - 5)) + ((next_random(state) % 32768) << (FixFraction - 20));
       endcase
       scale[axis] = 6 + 2 * (next_random(state) % 3);
       shift[axis] = next_random(state) % 4;
@@ -1633,6 +1637,21 @@ module paju_rtu_tb;
       node[72 + 8 * axis +: 8] = 8'(127 - scale[axis]);
     end
 
+    // A tight ray starts one to two steps before its exit plane on axis a, where its frame
+    // origin is exact, and so close to its entry plane on axis b that the entry plane keeps
+    // only the outward rounding of that origin: t at the touch is exact in 1-8-15.
+    if (tight) begin
+      scale[axis_b] = scale[axis_a];
+      node[72 + 8 * axis_b +: 8] = 8'(127 - scale[axis_b]);
+      shift[axis_b] = shift[axis_a] + 3;
+      low[axis_b] = 128 + next_random(state) % 72;
+      high[axis_b] = low[axis_b] + 20 + next_random(state) % 30;
+      if (negative[axis_b]) begin
+        high[axis_b] = 128 + next_random(state) % 72;
+        low[axis_b] = high[axis_b] - 20 - next_random(state) % 30;
+      end
+    end
+
     // the touch point: exit plane of axis a, entry plane of axis b, the middle of the third
     position[axis_a] = anchor[axis_a] + (longint'(negative[axis_a] ? low[axis_a] : high[axis_a]) << (FixFraction - scale[axis_a]));
     position[axis_b] = anchor[axis_b] + (longint'(negative[axis_b] ? high[axis_b] : low[axis_b]) << (FixFraction - scale[axis_b]));
@@ -1640,6 +1659,7 @@ module paju_rtu_tb;
 
     // t at the touch has 20 significant bits, and the ray starts 64 to 128 steps of axis a away
     distance = ((64'd1 << 19) + next_random(state) % (64'd1 << 19)) << (FixFraction - scale[axis_a] + 6 - 19);
+    if (tight) distance = ((64'd1 << 8) + next_random(state) % (64'd1 << 8)) << (FixFraction - scale[axis_a] - 8);
     t_fixed = distance << shift[axis_a];
     for (int axis = 0; axis < 3; axis++) begin
       offset[axis] = t_fixed >>> shift[axis];
