@@ -1553,7 +1553,7 @@ module paju_rtu_tb;
   // outward-rounded box test must hit it and the ray must visit the child's leaf once. All
   // positions are built in fixed point with FixFraction fraction bits and checked exact.
   localparam int FixFraction = 40;
-  localparam int BoxRays = 504;
+  localparam int BoxRays = 672;
   localparam int TriangleRays = 96;
 
   function automatic bit exact_float(longint value, int significand, output logic [31:0] bits);
@@ -1592,6 +1592,7 @@ module paju_rtu_tb;
     bit negative [3];
     bit infinite;
     bit tight;
+    bit near;
     int child;
     int axis_a;
     int axis_b;
@@ -1612,8 +1613,9 @@ module paju_rtu_tb;
     third = 3 - axis_a - axis_b;
     negative[axis_a] = (number / 42) % 2;
     negative[axis_b] = (number / 84) % 2;
-    tight = (number / 168) % 3 == 1;
-    limits = (number / 168) % 3 == 2 ? 1 + number % 2 : 0;
+    tight = (number / 168) % 4 == 1 || (number / 168) % 4 == 3;
+    near = (number / 168) % 4 == 3;
+    limits = (number / 168) % 4 == 2 ? 1 + number % 2 : 0;
     infinite = tight || (number % 3) == 0;
     negative[third] = next_random(state) % 2;
     node = '0;
@@ -1652,6 +1654,16 @@ module paju_rtu_tb;
       end
     end
 
+    // A near ray meets its entry plane at q = 1, a fraction of a step from the anchor, so
+    // that the frame origin carries bits below 2^-16 of a step.
+    if (near) begin
+      shift[axis_b] = shift[axis_a] + 12;
+      anchor[axis_b] = 0;
+      node[24 * axis_b +: 24] = '0;
+      low[axis_b] = negative[axis_b] ? 0 : 1;
+      high[axis_b] = negative[axis_b] ? 1 : 21;
+    end
+
     // the touch point: exit plane of axis a, entry plane of axis b, the middle of the third
     position[axis_a] = anchor[axis_a] + (longint'(negative[axis_a] ? low[axis_a] : high[axis_a]) << (FixFraction - scale[axis_a]));
     position[axis_b] = anchor[axis_b] + (longint'(negative[axis_b] ? high[axis_b] : low[axis_b]) << (FixFraction - scale[axis_b]));
@@ -1660,6 +1672,7 @@ module paju_rtu_tb;
     // t at the touch has 20 significant bits, and the ray starts 64 to 128 steps of axis a away
     distance = ((64'd1 << 19) + next_random(state) % (64'd1 << 19)) << (FixFraction - scale[axis_a] + 6 - 19);
     if (tight) distance = ((64'd1 << 8) + next_random(state) % (64'd1 << 8)) << (FixFraction - scale[axis_a] - 8);
+    if (near) distance = ((64'd1 << 15) + next_random(state) % (64'd1 << 15)) << (FixFraction - scale[axis_a] - 20 + 12);
     t_fixed = distance << shift[axis_a];
     for (int axis = 0; axis < 3; axis++) begin
       offset[axis] = t_fixed >>> shift[axis];
