@@ -1654,14 +1654,14 @@ module paju_rtu_tb;
       end
     end
 
-    // A near ray meets its entry plane at q = 1, a fraction of a step from the anchor, so
-    // that the frame origin carries bits below 2^-16 of a step.
+    // A near ray meets its entry plane at q = 0, on the anchor, from a small fraction of a
+    // step away, so that the frame origin carries bits below 2^-16 of a step.
     if (near) begin
       shift[axis_b] = shift[axis_a] + 12;
       anchor[axis_b] = 0;
       node[24 * axis_b +: 24] = '0;
-      low[axis_b] = negative[axis_b] ? 0 : 1;
-      high[axis_b] = negative[axis_b] ? 1 : 21;
+      low[axis_b] = 0;
+      high[axis_b] = negative[axis_b] ? 0 : 20;
     end
 
     // the touch point: exit plane of axis a, entry plane of axis b, the middle of the third
