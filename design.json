@@ -94,7 +94,8 @@
       "+test=apb_reset",
       "+test=flush",
       "+test=apb",
-      "+test=race"
+      "+test=race",
+      "+test=boxes"
     ]
   },
   "spec": "doc/spec.rst",
