@@ -15,6 +15,7 @@ r01    first synthesis, full RTL       synthesis        --        --          --
 r03    first global placement          global place     -615      --          --       0.10      --     22,694
 r04    notch, scan_en and reset fixes  placement        -381      -884        0        0.10      --     22,745
 r05    CI from scratch, newer RTL      global place     -476      --          --       0.10      --     22,783
+r06    tie repair, scan_en buffering   placement        -187      -497        0        0.10      --     23,160
 =====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
