@@ -5,8 +5,8 @@ One line per run of the flow on the full design. Slack and TNS are at the slow c
 (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, with 5% derates, the
 33 ps and 8 ps uncertainties, ideal clocks and parasitics estimated from placement. The SRAM
 views are typical only, so every figure on a path through a macro is an estimate. Area is the
-standard-cell area in um2 (taps included after the power grid), macros excluded. Overflow is the global placer's final density
-overflow; DRC is counted only after routing.
+standard-cell area in um2 (taps included after the power grid), macros excluded. Overflow is
+the global placer's final density overflow; DRC is counted only after routing.
 
 =====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
 Run    Change                          Stage reached    WNS ps    TNS ns      Hold ps  Overflow  DRC    Area
@@ -21,6 +21,7 @@ r06    tie repair, scan_en buffering   placement        -187      -497        0 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
 20d5a5f; r03 the flow near 929643f on the r01 netlist; r04 the flow of a461f31 on the r01 netlist;
-r05 a clean ``make ci`` near 861da44, with its own synthesis.
+r05 a clean ``make ci`` near 861da44, with its own synthesis; r06 the flow of b047a1b on the
+RTL near 42ffa55.
 
 Each run that decided something has its record beside this file (``r01_synthesis.rst`` and on).
