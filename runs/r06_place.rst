@@ -62,6 +62,10 @@ word into the stack macros) and the cache's way select follow within 35 ps. Repa
 What was not checked
 --------------------
 
+The tie repair and the constant-flop list of this run are not in the flow as it stands at
+28eed0f: they were taken out again until a CI run from scratch has passed with them.
+
+
 Clocks are ideal and parasitics are placement estimates. Paths through the SRAMs use their
 typical-only view with a 10% derate and are estimates; the same view stands in at the fast
 corner. The IR figure uses the tool's default activity, feeds the grid over all its top straps

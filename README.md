@@ -2,9 +2,9 @@
 
 Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from the shader core, walks a seven-wide bounding volume hierarchy of merged node blocks held in the L1, tests the triangles of the leaves that each ray reaches in FP32, and returns the nearest hit of every ray with a status. It is one hard block in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with ten SRAM macros, in an L-shaped outline whose upper-right quarter is left to the shader core's load-store unit and L1. The block formats are those of "Memory-Efficient Bounding Volume Hierarchies with Merged Nodes for Hardware Ray Tracing" (Sections 3.1, 3.2, 4.1 and 4.2).
 
-![Placed design, cells coloured by unit (run r04)](runs/images/r04_place.png)
+![Placed design, cells coloured by unit (run r06)](runs/images/r06_place.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model; the physical flow reaches placement, where setup timing still fails by several hundred picoseconds.
+The design is not signed off. The RTL passes every run of its bench against the reference model; the physical flow reaches placement, where setup timing still fails by 187 ps.
 
 ## Targets and results
 
@@ -14,21 +14,21 @@ Figures come from the run named beside them. Bench figures are from `signoff run
 |---|---|---|---|---|
 | Node visit, pop to the ray's next pop, cache hit | at most 16 cycles | 14.0 cycles | bench run `visit` | met |
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.03 cycles as the bench's window counts it; 2.000 in the loop unit test's rate run (`tests/unit/ctl`, 24 rays resident, 2.8% leaf pops) | bench run `workload`; unit test `rate` | open, listed in `signoff/pending`: the bench's window counts fewer visits than the core makes |
-| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -381 ps after placement, ideal clocks | r04 | open |
-| Setup, interim, after placement | within about 5% of the period (-55 ps) | -381 ps | r04 | open |
-| Hold, FF, 8 ps uncertainty | no negative slack | 0 ps, ideal clocks only | r04 | not judged yet (no clock tree) |
-| SLVT share after leakage recovery | at most 28% of cells | 3.8% (before any recovery) | r04 | not judged yet (no closed design) |
-| RVT share after leakage recovery | at least 30% of cells | 69.5% | r04 | not judged yet |
+| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -187 ps after placement, ideal clocks | r06 | open |
+| Setup, interim, after placement | within about 5% of the period (-55 ps) | -187 ps | r06 | open |
+| Hold, FF, 8 ps uncertainty | no negative slack | 0 ps, ideal clocks only | r06 | not judged yet (no clock tree) |
+| SLVT share after leakage recovery | at most 28% of cells | 3.6% (before any recovery) | r06 | not judged yet (no closed design) |
+| RVT share after leakage recovery | at least 30% of cells | 72.6% | r06 | not judged yet |
 | TT leakage before and after recovery | reported on the same closed design | none | | open |
-| Static IR drop per rail | at most 3% | 2.3% (flow's own analysis, placement, default activity, macro power not added) | r04 | estimate only |
-| Cells | planned size | 171,091 at synthesis, 187,151 placed | r01, r04 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
-| Outline | L at 52% utilization | 408.24 x 204.12 um, 57.3% over the L after placement | r02, r04 | sized from the first synthesis |
+| Static IR drop per rail | at most 3% | 3.07% (flow's own analysis after placement, default activity, fed over all top straps, the macros' 27 mW left out) | r06 | estimate only, over the limit |
+| Cells | planned size | 171,091 at synthesis (r01), 187,887 placed (r06) | r01, r06 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
+| Outline | L at 52% utilization | 408.24 x 204.12 um, 58.0% over the L after placement | r02, r06 | sized from the first synthesis |
 | Mutants | 85% of 30, 70% of 20 in control logic | 73% (22 of 30) and 70% (14 of 20) | bench, mutants | open for the first draw, listed in `signoff/pending` |
 | DRC, LVS, routing, antennas, power, crossings, equivalence | clean | not run | | open |
 
 What is closed: the specification, interface and integration documents; the design review with its findings R1 to R12 and S1 to S9; the bit-exact reference model and its scenes; the full-size RTL of every unit; the bench with its twelve runs; the four-state reset check; the flow through placement on the L-shaped floorplan; CI.
 
-What is open: placed setup timing (the box testers, the ray transform and the loop's last stage need shorter stages; see `runs/r04_place.rst`), the cell count against the size check, the node-interval figure's window, mutants, and everything from the clock tree onwards (scan stitching, routing, GDS, the full sign-off run, leakage recovery).
+What is open: placed setup timing (the box testers, the ray transform, the cache's way select and the loop's last stage need shorter stages; see `runs/r06_place.rst`), the cell count against the size check, the node-interval figure's window, mutants, and everything from the clock tree onwards (scan stitching, routing, GDS, the full sign-off run, leakage recovery).
 
 ## Layout of the repository
 
