@@ -59,6 +59,15 @@ deepest (34 to 41 cells), and the end of the loop (slot decode into the schedule
 word into the stack macros) and the cache's way select follow within 35 ps. Repair stops at
 3,000 iterations over the worst 10% of endpoints, so these groups lie close together.
 
+To see whether the bound hides anything, the same database was repaired over all 5,785 failing
+endpoints instead. After 3,500 iterations (13 minutes, when the session ended) the worst slack
+was -184.6 ps against -186.6 with the bound, and TNS was still falling slowly::
+
+    Iter | Removed | Resized | Inserted | Cloned | Pin | Area  |   WNS    |   StTNS   |   EnTNS
+    3500*|       2 |    3373 |       47 |     20 |  67 | +0.0% | -184.570 | -250852.1 | -623204.1
+
+So the resizer has reached its limit on these paths, and the gap to -55 ps is for the RTL.
+
 What was not checked
 --------------------
 
