@@ -60,7 +60,7 @@ word into the stack macros) and the cache's way select follow within 35 ps. Repa
 3,000 iterations over the worst 10% of endpoints, so these groups lie close together.
 
 To see whether the bound hides anything, the same database was repaired over all 5,785 failing
-endpoints instead. After 3,500 iterations (13 minutes, when the session ended) the worst slack
+endpoints instead. After 3,500 iterations (13 minutes, when the run was stopped) the worst slack
 was -184.6 ps against -186.6 with the bound, and TNS was still falling slowly::
 
     Iter | Removed | Resized | Inserted | Cloned | Pin | Area  |   WNS    |   StTNS   |   EnTNS
