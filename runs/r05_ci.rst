@@ -28,6 +28,10 @@ The run takes twice the 20 minutes that CI aims at. Global placement of 186,000 
 it: the timing-driven placer runs ``repair_design`` twice, about five minutes each. Synthesis is
 single-threaded. Both follow the design's size (r01), which is three times the plan.
 
+One timing-driven pass instead of two (``-timing_driven_net_reweight_overflow {30}``) was tried
+on the r06 power-grid database. The stage took 13.3 minutes instead of about 19, but the worst
+slack after global placement fell from -526 to -654 ps, so the flow keeps both passes.
+
 The floorplan check failing on a bad input
 ------------------------------------------
 
