@@ -16,12 +16,13 @@ r03    first global placement          global place     -615      --          --
 r04    notch, scan_en and reset fixes  placement        -381      -884        0        0.10      --     22,745
 r05    CI from scratch, newer RTL      global place     -476      --          --       0.10      --     22,783
 r06    tie repair, scan_en buffering   placement        -187      -497        0        0.10      --     23,160
+r07    CI from scratch with r06 flow   global place     -526      --          --       0.10      --     22,848
 =====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
 20d5a5f; r03 the flow near 929643f on the r01 netlist; r04 the flow of a461f31 on the r01 netlist;
 r05 a clean ``make ci`` near 861da44, with its own synthesis; r06 the flow of b047a1b on the
-RTL near 42ffa55.
+RTL near 42ffa55; r07 a clean ``make ci`` of the flow committed with its record.
 
 Each run that decided something has its record beside this file (``r01_synthesis.rst`` and on).

@@ -50,3 +50,30 @@ reported too. The same check passes every item on the unspoiled database.
 An earlier form of this test, on a database that was not legalized after global placement,
 showed 27 cells in the notch on the good database as well: the global placer had spread them
 there in spite of the blockage. Global placement now ends with a legalization.
+
+r07: the same test with the tie repair, the constant-flop list and the halo check
+---------------------------------------------------------------------------------
+
+``make ci BUILD=build/ci2`` from scratch, with the changes of r06 and the halo item of the
+floorplan check, and with mutants now in the first step (``--only lock,design,bench,mutants``):
+
+==========================================  =========  ========
+Step                                        Result     Time
+==========================================  =========  ========
+bench and mutants                           pass,      11 min
+                                            mutants open
+synthesis                                   pass       7.7 min
+floorplan, macros, pins                     pass       1.2 min
+taps and power grid, supply checks          pass       3.1 min
+global placement, ties, scan swap, legal    pass       16.8 min
+``signoff --early``                         partial,   4.3 min
+                                            5 of 5
+floorplan check, and its spoiled case       pass       1 min
+total                                       4 passed,  44.0 min
+                                            0 failed
+==========================================  =========  ========
+
+Global placement listed 42 flops with a constant D and left them out of its check. The spoiled
+database now also fails the halo item, because the turned macro covers rows::
+
+    FAIL halos    1127 cells within 1.0 um of a macro _22_ _23_ _24_ _26_

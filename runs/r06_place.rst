@@ -71,9 +71,8 @@ So the resizer has reached its limit on these paths, and the gap to -55 ps is fo
 What was not checked
 --------------------
 
-The tie repair and the constant-flop list of this run are not in the flow as it stands at
-28eed0f: they were taken out again until a CI run from scratch has passed with them.
-
+The tie repair and the constant-flop list of this run were taken out at 28eed0f until a CI run
+from scratch had passed with them. That run is r07; they are back in the flow since then.
 
 Clocks are ideal and parasitics are placement estimates. Paths through the SRAMs use their
 typical-only view with a 10% derate and are estimates; the same view stands in at the fast
