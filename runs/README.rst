@@ -23,6 +23,6 @@ The first runs used the working tree while the RTL and the scripts were still be
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
 20d5a5f; r03 the flow near 929643f on the r01 netlist; r04 the flow of a461f31 on the r01 netlist;
 r05 a clean ``make ci`` near 861da44, with its own synthesis; r06 the flow of b047a1b on the
-RTL near 42ffa55; r07 a clean ``make ci`` of the flow committed with its record.
+RTL near 42ffa55; r07 a clean ``make ci`` of 438dd54 on the RTL of 42ffa55.
 
 Each run that decided something has its record beside this file (``r01_synthesis.rst`` and on).
