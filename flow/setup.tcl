@@ -49,24 +49,13 @@ proc load_stage {stage} {
 source scripts/vt_count.tcl
 
 # Every endpoint must have a timing check. Scan inputs that no chain drives
-# yet are left out until the chains are stitched, and so are flops whose D is
-# tied to a constant, which have no path to time and are listed for the RTL.
+# yet are left out until the chains are stitched.
 proc check_constrained {out} {
-  set skip {}
-  set constant {}
+  set open_scan {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
     set term [$inst findITerm SI]
     if {$term ne "NULL" && [$term getNet] eq "NULL"} {
-      dict set skip $name/SI scan
-    }
-    set term [$inst findITerm D]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$term getNet] ne "NULL"} {
-      set driver [[$term getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        dict set skip $name/D constant
-        lappend constant $name
-      }
+      dict set open_scan [string map {\\ {}} [$inst getName]]/SI 1
     }
   }
   check_setup -unconstrained_endpoints -verbose > $out/unconstrained.rpt
@@ -74,20 +63,16 @@ proc check_constrained {out} {
   set lines [split [string trim [read $file]] \n]
   close $file
   set endpoints {}
-  set open_scan 0
+  set skipped 0
   foreach line [lrange $lines 1 end] {
     set pin [string map {\\ {}} [string trim $line]]
-    if {![dict exists $skip $pin]} {
+    if {[dict exists $open_scan $pin]} {
+      incr skipped
+    } else {
       lappend endpoints $pin
-    } elseif {[dict get $skip $pin] eq "scan"} {
-      incr open_scan
     }
   }
-  set file [open $out/constant_flops.rpt w]
-  puts $file [join $constant \n]
-  close $file
-  puts "unconstrained endpoints: [llength $endpoints], unstitched scan inputs left out: $open_scan,\
-    flops with a constant D: [llength $constant] (constant_flops.rpt)"
+  puts "unconstrained endpoints: [llength $endpoints], unstitched scan inputs left out: $skipped"
   if {$endpoints ne ""} {
     error "unconstrained endpoints, see $out/unconstrained.rpt: [lrange $endpoints 0 3]"
   }

@@ -77,3 +77,6 @@ Global placement listed 42 flops with a constant D and left them out of its chec
 database now also fails the halo item, because the turned macro covers rows::
 
     FAIL halos    1127 cells within 1.0 um of a macro _22_ _23_ _24_ _26_
+
+The flow as it lands keeps the state that the fresh-clone CI run passed (28eed0f). The r07
+changes ran in the working tree, not in a fresh clone, so they come back after one.
