@@ -9,13 +9,30 @@ set_propagated_clock [all_clocks]
 # Signals stay on M2 to M7; M1 carries only the cells' own pins.
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
-detailed_route \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
-  -output_drc $out/route_drc.rpt \
-  -droute_end_iter 64 \
-  -save_guide_updates \
-  -verbose 1
+proc route_all {} {
+  detailed_route \
+    -bottom_routing_layer $::bottom \
+    -top_routing_layer $::top \
+    -output_drc $::out/route_drc.rpt \
+    -droute_end_iter 64 \
+    -save_guide_updates \
+    -verbose 1
+}
+route_all
+
+# Antennas: checked on the routed wires, repaired and routed again while any
+# remain, three times at most. The kit's technology view gives no antenna
+# rules, so on this kit the check is expected to find none; the count is
+# printed and kept either way.
+set antennas [check_antennas -report_file $out/antennas.rpt]
+set antenna_rounds 0
+while {$antennas > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  route_all
+  set antennas [check_antennas -report_file $out/antennas.rpt]
+  incr antenna_rounds
+}
+puts "antenna violations: $antennas after $antenna_rounds repair rounds"
 
 puts "detailed route violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {
