@@ -88,7 +88,7 @@ $(eval $(call hashed,tree,flow/tree.tcl $(BACKEND),$(BUILD)/place/place.odb))
 $(BUILD)/tree/tree.odb: $(BUILD)/tree/inputs.sha
 	$(call stage,tree,OUT=$(@D) $(OPENROAD) flow/tree.tcl)
 
-$(eval $(call hashed,cts,flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl $(BACKEND),$(BUILD)/tree/tree.odb))
+$(eval $(call hashed,cts,flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl flow/balance_gates.tcl $(BACKEND),$(BUILD)/tree/tree.odb))
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call stage,cts,OUT=$(@D) $(OPENROAD) flow/cts.tcl)
 

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/repair_hold.tcl
 source flow/scan_stitch.tcl
+source flow/balance_gates.tcl
 set out $::env(OUT)
 load_stage tree
 
@@ -20,6 +21,13 @@ foreach inst [$block getInsts] {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Gated branches to the ungated registers' mean, before anything is timed
+# against the tree
+set report [open $out/gate_balance.rpt w]
+balance_gates core_clk $gate_balance_tolerance_ps $gate_balance_rounds \
+  $gate_delay_buffer $gate_delay_step_ps $report
+close $report
 
 # Mean arrival of the registers of one clock, at the slow corner
 proc register_arrival {clock} {

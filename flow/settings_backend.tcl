@@ -13,13 +13,26 @@ set clock_cluster_diameter 40
 set clock_gate_cluster_size 10
 set clock_gate_cluster_diameter 50
 
+# The builder still balances the gated branches coarsely (r15: their
+# registers' mean arrivals spread from -54 to +47 ps around the mean), so the
+# cts stage moves each branch to the mean of the registers behind no gate,
+# with delay buffers ahead of early gates and late gates fed one level up.
+# One buffer there is about 30 ps at the slow corner, so the tolerance is
+# half of that; on r17's tree six rounds left every branch within 20 ps.
+set gate_balance_tolerance_ps 15.0
+set gate_balance_rounds 6
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_delay_step_ps 30.0
+
 # The SRAMs are clocked this much ahead of the register mean at the slow
 # corner, which leaves about 35 ps at the fast one: the macros' 50 ps hold
 # time less a flop's clock-to-output, with the derates. The tap buffer's own
 # delay is allowed for when its source is chosen.
 set sram_clock_advance_ps 60.0
 set sram_tap_delay_ps 20.0
-set sram_tap_reach_um 60.0
+# Ray A's macro found no early enough buffer within 60 um in r15 and r17 and
+# was clocked 0.3 ps ahead in place of 60.
+set sram_tap_reach_um 120.0
 set sram_tap_buffer BUFx4_ASAP7_75t_L
 set hold_margin_ps 15.0
 # Hold repair in rounds of half a percent of the cells in buffers (about
