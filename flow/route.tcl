@@ -6,13 +6,12 @@ load_stage global_route
 set_thread_count $route_threads
 set_propagated_clock [all_clocks]
 
-# Signals stay on M2 to M7; M1 carries only the cells' own pins.
-set bottom [lindex [split $signal_layers -] 0]
-set top [lindex [split $signal_layers -] 1]
+# Signals stay on M2 to M7; M1 carries only the cells' own pins. The layers
+# are set as for global routing (detailed_route's own layer options are
+# refused as deprecated, DRT-0509).
+set_routing_layers -signal $signal_layers -clock $clock_layers
 proc route_all {} {
   detailed_route \
-    -bottom_routing_layer $::bottom \
-    -top_routing_layer $::top \
     -output_drc $::out/route_drc.rpt \
     -droute_end_iter 64 \
     -save_guide_updates \
