@@ -5,7 +5,13 @@ set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
 
-# Every row is filled, so that the wells and rails are continuous.
+# Every row is filled, so that the wells and rails are continuous. The filler
+# beside a cell must carry its implant, so each threshold flavour has its own
+# (DPL-0050 with RVT filler alone); widest first.
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $filler_masters
 check_placement
 global_connect

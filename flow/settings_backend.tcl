@@ -64,5 +64,3 @@ set routing_adjustment 0.10
 # beside it for long, so it takes twelve of the machine's fifteen cores.
 set route_threads 12
 
-# Filler, widest first
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
