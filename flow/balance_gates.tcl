@@ -1,21 +1,27 @@
-# Clock-gated branches balanced to the ungated registers
+# Clock-gated branches balanced to the register mean
 #
-# The tree builder balances each gated branch coarsely against the ungated
-# leaves: on the frozen RTL (r15) the mean arrivals of the registers behind
-# the 183 core_clk gates spread from -54 to +47 ps around the mean of all
-# registers at the slow corner, and the worst hold path ran from an early
-# gated branch to an ungated leaf 84 ps later at the fast corner. Each branch
-# is moved as a whole, at its gate's clock pin, towards the mean arrival of
-# the registers behind no gate, which no move shifts:
+# The tree builder puts the clock gates on a tree of their own and pads the
+# tree of the registers behind no gate with a chain of delay buffers to meet
+# it, but it balances the gated branches only coarsely: on the frozen RTL
+# (r15) the mean arrivals of the registers behind the 183 core_clk gates
+# spread from -54 to +47 ps around the mean of all registers at the slow
+# corner, and the 1,348 ungated registers arrived 36 ps after it (r17). Each
+# branch is moved as a whole towards the mean of all registers as the tree
+# left them:
+# - the ungated registers lose delay buffers from the chain that feeds only
+#   them, as many as their offset asks for;
 # - an early branch gets delay buffers in front of its gate: one in the first
 #   round, which measures what one buffer does at that gate, then as many as
 #   its offset asks for;
 # - a late branch sheds its own delay buffers again, or if it has none, its
 #   gate is fed once from the net ahead of the tree buffer that drives it.
 # Arrivals are measured again after every round, so that each move is judged
-# on what it did. On r17's tree (6 rounds, 10 ps tolerance) every branch
-# ended within 20 ps, and the slow corner's worst setup slack before repair
-# went from -172.7 to -118.8 ps.
+# on what it did. On r17's tree (six rounds, 15 ps) 180 of 186 branches
+# ended within 15 ps and the ungated registers 11.5 ps late; before any
+# repair, the slow corner's worst setup slack went from -172.7 to -116.8 ps
+# (TNS -110.2 to -97.7 ns) and the fast corner's hold TNS stayed at -67.8 ns.
+# Moving the branches to the ungated registers' mean instead (r18) gained as
+# much setup but doubled the hold TNS after the taps and chains.
 
 # Registers' clock pins behind one gate, through the buffers of its branch
 proc gated_sinks {gate} {
@@ -43,6 +49,73 @@ proc gated_sinks {gate} {
     }
   }
   return $sinks
+}
+
+# Buffers from a clock pin up to the clock port, nearest first
+proc clock_ancestry {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The delay buffers that feed every ungated register and no gate: buffers
+# common to all the registers' ancestries, absent from every gate's, each
+# driving one load only, so that any of them can be taken out.
+proc ungated_chain {ungated gates} {
+  set common {}
+  set first 1
+  foreach pin $ungated {
+    set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "balance_gates: no instance $name"
+    }
+    set names {}
+    foreach buffer [clock_ancestry [$inst findITerm CLK]] {
+      lappend names [$buffer getName]
+    }
+    if {$first} {
+      set common $names
+      set first 0
+    } else {
+      set kept {}
+      foreach name $common {
+        if {[lsearch -exact $names $name] >= 0} {
+          lappend kept $name
+        }
+      }
+      set common $kept
+    }
+  }
+  set gate_side {}
+  foreach entry $gates {
+    foreach buffer [clock_ancestry [[lindex $entry 0] findITerm CLK]] {
+      dict set gate_side [$buffer getName] 1
+    }
+  }
+  set chain {}
+  foreach name $common {
+    if {[dict exists $gate_side $name]} continue
+    set buffer [[ord::get_db_block] findInst $name]
+    set loads 0
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 1} {
+      lappend chain $buffer
+    }
+  }
+  return $chain
 }
 
 proc mean_arrival {pins} {
@@ -108,11 +181,47 @@ proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report} {
   set last {}
   set unit {}
   set lifted {}
+  # The target: the mean of all the registers as the tree left them. The
+  # ungated registers are moved to it too, by taking delay buffers out of
+  # the chain that feeds only them.
+  set mean [mean_arrival $registers]
+  set ungated_buffers [ungated_chain $ungated $gates]
+  set chain_unit $step_ps
+  set last_ungated ""
+  set last_bypass 0
+  set bypassed 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set mean [mean_arrival $ungated]
     set early 0
     set late 0
     set worst 0.0
+    set ungated_offset [expr {[mean_arrival $ungated] - $mean}]
+    if {$last_ungated ne "" && $last_bypass > 0 && ($last_ungated - $ungated_offset) / $last_bypass > 2.0} {
+      set chain_unit [expr {($last_ungated - $ungated_offset) / $last_bypass}]
+    }
+    set last_ungated $ungated_offset
+    set last_bypass 0
+    if {$ungated_offset > $tolerance_ps && $ungated_buffers ne ""} {
+      incr late
+      set count [expr {min([llength $ungated_buffers], max(1, int(round($ungated_offset / $chain_unit))))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [lindex $ungated_buffers 0]
+        set ungated_buffers [lrange $ungated_buffers 1 end]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach term [$output getITerms] {
+          if {[$term isInputSignal]} {
+            $term disconnect
+            $term connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr bypassed
+        incr last_bypass
+      }
+    }
+    puts $report [format "round %d: ungated registers %+.1f ps from the register mean, %d delay buffers left in their chain" \
+      $round $ungated_offset [llength $ungated_buffers]]
     foreach entry $gates {
       lassign $entry gate sinks
       set name [$gate getName]
@@ -189,7 +298,7 @@ proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report} {
         dict unset last $name
       }
     }
-    puts $report [format "round %d: ungated register mean %.1f ps, worst gated branch %+.1f ps, %d early and %d late beyond %.0f ps" \
+    puts $report [format "round %d: register mean %.1f ps, worst gated branch %+.1f ps, %d early and %d late beyond %.0f ps" \
       $round $mean $worst $early $late $tolerance_ps]
     flush $report
     if {$early == 0 && $late == 0} break
@@ -197,8 +306,8 @@ proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report} {
     estimate_parasitics -placement
   }
   # Where each branch ended
-  set mean [mean_arrival $ungated]
   set outside 0
+  puts $report [format "%+7.1f ps %5d registers behind no gate" [expr {[mean_arrival $ungated] - $mean}] [llength $ungated]]
   foreach entry $gates {
     lassign $entry gate sinks
     set offset [expr {[mean_arrival $sinks] - $mean}]
@@ -207,7 +316,7 @@ proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report} {
     }
     puts $report [format "%+7.1f ps %5d registers %s" $offset [llength $sinks] [$gate getName]]
   }
-  puts $report [format "%d delay buffers added and %d taken out again, %d gates raised one level, %d of %d gates outside %.0f ps" \
-    $added $removed $raised $outside [llength $gates] $tolerance_ps]
+  puts $report [format "%d delay buffers added and %d taken out again, %d gates raised one level, %d of %d gates outside %.0f ps, %d buffers taken out of the ungated registers' chain" \
+    $added $removed $raised $outside [llength $gates] $tolerance_ps $bypassed]
   return $outside
 }

@@ -15,10 +15,9 @@ set clock_gate_cluster_diameter 50
 
 # The builder still balances the gated branches coarsely (r15: their
 # registers' mean arrivals spread from -54 to +47 ps around the mean), so the
-# cts stage moves each branch to the mean of the registers behind no gate,
-# with delay buffers ahead of early gates and late gates fed one level up.
-# One buffer there is about 30 ps at the slow corner, so the tolerance is
-# half of that; on r17's tree six rounds left every branch within 20 ps.
+# cts stage moves each branch, and the ungated registers, to the register
+# mean (flow/balance_gates.tcl). One delay buffer there is about 30 ps at the
+# slow corner, so the tolerance is half of that.
 set gate_balance_tolerance_ps 15.0
 set gate_balance_rounds 6
 set gate_delay_buffer BUFx4_ASAP7_75t_L
