@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Gated branches and the ungated registers to the register mean, before anything is timed
-# against the tree
+# Gated branches and the ungated registers to the register mean, before
+# anything is timed against the tree
 set report [open $out/gate_balance.rpt w]
 balance_gates core_clk $gate_balance_tolerance_ps $gate_balance_rounds \
   $gate_delay_buffer $gate_delay_step_ps $report
