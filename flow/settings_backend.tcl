@@ -59,7 +59,8 @@ set scan_chains 8
 # with a tenth it had no overflow at 24% average use.
 set routing_adjustment 0.10
 
-# Detailed routing is most of a run's time at this size, and nothing else runs
-# beside it for long, so it takes twelve of the machine's fifteen cores.
-set route_threads 12
+# Detailed routing on twelve threads ran out of the machine's 47 GB in its
+# first pass (r17: 46.7 GB at 70%), each thread's worker taking about 3.4 GB
+# over the design's 5.5, so it runs on six.
+set route_threads 6
 
