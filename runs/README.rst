@@ -28,10 +28,13 @@ r14pre RTL freeze, synthesis           floorplan        --        --          --
 r14    RTL freeze at W = 436.32 um     placement        -28       -1.9        +4       0.10      --     24,474
 r15    RTL freeze, full flow           global route     -68 ***   -84 ***     -72 *    0         --     --
 r16    CI from scratch of 113e39b      global place     -523      --          --       0.10      --     24,474
+r17    RTL freeze, to routing          detailed route   -90 ***   -79 ***     +13 ***  0         --     --
+r18    gates to the ungated mean       clock tree       -80 *     -68 *       -34 *    0.10      --     --
+r19    CI from scratch of 871176a      global place     --        --          --       0.10      --     24,474
 =====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
-r10's hold before its repair, which did not finish; r11's setup and TNS are from placement, its hold
+r10's hold before its repair, which did not finish; r18's setup and hold after the cts stage's repair; r11's setup and TNS are from placement, its hold
 from after the tree, before repair; r13's setup after its repair on the tree, and its hold where the
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
 adjustment of 0.25 after five extra passes; none at 0.10.
@@ -60,3 +63,12 @@ CI=true): all four steps passed in 2,809 s with r15 running beside it, with cove
 lines and 98.5% of branches, 27 of 30 and 16 of 20 mutants caught, and 52.6% over the L.
 
 Each run that decided something has its record beside this file (``r01_synthesis.rst`` and on).
+
+r17 is 7c2ca03 with the route and final stages of 8597291, 4cb3fb9 and 3f36181 (the filler of
+every flavour and six routing threads), run by ``make signoff RECORD=1`` into the build folder of
+r15, whose stages to placement it kept. It passed the tree, its repair and global routing; its
+detailed routing ran out of memory on twelve threads in the first pass and was started again on
+six (record in r17_full_pass.rst). r18 is the cts stage of 871176a on r17's tree, in a folder of
+its own, stopped in global routing to leave r17's routing the memory. r19 is a clean clone of
+871176a run as CI runs it (empty HOME, CI=true): all four steps passed in 2,937 s with r17 and
+r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops.

@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![Placed design of the frozen RTL, cells coloured by unit (run r14)](runs/images/r14_place.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached detailed routing, GDS or the full sign-off: the first attempt (r13, on the trial netlist) stopped in hold repair after the clock tree, and the frozen RTL's full run (r15) reached global routing with no overflow and setup at -67.6 ps.
+The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing on twelve threads ran out of the machine's 47 GB in its first pass; it now runs on six. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (runs/r17_full_pass.rst).
 
 ## Targets and results
 
@@ -14,25 +14,25 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 |---|---|---|---|---|
 | Node visit, pop to the ray's next pop, cache hit | at most 16 cycles | 15.958 cycles | bench run `visit`, 9ed8f04 | met, with no cycle to spare (design review S10) |
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.003 cycles (2.001 on 7ebcdab) | bench run `workload`, 9ed8f04 | open, listed in `signoff/pending`: node grants come only in even cycles, so 2.0 is the ceiling; the stack's later push writes (a2eb1a3) moved which rays are resident (design review S11) |
-| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -110.6 ps after the clock tree and its repair, -67.6 ps after global routing's repair, at global-route parasitics, on the frozen RTL (r15); the clock-gated branches spread from -54 to +47 ps around the register mean at SS | r15 | open |
+| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -110.6 ps (TNS -117.8 ns) after the clock tree and its repair, -90.0 ps (TNS -79.2 ns) after global routing's repair and hold repair, at global-route parasitics, on the frozen RTL; the 400 worst paths all have the capture clock earlier than the launch clock, by 91 ps on average | r17, 7c2ca03 | open |
 | Setup, interim, after placement | within about 5% of the period (-55 ps) | -28.4 ps on the frozen RTL at its outline (r14, 9575572); -44.9 ps for the RTL of 7ebcdab (r14a); -111 ps at the first outline (r11) | r14, r14a | met |
-| Hold, FF, 8 ps uncertainty | no negative slack | -72.5 ps (15 ps margin included) after the tree's repair with 7,825 hold buffers, -20.9 ps at global routing, where repair stalled on chain links between gated and ungated branches | r15 | open |
-| SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 33.7 to 80.8 ps for nine macros, 0.3 ps for ray A (no early tree buffer within reach); worst hold at the macro inputs +6.0 ps after repair | r15 | open for ray A |
-| SLVT share after leakage recovery | at most 28% of cells | 2.4% (before any recovery) | r10 | not judged yet (no closed design) |
-| RVT share after leakage recovery | at least 30% of cells | 81.8% | r10 | not judged yet |
-| TT leakage before and after recovery | reported on the same closed design | 1.388 mW on r10's placement, macros' views included (not a closed design) | r10, `make vt-mix` | open |
-| Static IR drop per rail | at most 3% | 3.12% (flow's own analysis after placement, default activity, fed over all top straps, the macros' power left out) | r09 | estimate only; the sign-off figure will use the 61 feed points of `signoff/power_sources.toml` |
-| Global routing overflow | none | none, 23.9% of resources used, on the frozen RTL at its outline | r15 | met |
+| Hold, FF, 8 ps uncertainty | no negative slack | +1.2 ps after the tree's repair (nine rounds, 9,389 hold buffers), +13.2 ps after global routing's (1,380 more), with the 15 ps margin held in repair, at global-route parasitics | r17, 7c2ca03 | met before detailed routing; not yet judged at sign-off |
+| SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 33.7 to 80.8 ps for nine macros, 0.3 ps for ray A (no early tree buffer within 60 um); worst hold at the macro inputs +3.0 ps after repair (r17). With a reach of 120 um (r18, 871176a) ray A came 49.9 ps ahead, the others 9.6 to 64.4 ps | r17, r18 | open: the tap choice misses by up to 50 ps |
+| SLVT share after leakage recovery | at most 28% of cells | 4.4% of 208,601 logic cells (before any recovery), `make vt-mix` on r17's global-route database with the final stage's filler | r17 | not judged yet (no closed design) |
+| RVT share after leakage recovery | at least 30% of cells | 82.6% | r17 | not judged yet |
+| TT leakage before and after recovery | reported on the same closed design | 1.442 mW on r17's global-route database, macros' views included (not a closed design) | r17, `make vt-mix` | open |
+| Static IR drop per rail | at most 3% | 4.01% (flow's own analysis after placement, 0.154 W at SS with default activity, fed over all top straps, the macros' power left out); the worst pins lie on single M1 rail segments in the box testers | r14 | open: estimate only; the sign-off figure will use the 61 feed points of `signoff/power_sources.toml` |
+| Global routing overflow | none | none, 24.0% of resources used, on the frozen RTL at its outline | r17 | met |
 | Cells | planned size | 180,973 at synthesis and 194,830 placed at RTL freeze | r14 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
-| Scan | 8 balanced chains, lockup between domains | 8 chains of 2,595 to 2,596 flops with one lockup latch, stitched again by clock leaf after the tree (r11); the shift simulation passed on all eight chains of a stitched copy of r08's placement | r11 | met at placement; not yet run on a final netlist |
-| DRC, LVS, routing, antennas, power, crossings, equivalence, timing at sign-off | clean | not run | | open |
+| Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree; the shift simulation passed on all eight chains of the netlist that the final stage wrote from r17's global-route database (a trial of that stage, not a routed netlist) | r17 | met; not yet run on a routed netlist |
+| DRC, LVS, routing, antennas, power, crossings, equivalence, timing at sign-off | clean | not run: r17's detailed routing ran out of memory on twelve threads in its first pass and was started again on six | r17 | open |
 
-What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a); CI with coverage. The routing, filler and GDS stages and `make signoff` are written but have not yet been run to their end.
+What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a); CI with coverage; global routing with no overflow and hold met before detailed routing, with the hold repair in rounds (r17). The final stage and the GDS streaming ran as a trial on r17's global-route database; detailed routing has not yet run to its end.
 
-What is open: the balance of the clock-gated branches, whose registers' mean arrivals spread from -54 to +47 ps around the register mean at SS, a cause of the setup loss after the tree and of the hold misses that repair leaves (r15); setup after global routing (-67.6 ps, r15); ray A's SRAM clock tap; detailed routing, GDS and the full sign-off run in both modes; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
+What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9: setup before repair -172.7 to -116.8 ps on r17's tree, hold unchanged), which no full run has used yet; a tree whose upper levels serve gates and registers alike is the larger step. Also open: setup after global routing (-90.0 ps, r17); the SRAM tap choice; detailed routing (out of memory on twelve threads), GDS and the full sign-off run in both modes; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
 
 ## Layout of the repository
 
