@@ -64,8 +64,8 @@ lines and 98.5% of branches, 27 of 30 and 16 of 20 mutants caught, and 52.6% ove
 
 Each run that decided something has its record beside this file (``r01_synthesis.rst`` and on).
 
-r17 is 7c2ca03 with the route and final stages of 8597291, 4cb3fb9 and 3f36181 (the filler of
-every flavour and six routing threads), run by ``make signoff RECORD=1`` into the build folder of
+r17 is 7c2ca03 with route.tcl of 4cb3fb9, final.tcl of 1e8db05 (the filler of every flavour)
+and six routing threads as in 3f36181, run by ``make signoff RECORD=1`` into the build folder of
 r15, whose stages to placement it kept. It passed the tree, its repair and global routing; its
 detailed routing ran out of memory on twelve threads in the first pass and was started again on
 six (record in r17_full_pass.rst). r18 is the cts stage of 871176a on r17's tree, in a folder of

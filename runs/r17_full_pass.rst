@@ -2,8 +2,10 @@ r17: the frozen RTL to GDS and the full sign-off run
 ====================================================
 
 r17 is ``make signoff RECORD=1`` on a copy of 7c2ca03 (the frozen RTL of 9ed8f04 at its
-derived outline), with the route and final stages as they stand at 8597291, 4cb3fb9 and
-the filler fix (see below), which were copied into the run's folder before those stages began.
+derived outline), with route.tcl of 4cb3fb9 and final.tcl of 1e8db05 copied into the run's
+folder before those stages began, and, for the second routing attempt, six routing threads in
+7c2ca03's settings (as in 3f36181); the stage hashes of the tree, cts and global routing were
+renewed by hand for that settings change, which none of those stages reads.
 It reuses the build folder of r15, so synthesis to placement were not redone (their input
 hashes were unchanged); the tree and every stage after it ran again. OpenROAD ran on eight
 threads, detailed routing on twelve.
