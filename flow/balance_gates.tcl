@@ -118,6 +118,63 @@ proc ungated_chain {ungated gates} {
   return $chain
 }
 
+# Hangs the ungated registers' tree from the gates' tree: the root of their
+# own tree (the chain buffer nearest them) is fed from the gate-tree buffer
+# whose output arrives when that root should, the nearest of those within
+# the tolerance, and the delay chain above it is removed. The two trees then
+# share their upper levels, and with them the derates on those levels.
+proc rehang_ungated {ungated_buffers gates offset tolerance_ps report} {
+  set block [ord::get_db_block]
+  set root [lindex $ungated_buffers 0]
+  set root_arrival [get_property [get_pins "[$root getName]/A"] arrival_max_rise]
+  set wanted [expr {$root_arrival - $offset}]
+  set candidates {}
+  foreach entry $gates {
+    foreach buffer [clock_ancestry [[lindex $entry 0] findITerm CLK]] {
+      dict set candidates [$buffer getName] $buffer
+    }
+  }
+  lassign [$root getLocation] rx ry
+  set best ""
+  set best_key {1e30 1e30}
+  dict for {name buffer} $candidates {
+    set arrival [get_property [get_pins "$name/Y"] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set error [expr {abs($arrival - $wanted)}]
+    lassign [$buffer getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $rx) + abs($y - $ry)}]]
+    # Within the tolerance the nearest wins; outside it, the closest arrival.
+    set key [expr {$error <= $tolerance_ps ? [list 0 $distance] : [list 1 $error]}]
+    if {[lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $buffer
+      set best_key $key
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts $report "ungated tree: no gate-tree buffer to hang it from"
+    return 0
+  }
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  # The chain above the root now drives nothing.
+  set removed 0
+  foreach buffer [lrange $ungated_buffers 1 end] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  puts $report [format "ungated tree: root %s, wanted at %.1f ps, hung from %s (%.1f ps, %.1f um away), %d chain buffers removed" \
+    [$root getName] $wanted [$best getName] $best_arrival $best_distance $removed]
+  return $removed
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   set count 0
@@ -136,7 +193,7 @@ proc mean_arrival {pins} {
 # Moves the gated branches of one clock; writes one line a round and one a
 # gate to the report channel, and returns the number of gates still outside
 # the tolerance.
-proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report} {
+proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report {rehang 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_buffer]
   if {$master eq "NULL"} {
@@ -186,6 +243,12 @@ proc balance_gates {clock tolerance_ps rounds delay_buffer step_ps report} {
   # the chain that feeds only them.
   set mean [mean_arrival $registers]
   set ungated_buffers [ungated_chain $ungated $gates]
+  if {$rehang && $ungated_buffers ne ""} {
+    rehang_ungated $ungated_buffers $gates [expr {[mean_arrival $ungated] - $mean}] \
+      $tolerance_ps $report
+    set ungated_buffers {}
+    estimate_parasitics -placement
+  }
   set chain_unit $step_ps
   set last_ungated ""
   set last_bypass 0

@@ -26,7 +26,7 @@ estimate_parasitics -placement
 # anything is timed against the tree
 set report [open $out/gate_balance.rpt w]
 balance_gates core_clk $gate_balance_tolerance_ps $gate_balance_rounds \
-  $gate_delay_buffer $gate_delay_step_ps $report
+  $gate_delay_buffer $gate_delay_step_ps $report $gate_balance_rehang
 close $report
 
 # Mean arrival of the registers of one clock, at the slow corner

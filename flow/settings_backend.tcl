@@ -22,6 +22,12 @@ set gate_balance_tolerance_ps 15.0
 set gate_balance_rounds 6
 set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_delay_step_ps 30.0
+# Hanging the ungated registers' tree from the gates' tree at the arrival it
+# needs, in place of their delay chain, so that the two share their upper
+# levels: on r17's tree it took the setup TNS before repair from -97.7 to
+# -92.4 ns and the hold TNS from -67.8 to -74.8 ns, with the same worst
+# setup slack (-116.8 ps), so it is left off.
+set gate_balance_rehang 0
 
 # The SRAMs are clocked this much ahead of the register mean at the slow
 # corner, which leaves about 35 ps at the fast one: the macros' 50 ps hold
