@@ -97,7 +97,7 @@ $(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/inputs.sha
 	$(call stage,global_route,OUT=$(@D) $(OPENROAD) flow/global_route.tcl)
 
 $(eval $(call hashed,route,flow/route.tcl $(BACKEND),$(BUILD)/global_route/global_route.odb))
-$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
 	$(call stage,route,OUT=$(@D) $(OPENROAD) flow/route.tcl)
 
 $(eval $(call hashed,final,flow/final.tcl $(BACKEND),$(BUILD)/route/route.odb))
@@ -138,6 +138,16 @@ signoff:
 # RECORD=1 renews runs/signoff.csv from this run's figures, for a commit.
 signoff-run:
 	signoff run signoff/paju_rtu.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+
+# Detailed routing's first pass needs more memory than the machine's 47 GB
+# (r17), so a swap file is switched on first, as root; CI does not route.
+SWAP_FILE ?= /var/cache/paju_rtu.swap
+SWAP_GB ?= 48
+.PHONY: swap
+swap:
+	@test -e $(SWAP_FILE) || { fallocate -l $(SWAP_GB)G $(SWAP_FILE) && chmod 600 $(SWAP_FILE) && mkswap $(SWAP_FILE) > /dev/null; }
+	@grep -q "^$(SWAP_FILE) " /proc/swaps || swapon $(SWAP_FILE)
+	@grep "^$(SWAP_FILE) " /proc/swaps
 
 # Threshold mix and TT leakage of the routed design; the check must fail on
 # a copy with every RVT cell made SLVT.

@@ -65,8 +65,9 @@ set scan_chains 8
 # with a tenth it had no overflow at 24% average use.
 set routing_adjustment 0.10
 
-# Detailed routing on twelve threads ran out of the machine's 47 GB in its
-# first pass (r17: 46.7 GB at 70%), each thread's worker taking about 3.4 GB
-# over the design's 5.5, so it runs on six.
-set route_threads 6
+# Detailed routing's first pass needs more than the machine's 47 GB whatever
+# the thread count (r17: 35.0 GB at 20% of it on twelve threads, 34.2 GB on
+# six, and 46.7 GB at 70% on twelve when it was killed), so it runs with a
+# swap file (make swap) on twelve of the fifteen cores.
+set route_threads 12
 
