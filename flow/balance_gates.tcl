@@ -23,13 +23,11 @@
 # Moving the branches to the ungated registers' mean instead (r18) gained as
 # much setup but doubled the hold TNS after the taps and chains.
 
-# Registers' clock pins behind one gate, through the buffers of its branch
-proc gated_sinks {gate} {
-  set sinks {}
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
+# Everything that a clock net reaches through buffers alone: the buffers
+# (dummy loads that drive nothing left out) and the other cells' input pins
+proc clock_fanout {net} {
+  set buffers {}
+  set terms {}
   set nets [list $net]
   while {$nets ne ""} {
     set net [lindex $nets 0]
@@ -37,15 +35,31 @@ proc gated_sinks {gate} {
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
+          lappend buffers $inst
           lappend nets $output
         }
-      } elseif {[[$term getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        lappend sinks [get_pins "[$inst getName]/CLK"]
+      } else {
+        lappend terms $term
       }
+    }
+  }
+  return [list $buffers $terms]
+}
+
+# Registers' clock pins behind one gate, through the buffers of its branch
+proc gated_sinks {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach term [lindex [clock_fanout $net] 1] {
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend sinks [get_pins "[$inst getName]/CLK"]
     }
   }
   return $sinks

@@ -57,24 +57,7 @@ set target [expr {$register_mean - $sram_clock_advance_ps}]
 # Buffers reached from the clock port through buffers alone, so that no tap
 # ever hangs behind a clock gate
 proc ungated_tree {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set found {}
-  set nets [list $net]
-  while {$nets ne ""} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      # Dummy loads that balance the tree drive nothing.
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      lappend found $inst
-      lappend nets $output
-    }
-  }
-  return $found
+  return [lindex [clock_fanout [[[ord::get_db_block] findBTerm $port] getNet]] 0]
 }
 
 set sources {}
