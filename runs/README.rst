@@ -31,6 +31,7 @@ r16    CI from scratch of 113e39b      global place     -523      --          --
 r17    RTL freeze, to routing          detailed route   -90 ***   -79 ***     +13 ***  0         --     --
 r18    gates to the ungated mean       clock tree       -80 *     -68 *       -34 *    0.10      --     --
 r19    CI from scratch of 871176a      global place     --        --          --       0.10      --     24,474
+r20    gates to the register mean      global route     -55 ***   -34 ***     +14 ***  0         --     --
 =====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -71,4 +72,5 @@ detailed routing ran out of memory on twelve threads in the first pass and was s
 six (record in r17_full_pass.rst). r18 is the cts stage of 871176a on r17's tree, in a folder of
 its own, stopped in global routing to leave r17's routing the memory. r19 is a clean clone of
 871176a run as CI runs it (empty HOME, CI=true): all four steps passed in 2,937 s with r17 and
-r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops.
+r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops. r20 is the cts and global-route stages of 3f36181 on r17's tree, in a folder of
+its own.

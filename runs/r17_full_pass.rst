@@ -61,8 +61,8 @@ flow/balance_gates.tcl (6f352b9) now moves the ungated registers and each gated 
 mean of all registers in the cts stage, before the taps and the repair. On r17's tree database
 (estimated parasitics, before any repair) it took the worst setup slack from -172.7 to -116.8 ps
 and the setup TNS from -110.2 to -97.7 ns, with the hold TNS unchanged (-68.0 to -67.8 ns),
-using 82 delay buffers and one buffer taken out of the ungated chain. It is not yet in a full
-run. The larger part of the loss, the derates on clock paths that part at the root, is left for
+using 82 delay buffers and one buffer taken out of the ungated chain. r20 (below) took it to
+global routing. The larger part of the loss, the derates on clock paths that part at the root, is left for
 the tree itself: a single tree in which gates and registers share their upper levels.
 
 r18: branches moved to the ungated registers' mean
@@ -79,6 +79,37 @@ and the worst hold slack at the SRAM inputs was -9.5 ps. The stage took 3,230 s.
 path by path; the target changed to the mean of all registers, which on the tree database left
 the hold TNS where it was.
 
+r20: the balance to the register mean, to global routing
+--------------------------------------------------------
+
+r20 ran the cts and global-route stages of 3f36181 on r17's tree, in a folder of its own beside
+r17's routing. The balance ended as on the tree database above (every branch but six within
+15 ps; the ungated registers 11.5 ps late after one buffer of their chain came out).
+
+=========================================  ===============  ===============  ===============
+Item                                       r17, cts stage   r20, cts stage   r20, global
+                                           after repair     after repair     routing's repair
+=========================================  ===============  ===============  ===============
+Worst setup slack, SS                      -110.6 ps        -73.5 ps         -54.8 ps
+Setup TNS, over endpoints                  -120.8 ns        -64.4 ns         -34.2 ns
+Setup endpoints that miss                  3,380            2,510            1,873
+Worst hold slack, FF                       +1.2 ps          -23.3 ps         +14.0 ps
+Hold TNS to repair (15 ps margin)          58.4 ns          103.2 ns         2.1 ns
+Hold buffers                               9,389            10,474           1,749 more
+Run time                                   1,410 s          2,826 s          3,483 s
+=========================================  ===============  ===============  ===============
+
+Global routing has no overflow at 24.1% of the resources. Its setup repair reached -54.8 ps and
+its two hold rounds (1,075 and 674 buffers) left the setup there; the second round spent most of
+its buffers on the last 8 ps of hold TNS. The hold TNS that the cts stage had to repair nearly
+doubled, and its ten rounds left 7.8 ns (-23.3 ps), which global routing's repair then cleared.
+The worst misses before repair lie on registers fed from the input ports (u_intake/ray_a,
+u_fetch/fill_data), whose gates the balance delayed: the ports' minimum delay of zero counts from
+the register nearest the mean, so a capture register made later needs that much more hold
+delay. The SRAM taps came out 7.3 to 108.6 ps ahead of the mean (ray A 25.6 ps), so the tap
+choice is still off by up to 50 ps either way. The picture of r20's global-route database is
+runs/images/r20_global_route.png.
+
 Detailed routing, fill and GDS
 ------------------------------
 
@@ -92,12 +123,13 @@ shift simulation passed on all eight chains of its netlist (build 240 s) and ``m
 passed on its database. The kit's technology view has no antenna rules, so the antenna check
 after detailed routing has nothing to find; its count is logged.
 
-The first full detailed routing (twelve threads, after 25 minutes of pin access) reached 70% of
-its first pass in an hour with 58,608 violations open, then ran out of the machine's 47 GB
-(46.7 GB resident) and was killed. The design alone takes about 5.5 GB, so each thread's worker
-took some 3.4 GB in the densest regions. The routing threads are now six (3f36181), and the run
-went on from the global-route database on six threads; its first pass had not ended when this
-record was written.
+The second attempt, on twelve threads after 25 minutes of pin access, reached 70% of its first
+pass in an hour with 58,608 violations open, then ran out of the machine's 47 GB (46.7 GB
+resident) and was killed. The third, on six threads, took 33 minutes of pin access and held
+34.2 GB at 20% of its first pass against 35.0 GB on twelve threads, so the memory does not follow
+the thread count; it was stopped there. The machine takes a swap file (``make swap``, 48 GB
+under /var/cache, which the route stage now calls first), and the fourth attempt ran on six
+threads with it: DR4
 
 Sign-off
 --------

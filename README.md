@@ -2,9 +2,9 @@
 
 Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from the shader core, walks a seven-wide bounding volume hierarchy of merged node blocks held in the L1, tests the triangles of the leaves that each ray reaches in FP32, and returns the nearest hit of every ray with a status. It is one hard block in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with ten SRAM macros, in an L-shaped outline whose upper-right quarter is left to the shader core's load-store unit and L1. The block formats are those of "Memory-Efficient Bounding Volume Hierarchies with Merged Nodes for Hardware Ray Tracing" (Sections 3.1, 3.2, 4.1 and 4.2).
 
-![Placed design of the frozen RTL, cells coloured by unit (run r14)](runs/images/r14_place.png)
+![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing on twelve threads ran out of the machine's 47 GB in its first pass; it now runs on six. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (runs/r17_full_pass.rst).
+The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing on twelve threads ran out of the machine's 47 GB in its first pass; it now runs on six. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (runs/r17_full_pass.rst). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
 
 ## Targets and results
 
@@ -14,15 +14,15 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 |---|---|---|---|---|
 | Node visit, pop to the ray's next pop, cache hit | at most 16 cycles | 15.958 cycles | bench run `visit`, 9ed8f04 | met, with no cycle to spare (design review S10) |
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.003 cycles (2.001 on 7ebcdab) | bench run `workload`, 9ed8f04 | open, listed in `signoff/pending`: node grants come only in even cycles, so 2.0 is the ceiling; the stack's later push writes (a2eb1a3) moved which rays are resident (design review S11) |
-| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -110.6 ps (TNS -117.8 ns) after the clock tree and its repair, -90.0 ps (TNS -79.2 ns) after global routing's repair and hold repair, at global-route parasitics, on the frozen RTL; the 400 worst paths all have the capture clock earlier than the launch clock, by 91 ps on average | r17, 7c2ca03 | open |
+| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -54.8 ps (TNS -34.2 ns, 1,873 endpoints) after global routing's repair, at global-route parasitics, with the gated branches balanced (r20, 3f36181); -90.0 ps (TNS -79.2 ns) without (r17, 7c2ca03), where the 400 worst paths all have the capture clock earlier than the launch clock, by 91 ps on average | r20, r17 | open |
 | Setup, interim, after placement | within about 5% of the period (-55 ps) | -28.4 ps on the frozen RTL at its outline (r14, 9575572); -44.9 ps for the RTL of 7ebcdab (r14a); -111 ps at the first outline (r11) | r14, r14a | met |
-| Hold, FF, 8 ps uncertainty | no negative slack | +1.2 ps after the tree's repair (nine rounds, 9,389 hold buffers), +13.2 ps after global routing's (1,380 more), with the 15 ps margin held in repair, at global-route parasitics | r17, 7c2ca03 | met before detailed routing; not yet judged at sign-off |
+| Hold, FF, 8 ps uncertainty | no negative slack | +14.0 ps after global routing's repair with 12,223 hold buffers (r20; the tree's repair left -23.3 ps after its ten rounds); +13.2 ps with 10,769 (r17); the 15 ps margin held in repair, at global-route parasitics | r20, r17 | met before detailed routing; not yet judged at sign-off |
 | SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 33.7 to 80.8 ps for nine macros, 0.3 ps for ray A (no early tree buffer within 60 um); worst hold at the macro inputs +3.0 ps after repair (r17). With a reach of 120 um (r18, 871176a) ray A came 49.9 ps ahead, the others 9.6 to 64.4 ps | r17, r18 | open: the tap choice misses by up to 50 ps |
 | SLVT share after leakage recovery | at most 28% of cells | 4.4% of 208,601 logic cells (before any recovery), `make vt-mix` on r17's global-route database with the final stage's filler | r17 | not judged yet (no closed design) |
 | RVT share after leakage recovery | at least 30% of cells | 82.6% | r17 | not judged yet |
 | TT leakage before and after recovery | reported on the same closed design | 1.442 mW on r17's global-route database, macros' views included (not a closed design) | r17, `make vt-mix` | open |
 | Static IR drop per rail | at most 3% | 4.01% (flow's own analysis after placement, 0.154 W at SS with default activity, fed over all top straps, the macros' power left out); the worst pins lie on single M1 rail segments in the box testers | r14 | open: estimate only; the sign-off figure will use the 61 feed points of `signoff/power_sources.toml` |
-| Global routing overflow | none | none, 24.0% of resources used, on the frozen RTL at its outline | r17 | met |
+| Global routing overflow | none | none, 24.1% of resources used (M2 37.1%, M3 35.8%), on the frozen RTL at its outline | r20 | met |
 | Cells | planned size | 180,973 at synthesis and 194,830 placed at RTL freeze | r14 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
@@ -32,7 +32,7 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a); CI with coverage; global routing with no overflow and hold met before detailed routing, with the hold repair in rounds (r17). The final stage and the GDS streaming ran as a trial on r17's global-route database; detailed routing has not yet run to its end.
 
-What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9: setup before repair -172.7 to -116.8 ps on r17's tree, hold unchanged), which no full run has used yet; a tree whose upper levels serve gates and registers alike is the larger step. Also open: setup after global routing (-90.0 ps, r17); the SRAM tap choice; detailed routing (out of memory on twelve threads), GDS and the full sign-off run in both modes; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
+What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9), which took setup after global routing from -90.0 to -54.8 ps (r20); a tree whose upper levels serve gates and registers alike, with less insertion delay, is the larger step. Also open: setup after global routing (-54.8 ps, r20); the SRAM tap choice; detailed routing (out of memory on twelve threads), GDS and the full sign-off run in both modes; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
 
 ## Layout of the repository
 
