@@ -130,7 +130,9 @@ resident) and was killed. The third, on six threads, took 33 minutes of pin acce
 34.2 GB at 20% of its first pass against 35.0 GB on twelve threads, so the memory does not follow
 the thread count; it was stopped there. The machine takes a swap file (``make swap``, 48 GB
 under /var/cache, which the route stage now calls first), and the fourth attempt ran on six
-threads with it: DR4
+threads with it beside r20 and a CI dry run: 36 minutes of pin access, then 10% of the first pass
+after 13 minutes at 23.5 GB, without touching the swap. It was stopped there, since it could not
+end before this session's landing; routing goes first in the next one, from r20's database.
 
 Sign-off
 --------
