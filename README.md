@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing on twelve threads ran out of the machine's 47 GB in its first pass; it now runs on six. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (runs/r17_full_pass.rst). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
+The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count; it now runs with a swap file (`make swap`) and has not yet been run to its end. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (runs/r17_full_pass.rst). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
 
 ## Targets and results
 
@@ -28,11 +28,11 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree; the shift simulation passed on all eight chains of the netlist that the final stage wrote from r17's global-route database (a trial of that stage, not a routed netlist) | r17 | met; not yet run on a routed netlist |
-| DRC, LVS, routing, antennas, power, crossings, equivalence, timing at sign-off | clean | not run: r17's detailed routing ran out of memory on twelve threads in its first pass and was started again on six | r17 | open |
+| DRC, LVS, routing, antennas, power, crossings, equivalence, timing at sign-off | clean | not run: r17's detailed routing ran out of memory in its first pass (46.7 GB at 70% on twelve threads, 34.2 GB at 20% on six); with the swap file it passed 10% at 23.5 GB and was stopped for want of time | r17 | open |
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a); CI with coverage; global routing with no overflow and hold met before detailed routing, with the hold repair in rounds (r17). The final stage and the GDS streaming ran as a trial on r17's global-route database; detailed routing has not yet run to its end.
 
-What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9), which took setup after global routing from -90.0 to -54.8 ps (r20); a tree whose upper levels serve gates and registers alike, with less insertion delay, is the larger step. Also open: setup after global routing (-54.8 ps, r20); the SRAM tap choice; detailed routing (out of memory on twelve threads), GDS and the full sign-off run in both modes; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
+What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9), which took setup after global routing from -90.0 to -54.8 ps (r20); a tree whose upper levels serve gates and registers alike, with less insertion delay, is the larger step. Also open: setup after global routing (-54.8 ps, r20); the SRAM tap choice; detailed routing (out of memory without swap), GDS and the full sign-off run in both modes; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
 
 ## Layout of the repository
 
