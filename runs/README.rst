@@ -66,11 +66,12 @@ lines and 98.5% of branches, 27 of 30 and 16 of 20 mutants caught, and 52.6% ove
 Each run that decided something has its record beside this file (``r01_synthesis.rst`` and on).
 
 r17 is 7c2ca03 with route.tcl of 4cb3fb9, final.tcl of 1e8db05 (the filler of every flavour)
-and six routing threads as in 3f36181, run by ``make signoff RECORD=1`` into the build folder of
+and, from its third routing attempt, six routing threads as in 3f36181, run by ``make signoff RECORD=1`` into the build folder of
 r15, whose stages to placement it kept. It passed the tree, its repair and global routing; its
-detailed routing ran out of memory on twelve threads in the first pass and was started again on
-six (record in r17_full_pass.rst). r18 is the cts stage of 871176a on r17's tree, in a folder of
-its own, stopped in global routing to leave r17's routing the memory. r19 is a clean clone of
+detailed routing ran out of memory in its first pass on twelve threads and on six, and with a
+swap file was stopped at 10% of that pass for want of time (record in r17_full_pass.rst).
+r18 is the cts stage of 871176a on r17's tree, in a folder of its own, stopped in global routing
+to leave r17's routing the memory. r19 is a clean clone of
 871176a run as CI runs it (empty HOME, CI=true): all four steps passed in 2,937 s with r17 and
 r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops. r20 is the cts and global-route stages of 3f36181 on r17's tree, in a folder of
 its own.
