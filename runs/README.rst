@@ -69,7 +69,7 @@ r17 is 7c2ca03 with route.tcl of 4cb3fb9, final.tcl of 1e8db05 (the filler of ev
 and, from its third routing attempt, six routing threads as in 3f36181, run by ``make signoff RECORD=1`` into the build folder of
 r15, whose stages to placement it kept. It passed the tree, its repair and global routing; its
 detailed routing ran out of memory in its first pass on twelve threads and on six, and with a
-swap file was stopped at 10% of that pass for want of time (record in r17_full_pass.rst).
+swap file was stopped at 10% of that pass for want of time (its run record, "Detailed routing, fill and GDS").
 r18 is the cts stage of 871176a on r17's tree, in a folder of its own, stopped in global routing
 to leave r17's routing the memory. r19 is a clean clone of
 871176a run as CI runs it (empty HOME, CI=true): all four steps passed in 2,937 s with r17 and

@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count; it now runs with a swap file (`make swap`) and has not yet been run to its end. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (runs/r17_full_pass.rst). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
+The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count; it now runs with a swap file (`make swap`) and has not yet been run to its end. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (run record r17, "Why setup is lost after the tree"). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
 
 ## Targets and results
 
