@@ -107,7 +107,7 @@ The worst misses before repair lie on registers fed from the input ports (u_inta
 u_fetch/fill_data). The ports' minimum delay of zero counts from the register nearest the mean,
 so a capture register made later needs that much more hold delay, and the intake's gate, 53.9 ps
 early on r15's tree, was moved to 2.2 ps early; the fetch data gate stayed where it was (-10.9
-and -13.3 ps), so that reading covers the intake only, and the rest of the rise was not traced. The SRAM taps came out 7.3 to 108.6 ps ahead of the mean (ray A 25.6 ps), so the tap
+and -13.3 ps), so that reading covers the intake only, and the rest of the rise was not traced. The SRAM taps came out 7.3 to 108.8 ps ahead of the mean (ray A 25.6 ps), so the tap
 choice is still off by up to 50 ps either way. The picture of r20's global-route database is
 runs/images/r20_global_route.png.
 
