@@ -17,7 +17,7 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -54.8 ps (TNS -34.2 ns, 1,873 endpoints) after global routing's repair, at global-route parasitics, with the gated branches balanced (r20, 3f36181); -90.0 ps (TNS -79.2 ns) without (r17, 7c2ca03), where the 400 worst paths all have the capture clock earlier than the launch clock, by 91 ps on average | r20, r17 | open |
 | Setup, interim, after placement | within about 5% of the period (-55 ps) | -28.4 ps on the frozen RTL at its outline (r14, 9575572); -44.9 ps for the RTL of 7ebcdab (r14a); -111 ps at the first outline (r11) | r14, r14a | met |
 | Hold, FF, 8 ps uncertainty | no negative slack | +14.0 ps after global routing's repair with 12,223 hold buffers (r20; the tree's repair left -23.3 ps after its ten rounds); +13.2 ps with 10,769 (r17); the 15 ps margin held in repair, at global-route parasitics | r20, r17 | met before detailed routing; not yet judged at sign-off |
-| SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 33.7 to 80.8 ps for nine macros, 0.3 ps for ray A (no early tree buffer within 60 um); worst hold at the macro inputs +3.0 ps after repair (r17). With a reach of 120 um (r18, 871176a) ray A came 49.9 ps ahead, the others 9.6 to 64.4 ps | r17, r18 | open: the tap choice misses by up to 50 ps |
+| SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 33.7 to 80.8 ps for nine macros, 0.3 ps for ray A (no early tree buffer within 60 um); worst hold at the macro inputs +3.0 ps after repair (r17). With a reach of 120 um ray A came 49.9 ps ahead and the others 9.6 to 64.4 ps (r18, 871176a), and 25.6 and 7.3 to 108.8 ps with the balanced tree (r20, 3f36181, worst hold at the macro inputs -9.4 ps after the cts stage) | r17, r18, r20 | open: the tap choice misses by up to 50 ps |
 | SLVT share after leakage recovery | at most 28% of cells | 4.4% of 208,601 logic cells (before any recovery), `make vt-mix` on r17's global-route database with the final stage's filler | r17 | not judged yet (no closed design) |
 | RVT share after leakage recovery | at least 30% of cells | 82.6% | r17 | not judged yet |
 | TT leakage before and after recovery | reported on the same closed design | 1.442 mW on r17's global-route database, macros' views included (not a closed design) | r17, `make vt-mix` | open |
