@@ -132,11 +132,11 @@ the thread count; it was stopped there. The machine takes a swap file (``make sw
 under /var/cache, which the route stage now calls first), and the fourth attempt ran on six
 threads with it beside r20 and a CI dry run: 36 minutes of pin access, then 10% of the first pass
 after 13 minutes at 23.5 GB, without touching the swap. It was stopped there, since it could not
-end before this session's landing; routing goes first in the next one, from r20's database.
+end in the time left; the next routing starts from r20's database.
 
 Sign-off
 --------
 
-Not reached: no routed database, GDS or sign-off run came out of r17 in this session. The
+Not reached: no routed database, GDS or sign-off run came out of r17. The
 project's own checks that ``make signoff`` runs after the command were tried on the final
 stage's trial output only (above).
