@@ -3,12 +3,12 @@ r17: the frozen RTL to GDS and the full sign-off run
 
 r17 is ``make signoff RECORD=1`` on a copy of 7c2ca03 (the frozen RTL of 9ed8f04 at its
 derived outline), with route.tcl of 4cb3fb9 and final.tcl of 1e8db05 copied into the run's
-folder before those stages began, and, for the second routing attempt, six routing threads in
-7c2ca03's settings (as in 3f36181); the stage hashes of the tree, cts and global routing were
+folder before those stages began, and, for its third and fourth routing attempts, six routing
+threads in 7c2ca03's settings (as in 3f36181); the stage hashes of the tree, cts and global routing were
 renewed by hand for that settings change, which none of those stages reads.
 It reuses the build folder of r15, so synthesis to placement were not redone (their input
 hashes were unchanged); the tree and every stage after it ran again. OpenROAD ran on eight
-threads, detailed routing on twelve.
+threads, detailed routing on twelve and then six.
 
 Clock tree and repair
 ---------------------
@@ -51,8 +51,8 @@ average. With no skew they would have +12.8 ps of slack on average. The worst::
 
 The tree builder splits core_clk at its root into a tree for the 186 clock gates and a tree for
 the 1,348 registers behind no gate, and pads the second with ten BUFx24 buffers in series (nine
-delay buffers and the tree's own root, about 26 ps each) to meet the first. Of the 22,431 sequential cells, about 21,000 sit
-behind gates. So a path between an ungated register and a gated one shares only the two root
+delay buffers and the tree's own root, about 26 ps each) to meet the first. Of the 22,431
+sequential cells, about 21,000 sit behind gates. So a path between an ungated register and a gated one shares only the two root
 buffers (92 ps): the 5% derates then cost it about 45 ps of which the reconvergence credit gives
 back 11, and the ungated registers arrive 36 ps after the mean of all registers. On top of that
 the gated branches spread from -61 to +42 ps around that mean.
@@ -62,8 +62,8 @@ mean of all registers in the cts stage, before the taps and the repair. On r17's
 (estimated parasitics, before any repair) it took the worst setup slack from -172.7 to -116.8 ps
 and the setup TNS from -110.2 to -97.7 ns, with the hold TNS unchanged (-68.0 to -67.8 ns),
 using 82 delay buffers and one buffer taken out of the ungated chain. r20 (below) took it to
-global routing. The larger part of the loss, the derates on clock paths that part at the root, is left for
-the tree itself: a single tree in which gates and registers share their upper levels.
+global routing. The larger part of the loss, the derates on clock paths that part at the root,
+is left for the tree itself: a single tree in which gates and registers share their upper levels.
 
 r18: branches moved to the ungated registers' mean
 ---------------------------------------------------
@@ -73,10 +73,10 @@ branch to the mean of the 1,348 ungated registers, 36 ps after the mean of all) 
 in a build folder of its own beside r17. The balance took six rounds and 260 delay buffers, and
 every branch ended within 15 ps. After the taps and chains the setup and hold stood at -207.3 ps
 (a scan output; register paths from -155 ps) and -148.6 ps. Setup repair then reached -80.0 ps
-with a TNS of -68.3 ns, against r17's -110.6 ps and -120.8 ns, but the hold TNS to repair was
+with a TNS of -69.7 ns after the hold repair, against r17's -110.6 ps and -117.8 ns, but the hold TNS to repair was
 117.0 ns against r17's 58.4: ten rounds of hold repair (10,911 buffers) left 11.5 ns and -34.0 ps,
-and the worst hold slack at the SRAM inputs was -9.5 ps. The stage took 3,230 s. Why the hold TNS doubled was not traced
-path by path; the target changed to the mean of all registers, which on the tree database left
+and the worst hold slack at the SRAM inputs was -9.5 ps. The stage took 3,230 s. Why the hold TNS
+doubled was not traced path by path; the target changed to the mean of all registers, which on the tree database left
 the hold TNS where it was.
 
 r20: the balance to the register mean, to global routing
@@ -91,7 +91,7 @@ Item                                       r17, cts stage   r20, cts stage   r20
                                            after repair     after repair     routing's repair
 =========================================  ===============  ===============  ===============
 Worst setup slack, SS                      -110.6 ps        -73.5 ps         -54.8 ps
-Setup TNS, over endpoints                  -120.8 ns        -64.4 ns         -34.2 ns
+Setup TNS, over endpoints                  -117.8 ns        -66.6 ns         -34.2 ns
 Setup endpoints that miss                  3,380            2,510            1,873
 Worst hold slack, FF                       +1.2 ps          -23.3 ps         +14.0 ps
 Hold TNS to repair (15 ps margin)          58.4 ns          103.2 ns         2.1 ns
@@ -107,8 +107,8 @@ The worst misses before repair lie on registers fed from the input ports (u_inta
 u_fetch/fill_data). The ports' minimum delay of zero counts from the register nearest the mean,
 so a capture register made later needs that much more hold delay, and the intake's gate, 53.9 ps
 early on r15's tree, was moved to 2.2 ps early; the fetch data gate stayed where it was (-10.9
-and -13.3 ps), so that reading covers the intake only, and the rest of the rise was not traced. The SRAM taps came out 7.3 to 108.8 ps ahead of the mean (ray A 25.6 ps), so the tap
-choice is still off by up to 50 ps either way. The picture of r20's global-route database is
+and -13.3 ps), so that reading covers the intake only, and the rest of the rise was not traced.
+The SRAM taps came out 7.3 to 108.8 ps ahead of the mean (ray A 25.6 ps), so the tap choice is still off by up to 50 ps either way. The picture of r20's global-route database is
 runs/images/r20_global_route.png.
 
 Detailed routing, fill and GDS
