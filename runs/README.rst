@@ -32,6 +32,7 @@ r17    RTL freeze, to routing          detailed route   -90 ***   -79 ***     +1
 r18    gates to the ungated mean       clock tree       -80 *     -68 *       -34 *    0.10      --     --
 r19    CI from scratch of 871176a      global place     --        --          --       0.10      --     24,474
 r20    gates to the register mean      global route     -55 ***   -34 ***     +14 ***  0         --     --
+r21    CI from scratch of 4f65739      global place     --        --          --       0.10      --     24,474
 =====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -74,4 +75,5 @@ r18 is the cts stage of 871176a on r17's tree, in a folder of its own, stopped i
 to leave r17's routing the memory. r19 is a clean clone of
 871176a run as CI runs it (empty HOME, CI=true): all four steps passed in 2,937 s with r17 and
 r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops. r20 is the cts and global-route stages of 3f36181 on r17's tree, in a folder of
-its own.
+its own. r21 is a clean clone of 4f65739 run as CI runs it: all four steps passed in
+3,333 s with r20 and r17's last routing attempt running beside it for part of the time.
