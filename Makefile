@@ -97,8 +97,12 @@ $(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/inputs.sha
 	$(call stage,global_route,OUT=$(@D) $(OPENROAD) flow/global_route.tcl)
 
 $(eval $(call hashed,route,flow/route.tcl $(BACKEND),$(BUILD)/global_route/global_route.odb))
+# The router's resident memory in its first pass grew to 47 GB (r17). With
+# glibc's allocator, blocks freed by the routing workers stay with the
+# process; jemalloc, where installed, hands them back to the system.
+ROUTE_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
-	$(call stage,route,OUT=$(@D) $(OPENROAD) flow/route.tcl)
+	$(call stage,route,OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/route.tcl)
 
 $(eval $(call hashed,final,flow/final.tcl $(BACKEND),$(BUILD)/route/route.odb))
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
