@@ -49,7 +49,8 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in every domain it resets"
 
-# Register file crossings
+# Register file crossings, by the netlist's register names: synthesis names
+# the ready and flush registers after the outputs that they drive.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs*send_req*"]
@@ -57,7 +58,7 @@ reason = "four-phase request from apb_clk into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs*ack*", "u_regs*ready_q*", "u_regs*flush_q*", "u_regs*error_q*"]
+from = ["u_regs*ack*", "u_regs*cfg_ready*", "u_regs*flush_req*", "u_regs*error_q*"]
 reason = "acknowledge, replay done, flush and error status from core_clk back into apb_clk"
 
 [[crossing]]
