@@ -128,6 +128,7 @@ clean-flow:
 # command, then the project's own checks of what the command doesn't measure.
 # It takes hours and runs outside CI.
 SIGNOFF_OUT = build/signoff/paju_rtu
+SIGNOFF_JOBS ?= $(shell nproc)
 .PHONY: signoff vt-mix vt-mix-bad xcheck
 signoff:
 	@$(MAKE) --no-print-directory gds BUILD=build/flow
@@ -141,7 +142,7 @@ signoff:
 .PHONY: signoff-run
 # RECORD=1 renews runs/signoff.csv from this run's figures, for a commit.
 signoff-run:
-	signoff run signoff/paju_rtu.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	signoff run signoff/paju_rtu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 
 # Detailed routing's first pass needs more memory than the machine's 47 GB
 # (r17), so a swap file is switched on first, as root; CI does not route.

@@ -1,5 +1,8 @@
 # Scan chain stitching by placement
 
+# A scan output's own buffer, where the port must leave a net that feeds logic
+set scan_port_buffer BUFx4_ASAP7_75t_R
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc scan_clock_domain {iterm} {
   set net [$iterm getNet]
@@ -40,26 +43,57 @@ proc scan_input_net {port} {
   return $net
 }
 
-# Drives an output port from a net. The port keeps its output buffer, and the
-# tie cell that held it low goes.
+# Drives an output port from a net. A buffer that drives the port alone
+# (buffer_ports's) is kept and fed from the net, and the tie cell that held it
+# low goes. Where the port's net feeds logic as well, which repair makes of a
+# chain's last flop (a wire buffer for the port and the logic together), that
+# net keeps its driver and its loads, and the port leaves it for a buffer of
+# its own on the new net. Moving the shared buffer instead handed the old last
+# flop's loads to the new one when the chains were stitched again after the
+# tree (r17, r20: all eight chains; found by the sign-off equivalence check).
 proc scan_drive_output {port net} {
-  set term [[ord::get_db_block] findBTerm $port]
-  set load $term
-  set driver [[$term getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set load [[$driver getInst] findITerm A]
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port]
+  set port_net [$term getNet]
+  set driver NULL
+  if {$port_net ne "NULL"} {
+    set driver [$port_net getFirstOutput]
   }
-  set old [$load getNet]
-  $load disconnect
-  $load connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
+  if {$driver ne "NULL" && [llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 1 \
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set load [[$driver getInst] findITerm A]
+    set old [$load getNet]
+    $load disconnect
+    $load connect $net
+    if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
+      return
+    }
+    set tie [$old getFirstOutput]
+    if {[llength [$old getITerms]] == 1 && $tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $old
+    }
     return
   }
-  set tie [$old getFirstOutput]
-  if {[llength [$old getITerms]] == 1 && $tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$tie getInst]
-    odb::dbNet_destroy $old
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] ${name}_buffer]
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_port]
+  $term disconnect
+  # The net that stays with the logic may bear the port's name, which in the
+  # written netlist would join it to the port again.
+  if {$port_net ne "NULL" && [$port_net getName] eq $port} {
+    $port_net rename ${name}_logic
   }
+  $term connect $buffered
+  [$buffer findITerm Y] connect $buffered
+  [$buffer findITerm A] connect $net
+  puts "scan: $port left a net that feeds logic, and has a buffer of its own"
 }
 
 # Orders cells along vertical stripes, up the even ones and down the odd ones
