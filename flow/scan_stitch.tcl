@@ -51,6 +51,8 @@ proc scan_input_net {port} {
 # its own on the new net. Moving the shared buffer instead handed the old last
 # flop's loads to the new one when the chains were stitched again after the
 # tree (r17, r20: all eight chains; found by the sign-off equivalence check).
+# A port held low by a tie cell, as every scan output is at the first stitch,
+# also gets a buffer of its own, in place of the tie.
 proc scan_drive_output {port net} {
   set block [ord::get_db_block]
   set term [$block findBTerm $port]
@@ -75,6 +77,15 @@ proc scan_drive_output {port net} {
     }
     return
   }
+  # A port that a tie cell held low (synthesis ties the unused scan outputs,
+  # and buffer_ports leaves constant nets alone) drops the tie and its net.
+  if {$driver ne "NULL" && [llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 1 \
+        && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    $term disconnect
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $port_net
+    set port_net NULL
+  }
   set name [string map {[ _ ] {}} $port]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] ${name}_buffer]
   set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
@@ -84,7 +95,9 @@ proc scan_drive_output {port net} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set buffered [odb::dbNet_create $block ${name}_port]
-  $term disconnect
+  if {$port_net ne "NULL"} {
+    $term disconnect
+  }
   # The net that stays with the logic may bear the port's name, which in the
   # written netlist would join it to the port again.
   if {$port_net ne "NULL" && [$port_net getName] eq $port} {
@@ -93,7 +106,7 @@ proc scan_drive_output {port net} {
   $term connect $buffered
   [$buffer findITerm Y] connect $buffered
   [$buffer findITerm A] connect $net
-  puts "scan: $port left a net that feeds logic, and has a buffer of its own"
+  puts "scan: $port has a buffer of its own"
 }
 
 # Orders cells along vertical stripes, up the even ones and down the odd ones
