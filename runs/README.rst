@@ -8,38 +8,42 @@ views are typical only, so every figure on a path through a macro is an estimate
 standard-cell area in um2 (taps included after the power grid), macros excluded. Overflow is
 the global placer's final density overflow; DRC is counted only after routing.
 
-=====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
-Run    Change                          Stage reached    WNS ps    TNS ns      Hold ps  Overflow  DRC    Area
-=====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
-r01    first synthesis, full RTL       synthesis        --        --          --       --        --     18,920
-r03    first global placement          global place     -615      --          --       0.10      --     22,694
-r04    notch, scan_en and reset fixes  placement        -381      -884        0        0.10      --     22,745
-r05    CI from scratch, newer RTL      global place     -476      --          --       0.10      --     22,783
-r06    tie repair, scan_en buffering   placement        -187      -497        0        0.10      --     23,160
-r07    CI from scratch with r06 flow   global place     -526      --          --       0.10      --     22,848
-r08    first tree, SRAM taps           global route     -390 *    -956 *      +15      76 **     --     --
-r09    loop of 16 cycles               placement        -83       -72         0        0.10      --     23,504
-r10    scan swap fixed, chains, tree   clock tree       -140 *    -125 *      -164 *   0.10      --     --
-r11    folded inverters, early gates   clock tree       -111      -90         -119 *   0.10      --     24,282
-r12    CI from scratch of 7ccb919      global place     -627      --          --       0.10      --     24,071
-r13    tree repair, trial netlist      clock tree       -153 *    -104 *      -97 *    0.10      --     --
-r14a   outline W = 427.68 um           placement        -45       -5.9        +1       0.10      --     24,025
-r14pre RTL freeze, synthesis           floorplan        --        --          --       --        --     21,583
-r14    RTL freeze at W = 436.32 um     placement        -28       -1.9        +4       0.10      --     24,474
-r15    RTL freeze, full flow           global route     -68 ***   -84 ***     -72 *    0         --     --
-r16    CI from scratch of 113e39b      global place     -523      --          --       0.10      --     24,474
-r17    RTL freeze, to routing          detailed route   -90 ***   -79 ***     +13 ***  0         --     --
-r18    gates to the ungated mean       clock tree       -80 *     -68 *       -34 *    0.10      --     --
-r19    CI from scratch of 871176a      global place     --        --          --       0.10      --     24,474
-r20    gates to the register mean      global route     -55 ***   -34 ***     +14 ***  0         --     --
-r21    CI from scratch of 4f65739      global place     --        --          --       0.10      --     24,474
-=====  ==============================  ===============  ========  ==========  =======  ========  =====  ========
+======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
+Run     Change                          Stage reached    WNS ps    TNS ns      Hold ps  Overflow  DRC        Area
+======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
+r01     first synthesis, full RTL       synthesis        --        --          --       --        --         18,920
+r03     first global placement          global place     -615      --          --       0.10      --         22,694
+r04     notch, scan_en and reset fixes  placement        -381      -884        0        0.10      --         22,745
+r05     CI from scratch, newer RTL      global place     -476      --          --       0.10      --         22,783
+r06     tie repair, scan_en buffering   placement        -187      -497        0        0.10      --         23,160
+r07     CI from scratch with r06 flow   global place     -526      --          --       0.10      --         22,848
+r08     first tree, SRAM taps           global route     -390 *    -956 *      +15      76 **     --         --
+r09     loop of 16 cycles               placement        -83       -72         0        0.10      --         23,504
+r10     scan swap fixed, chains, tree   clock tree       -140 *    -125 *      -164 *   0.10      --         --
+r11     folded inverters, early gates   clock tree       -111      -90         -119 *   0.10      --         24,282
+r12     CI from scratch of 7ccb919      global place     -627      --          --       0.10      --         24,071
+r13     tree repair, trial netlist      clock tree       -153 *    -104 *      -97 *    0.10      --         --
+r14a    outline W = 427.68 um           placement        -45       -5.9        +1       0.10      --         24,025
+r14pre  RTL freeze, synthesis           floorplan        --        --          --       --        --         21,583
+r14     RTL freeze at W = 436.32 um     placement        -28       -1.9        +4       0.10      --         24,474
+r15     RTL freeze, full flow           global route     -68 ***   -84 ***     -72 *    0         --         --
+r16     CI from scratch of 113e39b      global place     -523      --          --       0.10      --         24,474
+r17     RTL freeze, to routing          detailed route   -90 ***   -79 ***     +13 ***  0         --         --
+r18     gates to the ungated mean       clock tree       -80 *     -68 *       -34 *    0.10      --         --
+r19     CI from scratch of 871176a      global place     --        --          --       0.10      --         24,474
+r20     gates to the register mean      global route     -55 ***   -34 ***     +14 ***  0         --         --
+r21     CI from scratch of 4f65739      global place     --        --          --       0.10      --         24,474
+r22     r20 routed, chain ends mended   detailed route   -55 ***   -34 ***     +14 ***  0         96,394 †   --
+r23     M2/M3 room in global routing    detailed route   --        --          --       0         ‡          --
+r24     CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
+======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
 r10's hold before its repair, which did not finish; r18's setup and hold after the cts stage's repair; r11's setup and TNS are from placement, its hold
 from after the tree, before repair; r13's setup after its repair on the tree, and its hold where the
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
-adjustment of 0.25 after five extra passes; none at 0.10.
+adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
+which was as far as r22 went. ‡ See r23 in the r22 record.
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
@@ -77,3 +81,15 @@ to leave r17's routing the memory. r19 is a clean clone of
 r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops. r20 is the cts and global-route stages of 3f36181 on r17's tree, in a folder of
 its own. r21 is a clean clone of 4f65739 run as CI runs it: all four steps passed in
 3,333 s with r20 and r17's last routing attempt running beside it for part of the time.
+r22    r20 routed, chain ends mended   detailed route   -55 ***   -34 ***     +14 ***  0         96,394 †   --
+one-off repair of its scan chain ends (``flow/patch_scan_ends.tcl`` of 453000a); its slack and
+hold figures are r20's, since it changed only seven connections. Its first detailed-routing pass
+ended with 96,394 violations and it was stopped in its second (its record, "Detailed routing").
+r23    M2/M3 room in global routing    detailed route   --        --          --       0         ‡          --
+detailed-routing pass only (the r22 record, "r23: more room on M2 and M3 in global routing").
+r24    CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
+r22, r23 and r25 running beside it (mutants 2 of 2 items, coverage 3 of 3), eight chains of
+2,779 flops and 52.6% over the L. Its first stitch gave every scan
+output a buffer but left the eight tie cells that had held the outputs low driving nothing
+(24,475 um2 against 24,474), which 426fbef corrects.
+
