@@ -34,7 +34,7 @@ r19     CI from scratch of 871176a      global place     --        --          -
 r20     gates to the register mean      global route     -55 ***   -34 ***     +14 ***  0         --         --
 r21     CI from scratch of 4f65739      global place     --        --          --       0.10      --         24,474
 r22     r20 routed, chain ends mended   detailed route   -55 ***   -34 ***     +14 ***  0         96,394 †   --
-r23     M2/M3 room in global routing    detailed route   --        --          --       0         ‡          --
+r23     M2/M3 room in global routing    detailed route   --        --          --       0         67,422 †   --
 r24     CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
@@ -43,7 +43,7 @@ r10's hold before its repair, which did not finish; r18's setup and hold after t
 from after the tree, before repair; r13's setup after its repair on the tree, and its hold where the
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
 adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
-which was as far as r22 went. ‡ See r23 in the r22 record.
+which was as far as r22 and r23 went.
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
@@ -81,13 +81,13 @@ to leave r17's routing the memory. r19 is a clean clone of
 r18 running beside it, at 52.6% over the L with eight chains of 2,779 flops. r20 is the cts and global-route stages of 3f36181 on r17's tree, in a folder of
 its own. r21 is a clean clone of 4f65739 run as CI runs it: all four steps passed in
 3,333 s with r20 and r17's last routing attempt running beside it for part of the time.
-r22    r20 routed, chain ends mended   detailed route   -55 ***   -34 ***     +14 ***  0         96,394 †   --
+r22 routed r20's global-route database in a folder of its own, a copy of e96f9b0, after the
 one-off repair of its scan chain ends (``flow/patch_scan_ends.tcl`` of 453000a); its slack and
 hold figures are r20's, since it changed only seven connections. Its first detailed-routing pass
 ended with 96,394 violations and it was stopped in its second (its record, "Detailed routing").
-r23    M2/M3 room in global routing    detailed route   --        --          --       0         ‡          --
-detailed-routing pass only (the r22 record, "r23: more room on M2 and M3 in global routing").
-r24    CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
+r23 routed the same database globally again with more room on M2 and M3 and was stopped after the
+first detailed-routing pass (the r22 record, "r23: more room on M2 and M3 in global routing").
+r24 is a clean clone of 453000a run as CI runs it: all four steps passed in 4,345 s, niced, with
 r22, r23 and r25 running beside it (mutants 2 of 2 items, coverage 3 of 3), eight chains of
 2,779 flops and 52.6% over the L. Its first stitch gave every scan
 output a buffer but left the eight tie cells that had held the outputs low driving nothing

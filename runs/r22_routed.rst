@@ -109,7 +109,7 @@ iterations, twelve threads) started at 02:17 on the repaired database. Pin acces
 
 The peak of 47.3 GB is the machine's memory; the swap file took the excess (1 GB was in use).
 With jemalloc the memory rose and fell between the tenths, where with glibc's allocator r17's
-first pass only rose (24.5, 35.7, 35.8, 37.4, 39.0, 41.0 and 47.0 GB at its first seven tenths),
+first pass, on its own database, only rose (24.5, 35.7, 35.8, 37.4, 39.0, 41.0 and 47.0 GB at its first seven tenths),
 so the allocator held what the routing workers had freed; the peak itself is the router's.
 
 The second pass reached its first tenth after 16 min 30 s, which puts the pass at about two
@@ -126,8 +126,9 @@ r23: more room on M2 and M3 in global routing
 
 r23 read r22's repaired database and routed it globally again, with 45% of M2's tracks, 35% of
 M3's, 20% of M4's and 10% of M5 to M7's held back (in place of a tenth everywhere), then ran the
-detailed router's first pass only (``-droute_end_iter 1``), on the same twelve threads, to set its
-violations beside r22's. The script is an experiment outside the flow, kept with the run. Global
+detailed router (``-droute_end_iter 1``, meant to stop after the first pass) on the same twelve
+threads, to set its first pass's violations beside r22's. The script is an experiment outside
+the flow, kept with the run's folder and not in the repository. Global
 routing needed 19 of its 50 extra passes and ended with no overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
@@ -143,3 +144,33 @@ routing needed 19 of its 50 extra passes and ended with no overflow::
 Against r22's global routing, the demand on M2 fell by 26% (648,789 to 481,591) and on M3 by 15%
 (839,718 to 715,703), and moved to M4 to M7; the wire length grew by 3% (1,844,073 um to
 1,903,127 um).
+
+Its first detailed pass, on the same twelve threads with r25's placement and a CI dry run beside
+it, ended with 30% fewer violations than r22's, in less time::
+
+    Completing 20% with 13287 violations.   (r22: 20310)
+    Completing 30% with 14946 violations.   (r22: 23029)
+    Completing 50% with 27551 violations.   (r22: 43196)
+    Completing 70% with 37709 violations.   (r22: 60289)
+    Completing 80% with 39153 violations.   (r22: 62229)
+    [INFO DRT-0199]   Number of violations = 67422.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    760      0    750      0    170      0     13      0
+    EOL                  0      0   3724      0    554      0    475      0     79      0     18      0      1
+    Metal Spacing      353      0   1390      0   3116      0   1172      0    274      0     72      0      1
+    Recheck             29      0   9632      0   6404      0   2050      0    639      0    124      0     16
+    Short                0      3   3863     99    946     41   1334     68    649     25    319      5      5
+    eolKeepOut           0      0  23382      0   1895      0   2116      0    714      0    138      0      3
+    [INFO DRT-0267] cpu time = 13:37:42, elapsed time = 01:15:41, memory = 3603.55 (MB), peak = 43495.28 (MB)
+    Total wire length = 1538959 um.
+
+M2 still holds 41,991 of the 67,422 (against 60,257), most of them end-of-line keep-outs (23,382
+against 31,767), while its shorts fell from 9,848 to 3,863 and M3's from 2,840 to 946. So the
+room in global routing helps, but most of what remains on M2 did not follow the global router's
+packing. The reading taken from that, not yet checked against the violations' places, is that
+they are local, at the cells' pins, which the router reaches on M1 through V1 and leaves on M2
+between the rails and the neighbours' pins, so that the next step is room there (spacing between
+cells in placement) rather than more held back in global routing. ``-droute_end_iter 1`` ran
+the second pass as well, and the run was stopped as it began, before the router wrote its
+violation report, so where the violations lie was not read.

@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count. r22 routed r20's database with a swap file and jemalloc: its first pass ended after 1 h 28 min with 96,394 violations, two thirds of them on M2, and at the pace of its second pass (a tenth in 16 min) it was stopped; global routing had kept only a tenth of each layer free, and r23 routes the same database with more room on M2 and M3 (run record r22). Before routing, the sign-off logic checks found a functional error that the flow had made: the second scan stitch, after the tree, handed each chain's old last flop's logic to the new last flop (563 registers on eight chains). It is fixed in the flow (453000a), and r22's database was mended and then proved equal to the synthesized netlist. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (run record r17, "Why setup is lost after the tree"). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
+The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count. r22 routed r20's database with a swap file and jemalloc: its first pass ended after 1 h 28 min with 96,394 violations, two thirds of them on M2, and at the pace of its second pass (a tenth in 16 min) it was stopped; global routing had kept only a tenth of each layer free, and r23, the same database routed globally with 45% of M2's and 35% of M3's tracks held back, ended the first pass with 67,422 (run record r22). Before routing, the sign-off logic checks found a functional error that the flow had made: the second scan stitch, after the tree, handed each chain's old last flop's logic to the new last flop (563 registers on eight chains). It is fixed in the flow (453000a), and r22's database was mended and then proved equal to the synthesized netlist. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (run record r17, "Why setup is lost after the tree"). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
 
 ## Targets and results
 
@@ -29,11 +29,11 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree; the shift simulation passed on all eight chains of the netlist that the final stage wrote from r17's global-route database (a trial of that stage, not a routed netlist). Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22); the fixed stitch passed `equiv` on r20's tree database | r17, r22 | met; not yet run on a routed netlist |
 | Logic and gate simulation at sign-off | clean | on r22's repaired global-route database, whose netlist detailed routing keeps: `equiv` passed (every register equal to the synthesized netlist), `gatesim` passed (24 of 24: the bench on both netlists from three random starts and all ones, 1,994 s), `structure` passed, `crossings` passed once the configuration named the netlist's registers (7fc18b6); `size` open (170,710 logic cells against 150,000); `rtl` failed: 21,689 of 22,256 registers and 239 of 245 outputs differ from the RTL in the check's proof and random runs, cause not found (run record r22) | r22 | open: `rtl` listed in `signoff/pending` |
-| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | not run: no routed database. r22's detailed routing ended its first pass with 96,394 violations (60,257 of them on M2) in 1 h 28 min at a peak of 47.3 GB, and was stopped in its second pass; r17's ran out of memory without swap | r22, r17 | open |
+| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | not run: no routed database. r22's detailed routing ended its first pass with 96,394 violations (60,257 of them on M2) in 1 h 28 min at a peak of 47.3 GB, and was stopped in its second pass; with 45% of M2 and 35% of M3 held back in global routing, 67,422 (41,991 on M2) in 1 h 16 min (r23); r17's ran out of memory without swap | r22, r23, r17 | open |
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a); CI with coverage; global routing with no overflow and hold met before detailed routing, with the hold repair in rounds (r17); the sign-off checks equiv, gatesim, structure and crossings on the netlist that detailed routing keeps (r22). The final stage and the GDS streaming ran as a trial on r17's global-route database; detailed routing has not yet run to its end.
 
-What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9), which took setup after global routing from -90.0 to -54.8 ps (r20); a tree whose upper levels serve gates and registers alike, with less insertion delay, is the larger step. Also open: setup after global routing (-54.8 ps, r20); the SRAM tap choice; detailed routing, whose first pass left 96,394 violations, two thirds of them on M2, with a tenth of each layer kept free in global routing (r22), and which needs the swap file; the `rtl` check (21,689 registers differ, cause not found); GDS and the full sign-off run in both modes; a full run from global placement with the scan-stitch fixes (453000a, 426fbef), since r20's databases were stitched before them; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
+What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9), which took setup after global routing from -90.0 to -54.8 ps (r20); a tree whose upper levels serve gates and registers alike, with less insertion delay, is the larger step. Also open: setup after global routing (-54.8 ps, r20); the SRAM tap choice; detailed routing, whose first pass left 96,394 violations, two thirds of them on M2, with a tenth of each layer kept free in global routing (r22), and 67,422 with more room on M2 and M3 (r23), and which needs the swap file; the `rtl` check (21,689 registers differ, cause not found); GDS and the full sign-off run in both modes; a full run from global placement with the scan-stitch fixes (453000a, 426fbef), since r20's databases were stitched before them; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
 
 ## Layout of the repository
 
