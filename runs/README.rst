@@ -36,6 +36,7 @@ r21     CI from scratch of 4f65739      global place     --        --          -
 r22     r20 routed, chain ends mended   detailed route   -55 ***   -34 ***     +14 ***  0         96,394 †   --
 r23     M2/M3 room in global routing    detailed route   --        --          --       0         67,422 †   --
 r24     CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
+r25     scan stitch fixes, rerun        placement        -33       -4.8        --       --        --         --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -92,4 +93,7 @@ r22, r23 and r25 running beside it (mutants 2 of 2 items, coverage 3 of 3), eigh
 2,779 flops and 52.6% over the L. Its first stitch gave every scan
 output a buffer but left the eight tie cells that had held the outputs low driving nothing
 (24,475 um2 against 24,474), which 426fbef corrects.
-
+r25 is 426fbef from global placement on, with r22's synthesis, floorplan and power grid, in a
+folder of its own: the stages that the scan-stitch fixes change. Placement ended at -32.6 ps of
+setup (TNS -4.8 ns, against -29.1 ps for the placement that r17 to r22 used), its tree took 267 s, and
+its cts stage was still running when this table was written.
