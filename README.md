@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count. r22 routed r20's database with a swap file and jemalloc: its first pass ended after 1 h 28 min with 96,394 violations, two thirds of them on M2, and at the pace of its second pass (a tenth in 16 min) it was stopped; global routing had kept only a tenth of each layer free, and r23, the same database routed globally with 45% of M2's and 35% of M3's tracks held back, ended the first pass with 67,422 (run record r22). Before routing, the sign-off logic checks found a functional error that the flow had made: the second scan stitch, after the tree, handed each chain's old last flop's logic to the new last flop (563 registers on eight chains). It is fixed in the flow (453000a), and r22's database was mended and then proved equal to the synthesized netlist. Its read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (run record r17, "Why setup is lost after the tree"). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
+The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count. r22 routed r20's database with a swap file and jemalloc: its first pass ended after 1 h 28 min with 96,394 violations, two thirds of them on M2, and at the pace of its second pass (a tenth in 16 min) it was stopped; global routing had kept only a tenth of each layer free, and r23, the same database routed globally with 45% of M2's and 35% of M3's tracks held back, ended the first pass with 67,422 (run record r22). Before routing, the sign-off logic checks found a functional error that the flow had made: the second scan stitch, after the tree, handed each chain's old last flop's logic to the new last flop (563 registers on eight chains). It is fixed in the flow (453000a, 426fbef), and r22's database was mended and then proved equal to the synthesized netlist. r17's read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (run record r17, "Why setup is lost after the tree"). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
 
 ## Targets and results
 
