@@ -36,7 +36,8 @@ r21     CI from scratch of 4f65739      global place     --        --          -
 r22     r20 routed, chain ends mended   detailed route   -55 ***   -34 ***     +14 ***  0         96,394 †   --
 r23     M2/M3 room in global routing    detailed route   --        --          --       0         67,422 †   --
 r24     CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
-r25     scan stitch fixes, rerun        placement        -33       -4.8        --       --        --         --
+r25     scan stitch fixes, rerun        clock tree       -107 *    -111 *      -24 *    --        --         --
+r26     CI from scratch of 426fbef      global place     --        --          --       0.10      --         24,475
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -95,5 +96,10 @@ output a buffer but left the eight tie cells that had held the outputs low drivi
 (24,475 um2 against 24,474), which 426fbef corrects.
 r25 is 426fbef from global placement on, with r22's synthesis, floorplan and power grid, in a
 folder of its own: the stages that the scan-stitch fixes change. Placement ended at -32.6 ps of
-setup (TNS -4.8 ns, against -29.1 ps for the placement that r17 to r22 used), its tree took 267 s, and
-its cts stage was still running when this table was written.
+setup (TNS -4.8 ns, against -29.1 ps for the placement that r17 to r22 used), its tree took 267 s,
+and its cts stage (1,901 s) left -106.5 ps of setup (TNS -111.0 ns) and, after ten rounds and
+10,463 hold buffers, -23.8 ps of hold (8.7 ns of hold TNS), against r20's -73.5 ps and -23.3 ps
+on r17's tree; the difference was not read. Its global routing was running when this table was
+written. r26 is a clean clone of 426fbef run as CI runs it: all four steps passed in 4,514 s,
+niced, with r23 and r25 running beside it, eight chains of 2,779 flops and 52.6% over the L; each
+scan output now has a buffer of its own and no tie is left without a load (24,475 um2).
