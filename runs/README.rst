@@ -92,8 +92,8 @@ first detailed-routing pass (the r22 record, "r23: more room on M2 and M3 in glo
 r24 is a clean clone of 453000a run as CI runs it: all four steps passed in 4,345 s, niced, with
 r22, r23 and r25 running beside it (mutants 2 of 2 items, coverage 3 of 3), eight chains of
 2,779 flops and 52.6% over the L. Its first stitch gave every scan
-output a buffer but left the eight tie cells that had held the outputs low driving nothing
-(24,475 um2 against 24,474), which 426fbef corrects.
+output a buffer of its own (24,475 um2 against 24,474) but left the eight tie cells that had held
+the outputs low driving nothing, which 426fbef corrects.
 r25 is 426fbef from global placement on, with r22's synthesis, floorplan and power grid, in a
 folder of its own: the stages that the scan-stitch fixes change. Placement ended at -32.6 ps of
 setup (TNS -4.8 ns, against -29.1 ps for the placement that r17 to r22 used), its tree took 267 s,
@@ -102,4 +102,4 @@ and its cts stage (1,901 s) left -106.5 ps of setup (TNS -111.0 ns) and, after t
 on r17's tree; the difference was not read. Its global routing was running when this table was
 written. r26 is a clean clone of 426fbef run as CI runs it: all four steps passed in 4,514 s,
 niced, with r23 and r25 running beside it, eight chains of 2,779 flops and 52.6% over the L; each
-scan output now has a buffer of its own and no tie is left without a load (24,475 um2).
+scan output has a buffer of its own and no tie is left without a load (24,475 um2).
