@@ -6,7 +6,7 @@ global-route stages of 3f36181) through detailed routing, the final stage, the G
 ``make signoff RECORD=1``. Its folder is a copy of e96f9b0 (the route stage with jemalloc
 preloaded) with r20's build copied beside it; the stage hashes of the tree, cts and
 global-route stages were renewed, since between 3f36181 and e96f9b0 those scripts changed only
-in ways that leave their result alone (an optional rehang, off, and a shared helper). Before the
+in ways that leave their result alone (an optional rehang, off, and a shared procedure). Before the
 route stage ran, two things were added from later commits: the sign-off configuration's crossing
 names (7fc18b6) and the one-off repair of the scan chain ends, ``flow/patch_scan_ends.tcl``
 (453000a), applied to the global-route database. ``make signoff-run`` passes ``-j`` with the
@@ -113,7 +113,7 @@ first pass, on its own database, only rose (24.5, 35.7, 35.8, 37.4, 39.0, 41.0 a
 so the allocator held what the routing workers had freed; the peak itself is the router's.
 
 The second pass reached its first tenth after 16 min 30 s, which puts the pass at about two
-and a half hours, and the run would not have ended before this session's close; it was stopped
+and a half hours, and the run could not have ended in the machine time left to it; it was stopped
 there. Two thirds of the violations are on M2 (31,767 end-of-line keep-outs, 9,848 shorts, 9,866
 rechecks), and most of the rest on M3, while global routing had left M2 at 37.1% and M3 at 35.8%
 of the tracks that it was given: with a tenth of every layer held back (the setting chosen in r08
