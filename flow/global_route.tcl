@@ -7,7 +7,9 @@ load_stage cts
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_macro_extension 2
 
 global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 50 -verbose

@@ -13,7 +13,9 @@ set ::clock_tree_built 1
 constrain
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_macro_extension 2
 set block [ord::get_db_block]
 set pairs {

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc route_all {} {
   detailed_route \
     -output_drc $::out/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::route_end_iter \
     -save_guide_updates \
     -verbose 1
 }

@@ -58,16 +58,20 @@ set route_repair_iterations 300
 # Scan chains, restitched by clock leaf after the tree
 set scan_chains 8
 
-# Global routing keeps a tenth of every layer's tracks free for the detailed
-# router. With the platform's quarter, r08 overflowed only at the mouths of the
-# macro pin edges (ray store and cache read buses, 76 overflows in all) at an
-# average use of 30%, and the router spent two minutes an iteration on them;
-# with a tenth it had no overflow at 24% average use.
-set routing_adjustment 0.10
+# Tracks that global routing keeps free for the detailed router, by layer.
+# With a tenth on every layer, r22's first detailed pass ended with 96,394
+# violations, 60,257 of them on M2. r23 kept 45% of M2, 35% of M3 and 20% of
+# M4 free: global routing still ended without overflow, M2's demand fell by a
+# quarter for 3% more wire, and the first pass ended with 67,422.
+set routing_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 
 # Detailed routing's first pass needs more than the machine's 47 GB whatever
 # the thread count (r17: 35.0 GB at 20% of it on twelve threads, 34.2 GB on
 # six, and 46.7 GB at 70% on twelve when it was killed), so it runs with a
 # swap file (make swap) on twelve of the fifteen cores.
 set route_threads 12
+
+# The first three passes rip up every net, and each took over an hour on r22
+# and r23; the later ones reroute only around violations.
+set route_end_iter 64
 
