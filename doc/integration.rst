@@ -127,28 +127,62 @@ gate. In functional operation both scan_en and test_mode must be tied low.
 Hand-off views
 ==============
 
+``make views`` writes the views into build/flow/views from the final database,
+so that every file comes from the same routed layout. The Vt and leakage report
+comes from ``make vt-mix``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 28 56
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Final layout
+     - paju_rtu.gds
+     - Final layout, streamed from the DEF with the kit's cell layouts
    * - LEF
-     - Abstract with the L-shaped outline, pins and obstructions
+     - paju_rtu.lef
+     - Abstract with pins on M4 and M5 and supply pins on M9
    * - Liberty
-     - Timing models at SS (0.63 V, 100 C) and FF
+     - paju_rtu_ss.lib, paju_rtu_ff.lib
+     - Timing models of the func mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - Netlist
-     - Final routed netlist, with scan
+     - paju_rtu.v, paju_rtu_pg.v
+     - Final netlist with scan, without and with supply connections
    * - SPEF
-     - Extracted parasitics of the final layout
+     - paju_rtu.spef
+     - Parasitics extracted with the kit's rules
    * - SDC
-     - Constraints of the func and shift modes
+     - paju_rtu.sdc
+     - Constraints of the func mode as the final stage applied them, each port
+       budget referred to its register's clock pin
    * - Vt and leakage report
+     - vt_mix.rpt
      - Cell counts by Vt flavour and TT leakage before and after the leakage
        recovery
 
-The Makefile builds every view from a clean checkout. The SRAM views of the kit
-are typical only, so timing through the macros at SS and FF is an estimate, and
-the block's own analysis adds 10% OCV on them.
+The abstract obstructs every layer that the block uses, over the L only. Its
+SIZE is the bounding rectangle (436.32 um by 218.16 um), because the kit's
+technology LEF has no overlap layer to mark the notch. The notch itself carries
+no obstruction and no pin, so the shader core can route through it, but a placer
+that reads only the abstract treats the whole rectangle as taken.
+
+Each timing model is written by write_timing_model in an OpenROAD session of its
+own, with only that corner's libraries loaded, because with both corners in one
+session the FF model takes the SS clock-to-output. The models read the SPEF and
+the func-mode constraints without set_driving_cell, since write_timing_model
+would count the port driver into every arc. On a trial database that driver
+added 17 to 29 ps to every clock-to-output and 16 to 27 ps to the clock
+insertion at SS. The arcs carry neither the block's derates nor its clock
+uncertainty (a trial model written without them came out identical), so the
+shader core must apply its own to them.
+
+The kit's extraction rules hold a single process corner, so both models use the
+same parasitics and differ only in their cell libraries. scan_en and test_mode
+have no arcs, because the func mode holds both low. apb_paddr[1:0] and
+hit_out_status[7:2] have none either, as the logic never reads the first and
+ties the second low.
+
+The SRAM views of the kit are typical only, so timing through the macros at SS
+and FF is an estimate, and the block's own analysis adds 10% OCV on them.
