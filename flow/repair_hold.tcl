@@ -13,6 +13,15 @@ proc hold_tns {} {
 }
 
 proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
+  try {
+    repair_hold_rounds $margin
+  } finally {
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+}
+
+proc repair_hold_rounds {margin} {
   set previous [hold_tns]
   for {set round 1} {$round <= $::hold_rounds} {incr round} {
     set bounded [catch {repair_timing -hold -hold_margin $margin \

@@ -40,6 +40,12 @@ set sram_tap_delay_ps 20.0
 set sram_tap_reach_um 120.0
 set sram_tap_buffer BUFx4_ASAP7_75t_L
 set hold_margin_ps 15.0
+# The kit's delay cells are barred with the other sub-unit drives, and let in
+# for hold repair alone. With buffers only, r25's cts stage left -23.8 ps after
+# 10,463 hold buffers, the worst misses on the ray and fetch-return input
+# registers, whose -min input delay is zero from the mean clock arrival; with
+# the delay cells, r28 met the 15 ps margin with 6,064.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold repair in rounds of half a percent of the cells in buffers (about
 # 1,000), at most ten, until a round takes less than 5% off the hold TNS. r15
 # needed 7,825 buffers after the tree, and its -max_passes bound never held.
