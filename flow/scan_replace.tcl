@@ -2,7 +2,7 @@
 #
 # Every DFFHQNx<n> becomes the SDFHx<n> of its threshold flavour, on the same
 # nets. Both give QN = !D in function (SDFH with SE low), so the inverter that
-# synthesis put ahead of each flop stays. Synchronizer first stages (names
+# synthesis put after each flop stays. Synchronizer first stages (names
 # containing "meta") stay plain flops. SI is left open for chain stitching.
 
 proc scan_enable_net {port} {
