@@ -33,7 +33,7 @@ SETUP = flow/settings.tcl flow/setup.tcl scripts/vt_count.tcl $(SDC)
 BACKEND = $(SETUP) flow/settings_backend.tcl
 NETLIST = $(BUILD)/synth/paju_rtu.v
 
-.PHONY: synth floorplan macros pins pdn global_place place timing tree cts global_route route final gds flow clean-flow
+.PHONY: synth floorplan macros pins pdn global_place place timing tree cts global_route route final gds gds-image flow clean-flow
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -120,6 +120,11 @@ $(BUILD)/final/paju_rtu.gds: $(BUILD)/final/final.odb
 	$(call stage,gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=paju_rtu -rd in_def=$(@D)/paju_rtu.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+# Picture of the streamed layout, for the run records and the README
+gds-image: $(BUILD)/final/paju_rtu.png
+$(BUILD)/final/paju_rtu.png: $(BUILD)/final/paju_rtu.gds
+	$(PYTHON_EXE) scripts/gds_image.py $< $(KIT)/KLayout/asap7.lyp $@
 
 clean-flow:
 	rm -rf $(foreach dir,synth floorplan macros pins pdn global_place place timing tree cts global_route route final,$(BUILD)/$(dir))
