@@ -78,6 +78,10 @@ set routing_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 set route_threads 12
 
 # The first three passes rip up every net, and each took over an hour on r22
-# and r23; the later ones reroute only around violations.
+# and r23; the later ones reroute only around violations. ROUTE_END_ITER in
+# the environment sets a trial run's last pass (0: the first pass alone).
 set route_end_iter 64
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set route_end_iter $::env(ROUTE_END_ITER)
+}
 
