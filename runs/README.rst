@@ -38,6 +38,9 @@ r23     M2/M3 room in global routing    detailed route   --        --          -
 r24     CI from scratch of 453000a      global place     --        --          --       0.10      --         24,475
 r25     scan stitch fixes, rerun        clock tree       -107 *    -111 *      -24 *    --        --         --
 r26     CI from scratch of 426fbef      global place     --        --          --       0.10      --         24,475
+r27     r23 routed to GDS, sign-off     GDS              --        --          --       0         67,422 †   --
+r28     delay cells for hold repair     global route     -114 ***  -72 ***     -31 ***  0         --         --
+r31     CI from scratch of 4565cdc      global place     --        --          --       0.10      --         24,649
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -103,3 +106,32 @@ on r17's tree; the difference was not read. Its global routing was running when 
 written. r26 is a clean clone of 426fbef run as CI runs it: all four steps passed in 4,514 s,
 niced, with r23 and r25 running beside it, eight chains of 2,779 flops and 52.6% over the L; each
 scan output has a buffer of its own and no tie is left without a load (24,475 um2).
+
+r27 is the flow of 16e11ba on r23's global-route database (r20's tree, mended chain ends), in a
+folder of its own, with detailed routing stopped after its first pass (``-droute_end_iter 0``):
+67,422 violations as in r23, 1,538,959 um of wire and no antenna violation, in 5,384 s at a
+peak of 41.5 GB; M2 held most of them (end-of-line keep-out 23,382, recheck 9,632, shorts 3,863,
+end-of-line 3,724), spread evenly over the logic and none under the macros. The final stage
+(156 s; design area 38,783 um2, 41% utilization) and the GDS (71 s) followed, and then
+``make signoff``. Before the machine that ran it was replaced, with its build folder, the command
+had printed: design 14 of 14, bench 16 of 16, structure 7 of 7, coverage 3 of 3, equiv 6 of 6
+(647 s), gatesim 24 of 24 (1,038 s), size open (170,710 logic cells against 150,000), drc failed
+(3 of 21 items; M4.AUX.3 680, M4.S.1 508, M4.S.2 412 and the corner-to-corner spacing S.6 on M2
+and M3), lock and antenna N/A (no lock beside its folder; the kit has no antenna rules), and
+mutants stopped with "Text file busy" from prlimit on a test script while fifteen jobs ran; the
+other checks had not ended. These figures were copied from its output at the time.
+r28 is r25's tree with the cts and global-route stages of 54a2906 (the kit's HB delay cells
+allowed in hold repair), in a folder of its own, with other runs beside it. Its cts stage (3,162 s)
+met the 15 ps hold margin at +15.0 ps with 6,064 hold buffers, +15.1 ps at the macro inputs,
+against r25's -23.8 ps after 10,463, at -106.5 ps of setup. Global routing (3,119 s) ended with
+no overflow at 28.5% of resources and 1,876,403 um of wire; after its repair setup stood at
+-113.8 ps (TNS -72.2 ns) and hold at -31.2 ps. The worst setup endpoints were the box testers'
+product and leading-bit registers (-114 ps, then a group near -75 to -80 ps), the stack SRAM's
+address (-79 ps), the transform's alignment sum and the intersector's adder shift. Setup repair
+works on the worst endpoint only (``-repair_tns 0``), and SLVT cells were 5.2% of the logic
+against the 28% allowed. r29, a full run of 2e221d9 (the flop map with the inverter on QN), was
+lost with the machine in its placement stage.
+r31 is a clean clone of 4565cdc run as CI runs it (empty HOME, CI=true), with r30 running beside
+it: all four steps passed in 2,644 s (bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items),
+with eight chains of 2,779 flops and 52.8% over the L (24,649 um2 of cells: the flop map of
+2e221d9 adds an inverter on each register's QN).
