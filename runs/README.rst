@@ -134,4 +134,4 @@ lost with the machine in its placement stage.
 r31 is a clean clone of 4565cdc run as CI runs it (empty HOME, CI=true), with r30 running beside
 it: all four steps passed in 2,644 s (bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items),
 with eight chains of 2,779 flops and 52.8% over the L (24,649 um2 of cells: the flop map of
-2e221d9 adds an inverter on each register's QN).
+2e221d9 puts the inverter on QN, for 4,090 more cells at synthesis).
