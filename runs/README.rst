@@ -40,11 +40,12 @@ r25     scan stitch fixes, rerun        clock tree       -107 *    -111 *      -
 r26     CI from scratch of 426fbef      global place     --        --          --       0.10      --         24,475
 r27     r23 routed to GDS, sign-off     GDS              --        --          --       0         67,422 †   --
 r28     delay cells for hold repair     global route     -114 ***  -72 ***     -31 ***  0         --         --
+r30     flop map on QN, full flow       clock tree       -153 *    -105 *      -136 *   0.10      --         --
 r31     CI from scratch of 4565cdc      global place     --        --          --       0.10      --         24,649
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
-r10's hold before its repair, which did not finish; r18's setup and hold after the cts stage's repair; r11's setup and TNS are from placement, its hold
+r10's hold before its repair, which did not finish; r18's setup and hold after the cts stage's repair; r30's setup after the cts stage's setup repair and its hold before its hold repair; r11's setup and TNS are from placement, its hold
 from after the tree, before repair; r13's setup after its repair on the tree, and its hold where the
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
 adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
@@ -135,3 +136,7 @@ r31 is a clean clone of 4565cdc run as CI runs it (empty HOME, CI=true), with r3
 it: all four steps passed in 2,644 s (bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items),
 with eight chains of 2,779 flops and 52.8% over the L (24,649 um2 of cells: the flop map of
 2e221d9 puts the inverter on QN, for 4,090 more cells at synthesis).
+r30 is a copy of 4565cdc, the full flow from synthesis on eight threads (``ROUTE_END_ITER=0 make
+gds``); its placement ended at -47.2 ps (TNS -17.6 ns), its cts stage was still in its first
+round of hold repair after two hours when this table was written, and its record,
+``r30_flop_map.rst``, has the ``rtl`` check on its placed netlist and four trial trees.

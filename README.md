@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, and its mutants meet the bar. The RTL is frozen, and at the outline derived from its synthesis placement misses setup by 28 ps at SS (r14), within the interim target of about 5% of the period. No run has yet reached the end of detailed routing, GDS or the full sign-off. The frozen RTL's full run r17 passed the clock tree, its repair and global routing (no overflow, setup -90.0 ps, hold met with 10,769 hold buffers), and its detailed routing ran out of the machine's 47 GB in its first pass whatever the thread count. r22 routed r20's database with a swap file and jemalloc: its first pass ended after 1 h 28 min with 96,394 violations, two thirds of them on M2, and at the pace of its second pass (a tenth in 16 min) it was stopped; global routing had kept only a tenth of each layer free, and r23, the same database routed globally with 45% of M2's and 35% of M3's tracks held back, ended the first pass with 67,422 (run record r22). Before routing, the sign-off logic checks found a functional error that the flow had made: the second scan stitch, after the tree, handed each chain's old last flop's logic to the new last flop (563 registers on eight chains). It is fixed in the flow (453000a, 426fbef), and r22's database was mended and then proved equal to the synthesized netlist. r17's read of the tree found the cause of most of the setup loss after placement: every one of the 400 worst paths has its capture clock 41 to 178 ps earlier than its launch clock (run record r17, "Why setup is lost after the tree"). With the clock-gated branches and the ungated registers balanced to the register mean in the cts stage, r20 (3f36181, on r17's tree) reached global routing at -54.8 ps of setup (TNS -34.2 ns against r17's -79.2), hold met, and no overflow.
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants meet the bar and coverage meets its bar, and the RTL is frozen. The frozen RTL has been taken to GDS once, by r27 (r20's tree and r23's global routing, 16e11ba): detailed routing was stopped after its first pass with 67,422 violations, and the sign-off run that followed passed design, bench, structure, coverage, equiv and gatesim, failed drc (3 of 21 items) and left size open before that machine was replaced with its build folder, so its other checks have no figure (run table, r27). The `rtl` check, which had found 21,689 registers different from the RTL on every netlist since r17, passes on the placed netlist of r30 (4565cdc): the flop map now puts the inverter on the flop's QN output, so that each register holds its RTL value (2e221d9). Hold repair may use the kit's delay cells (54a2906): after the tree, r28 met the 15 ps margin with 6,064 hold buffers where r25 left -23.8 ps after 10,463. Setup is the larger miss: -113.8 ps after global routing's repair in r28, and -153.1 ps after the cts stage's repair in r30, whose placement ended at -47.2 ps. The clock tree is the main cause read so far: in r30's tree, before the cts stage balances it, a path between two registers of one box tester sees 130 ps of clock skew at the fast corner, and r17's 400 worst paths all had their capture clock earlier than their launch clock (run record r17, "Why setup is lost after the tree"). r30, the full flow of 4565cdc, was in its cts stage's hold repair when this was written.
 
 ## Targets and results
 
@@ -14,26 +14,26 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 |---|---|---|---|---|
 | Node visit, pop to the ray's next pop, cache hit | at most 16 cycles | 15.958 cycles | bench run `visit`, 9ed8f04 | met, with no cycle to spare (design review S10) |
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.003 cycles (2.001 on 7ebcdab) | bench run `workload`, 9ed8f04 | open, listed in `signoff/pending`: node grants come only in even cycles, so 2.0 is the ceiling; the stack's later push writes (a2eb1a3) moved which rays are resident (design review S11) |
-| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -54.8 ps (TNS -34.2 ns, 1,873 endpoints) after global routing's repair, at global-route parasitics, with the gated branches balanced (r20, 3f36181); -90.0 ps (TNS -79.2 ns) without (r17, 7c2ca03), where the 400 worst paths all have the capture clock earlier than the launch clock, by 91 ps on average | r20, r17 | open |
-| Setup, interim, after placement | within about 5% of the period (-55 ps) | -28.4 ps on the frozen RTL at its outline (r14, 9575572); -44.9 ps for the RTL of 7ebcdab (r14a); -111 ps at the first outline (r11) | r14, r14a | met |
-| Hold, FF, 8 ps uncertainty | no negative slack | +14.0 ps after global routing's repair with 12,223 hold buffers (r20; the tree's repair left -23.3 ps after its ten rounds); +13.2 ps with 10,769 (r17); the 15 ps margin held in repair, at global-route parasitics | r20, r17 | met before detailed routing; not yet judged at sign-off |
-| SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 33.7 to 80.8 ps for nine macros, 0.3 ps for ray A (no early tree buffer within 60 um); worst hold at the macro inputs +3.0 ps after repair (r17). With a reach of 120 um ray A came 49.9 ps ahead and the others 9.6 to 64.4 ps (r18, 871176a), and 25.6 and 7.3 to 108.8 ps with the balanced tree (r20, 3f36181, worst hold at the macro inputs -9.4 ps after the cts stage) | r17, r18, r20 | open: the tap choice misses by up to 50 ps |
+| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -153.1 ps (TNS -104.8 ns) after the cts stage's repair with the flop map of 2e221d9 (r30, 4565cdc); -113.8 ps (TNS -72.2 ns) after global routing's repair on r25's tree (r28, 54a2906); -54.8 ps (TNS -34.2 ns) after global routing with the gated branches balanced, on r17's tree and the old flop map (r20, 3f36181). In r30's tree 62 of 803 leaf buffers serve registers spread over more than 60 um, and one short path sees 130 ps of skew (run record r30) | r30, r28, r20 | open |
+| Setup, interim, after placement | within about 5% of the period (-55 ps) | -47.2 ps (TNS -17.6 ns) with the flop map of 2e221d9 (r30, 4565cdc); -28.4 ps on the frozen RTL at its outline with the old map (r14, 9575572) | r30, r14 | met |
+| Hold, FF, 8 ps uncertainty | no negative slack | +15.0 ps after the cts stage with 6,064 hold buffers, the kit's delay cells allowed (r28, 54a2906 on r25's tree), then -31.2 ps after global routing's repair; in r30 (4565cdc) -136.4 ps before the cts stage's repair and one endpoint at -114.2 ps through its first round; +14.0 ps after global routing with 12,223 buffers (r20). All at global-route or placement parasitics | r28, r30, r20 | open: not judged at sign-off |
+| SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 39.3 to 107.7 ps for the ten macros after the third pass (r30, 4565cdc); 25.6 and 7.3 to 108.8 ps (r20, 3f36181); worst hold at the macro inputs +15.1 ps after the cts stage (r28) | r30, r28, r20 | open: the tap choice misses by up to 48 ps |
 | SLVT share after leakage recovery | at most 28% of cells | 4.4% of 208,601 logic cells (before any recovery), `make vt-mix` on r17's global-route database with the final stage's filler | r17 | not judged yet (no closed design) |
 | RVT share after leakage recovery | at least 30% of cells | 82.6% | r17 | not judged yet |
 | TT leakage before and after recovery | reported on the same closed design | 1.442 mW on r17's global-route database, macros' views included (not a closed design) | r17, `make vt-mix` | open |
 | Static IR drop per rail | at most 3% | 4.01% (flow's own analysis after placement, 0.154 W at SS with default activity, fed over all top straps, the macros' power left out); the worst pins lie on single M1 rail segments in the box testers | r14 | open: estimate only; the sign-off figure will use the 61 feed points of `signoff/power_sources.toml` |
 | Global routing overflow | none | none, 24.1% of resources used (M2 37.1%, M3 35.8%), on the frozen RTL at its outline | r20 | met |
-| Cells | planned size | 180,973 at synthesis and 194,830 placed at RTL freeze | r14 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
+| Cells | planned size | 185,053 at synthesis and 199,627 logic cells placed with the flop map of 2e221d9 (r30); 180,973 and 194,830 at RTL freeze (r14) | r30, r14 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
-| Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree; the shift simulation passed on all eight chains of the netlist that the final stage wrote from r17's global-route database (a trial of that stage, not a routed netlist). Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22); the fixed stitch passed `equiv` on r20's tree database | r17, r22 | met; not yet run on a routed netlist |
-| Logic and gate simulation at sign-off | clean | on r22's repaired global-route database, whose netlist detailed routing keeps: `equiv` passed (every register equal to the synthesized netlist), `gatesim` passed (24 of 24: the bench on both netlists from three random starts and all ones, 1,994 s), `structure` passed, `crossings` passed once the configuration named the netlist's registers (7fc18b6); `size` open (170,710 logic cells against 150,000); `rtl` failed: 21,689 of 22,256 registers and 239 of 245 outputs differ from the RTL in the check's proof and random runs, cause not found (run record r22) | r22 | open: `rtl` listed in `signoff/pending` |
-| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | not run: no routed database. r22's detailed routing ended its first pass with 96,394 violations (60,257 of them on M2) in 1 h 28 min at a peak of 47.3 GB, and was stopped in its second pass; with 45% of M2 and 35% of M3 held back in global routing, 67,422 (41,991 on M2) in 1 h 16 min (r23); r17's ran out of memory without swap | r22, r23, r17 | open |
+| Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (r30 again: chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of the netlist that the final stage wrote from r17's global-route database (a trial of that stage, not a routed netlist). Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22); the fixed stitch passed `equiv` on r20's tree database | r17, r22, r30 | met; not yet run on a routed netlist |
+| Logic and gate simulation at sign-off | clean | `rtl` passed every item on r30's placed netlist with the flop map of 2e221d9 (245 of 245 outputs and 22,212 of 22,276 registers proved equal to the RTL, the other 64 equal in 64 random runs of 20,000 cycles; 1,417 s), where every netlist of the old map failed (21,689 registers different on r22's); on r27's routed netlist (old map) `equiv` passed 6 of 6, `gatesim` 24 of 24 and `structure` 7 of 7; `size` open (170,710 logic cells against 150,000); `crossings` passed on r22's | r30, r27, r22 | open: not yet run together on a routed netlist of the new map |
+| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | r27 (16e11ba, r23's global routing, old flop map) streamed the first GDS after the detailed router's first pass (67,422 violations, 1,538,959 um of wire, no antenna violation, 5,384 s at a peak of 41.5 GB): `drc` failed 3 of 21 items (M4.AUX.3 680, M4.S.1 508, M4.S.2 412 and the corner spacing S.6 on M2 and M3), `antenna` N/A (the kit has no rules); the other checks of that run had not ended when its machine was replaced with its build folder | r27 | open: no figure yet for lvs, routing, power, ir or timing at sign-off |
 
-What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a); CI with coverage; global routing with no overflow and hold met before detailed routing, with the hold repair in rounds (r17); the sign-off checks equiv, gatesim, structure and crossings on the netlist that detailed routing keeps (r22). The final stage and the GDS streaming ran as a trial on r17's global-route database; detailed routing has not yet run to its end.
+What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation; the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28); hold met after the tree with the kit's delay cells (r28); the `rtl` check's cause, the flop map's inverter side (2e221d9, passed on r30's placed netlist); the sign-off checks equiv, gatesim and structure on a routed netlist of the old map (r27); the final stage and the GDS stream on a routed database (r27).
 
-What is open: the clock tree's shape. The tree builder splits core_clk at its root into a tree for the 186 clock gates and one for the 1,348 registers behind no gate, padded with nine delay buffers; a path between the two shares only 92 ps of clock path, so the derates cost it about 45 ps less 11 ps of reconvergence credit, the ungated registers arrive 36 ps after the mean and the gated branches spread from -61 to +42 ps around it (r17). The cts stage now balances the branches and the ungated registers to the mean (6f352b9), which took setup after global routing from -90.0 to -54.8 ps (r20); a tree whose upper levels serve gates and registers alike, with less insertion delay, is the larger step. Also open: setup after global routing (-54.8 ps, r20); the SRAM tap choice; detailed routing, whose first pass left 96,394 violations, two thirds of them on M2, with a tenth of each layer kept free in global routing (r22), and 67,422 with more room on M2 and M3 (r23), and which needs the swap file; the `rtl` check (21,689 registers differ, cause not found); GDS and the full sign-off run in both modes; a full run from global placement with the scan-stitch fixes (453000a, 426fbef), since r20's databases were stitched before them; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%); the node interval's last 0.003; the cell count against the size check; and leakage recovery.
+What is open: the clock tree's shape. In r30's tree 62 of 803 leaf buffers serve registers spread over more than 60 um, up to 162 um on the box testers' gated branches although the builder was asked for 40 um, and one short path there sees 130 ps of skew; trial trees with other clustering moved each figure, none all four the same way (run record r30). Before that, the tree builder split core_clk at its root into a tree for the clock gates and one for the registers behind no gate (r17), which the cts stage's balance (6f352b9) reduced. Also open: setup (-153.1 ps after the cts stage in r30, -113.8 ps after global routing in r28); hold after global routing's repair (-31.2 ps in r28) and the cts stage's hold repair time (over two hours in r30's first round); the SRAM tap choice; detailed routing past its first pass (67,422 violations in r23 and r27, which needs the swap file); the full sign-off run in both modes on a routed database of the new flop map, of which r27 reached only some checks; the flow's own drop estimate after placement (4.0% in r14 at default activity, against 3%) and the drop at sign-off; the node interval's last 0.003; the cell count against the size check; the hand-off views on a routed design; and leakage recovery.
 
 ## Layout of the repository
 
