@@ -89,5 +89,24 @@ the builder's own      1,967   12          547 to 699       -159.8     -198.8   
 =====================  ======  ==========  ===============  =========  =========  ==========  ==========
 
 No setting is better on all four figures, and each moves the tree's insertion delay, which the
-cts stage's balance and taps then change again, so none is taken into the flow from these
-trials alone; the next step is to judge the best two after the cts stage.
+cts stage's balance and taps then change again. So the cts stage of 4565cdc was run on r30's tree
+and on the two trial trees with the fewest wide leaves, in scratch copies with its hold repair
+left out (no rounds), three at a time beside r30 and a CI run. On r30's tree it reproduced r30's
+figures to the picosecond:
+
+=====================  ==============  ==========  ===========  ==========  ==============  =================
+Tree                   Gates outside   Setup ps    TNS ns       Hold ps     Hold at macro   Worst setup
+                       15 ps, of 188                            (before     inputs, ps      endpoint
+                                                                repair)
+=====================  ==============  ==========  ===========  ==========  ==============  =================
+20 sinks, 40 um (r30)  57              -153.1      -227.3       -136.4      +5.5            a box tester's
+                                                                                            leading-one count
+8 sinks, 30 um         37              -177.0      -151.2       -153.9      -43.6           a scan output
+the builder's own      29              -194.3      -169.3       -121.0      -15.8           a scan output
+=====================  ==============  ==========  ===========  ==========  ==============  =================
+
+The two other trees take a third and a quarter off the setup TNS after the cts stage and leave
+fewer gates outside the balance's tolerance, but the repair, which works on the worst endpoint
+alone, stopped on a scan output's port budget in both, so their worst slack says little, and
+their macro inputs start further below the hold margin. None is taken into the flow yet; the
+figures are the input to the next tree change.
