@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![The frozen RTL after global routing, cells coloured by unit (run r20)](runs/images/r20_global_route.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants meet the bar and coverage meets its bar, and the RTL is frozen. The frozen RTL has been taken to GDS once, by r27 (r20's tree and r23's global routing, 16e11ba): detailed routing was stopped after its first pass with 67,422 violations, and the sign-off run that followed passed design, bench, structure, coverage, equiv and gatesim, failed drc (3 of 21 items) and left size open before that machine was replaced with its build folder, so its other checks have no figure (run table, r27). The `rtl` check, which had found 21,689 registers different from the RTL on every netlist since r17, passes on the placed netlist of r30 (4565cdc): the flop map now puts the inverter on the flop's QN output, so that each register holds its RTL value (2e221d9). Hold repair may use the kit's delay cells (54a2906): after the tree, r28 met the 15 ps margin with 6,064 hold buffers where r25 left -23.8 ps after 10,463. Setup is the larger miss: -113.8 ps after global routing's repair in r28, and -153.1 ps after the cts stage's repair in r30, whose placement ended at -47.2 ps. The clock tree is the main cause read so far: in r30's tree, before the cts stage balances it, a path between two registers of one box tester sees 130 ps of clock skew at the fast corner, and r17's 400 worst paths all had their capture clock earlier than their launch clock (run record r17, "Why setup is lost after the tree"). r30, the full flow of 4565cdc, was in its cts stage's hold repair when this was written.
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants meet the bar and coverage meets its bar, and the RTL is frozen. The frozen RTL has been taken to GDS once, by r27 (r20's tree and r23's global routing, 16e11ba): detailed routing was stopped after its first pass with 67,422 violations, and the sign-off run that followed passed design, bench, structure, coverage, equiv and gatesim, failed drc (3 of 21 items) and left size open before that machine was replaced with its build folder, so its other checks have no figure (run table, r27). The `rtl` check, which had found about 21,700 registers different from the RTL on each netlist it was run on since r17, passes on the placed netlist of r30 (4565cdc): the flop map now puts the inverter on the flop's QN output, so that each register holds its RTL value (2e221d9). Hold repair may use the kit's delay cells (54a2906): after the tree, r28 met the 15 ps margin with 6,064 hold buffers where r25 left -23.8 ps after 10,463. Setup is the larger miss: -113.8 ps after global routing's repair in r28, and -153.1 ps after the cts stage's repair in r30, whose placement ended at -47.2 ps. The clock tree is the main cause read so far: in r30's tree, before the cts stage balances it, a path between two registers of one box tester sees 130 ps of clock skew at the fast corner, and r17's 400 worst paths all had their capture clock earlier than their launch clock (run record r17, "Why setup is lost after the tree"). r30, the full flow of 4565cdc, was in its cts stage's hold repair when this was written.
 
 ## Targets and results
 
