@@ -42,6 +42,7 @@ r27     r23 routed to GDS, sign-off     GDS              --        --          -
 r28     delay cells for hold repair     global route     -114 ***  -72 ***     -31 ***  0         --         --
 r30     flop map on QN, full flow       clock tree       -153 *    -105 *      -136 *   0.10      --         --
 r31     CI from scratch of 4565cdc      global place     --        --          --       0.10      --         24,649
+r32     CI from scratch of edb50dc      global place     --        --          --       0.10      --         24,649
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -140,3 +141,6 @@ r30 is a copy of 4565cdc, the full flow from synthesis on eight threads (``ROUTE
 gds``); its placement ended at -47.2 ps (TNS -17.6 ns), its cts stage was still in its first
 round of hold repair after two hours when this table was written, and its record,
 ``r30_flop_map.rst``, has the ``rtl`` check on its placed netlist and four trial trees.
+r32 is a clean clone of edb50dc run as CI runs it, with r30 and three trial cts stages beside it
+for part of the time: all four steps passed in 3,213 s, with the same chains and utilization as
+r31; the commits after it change only the run records and the README.
