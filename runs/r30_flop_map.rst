@@ -55,6 +55,13 @@ netlist of this map.
 The clock tree
 --------------
 
+.. image:: images/r30_tree.png
+   :alt: r30 after the tree stage, cells coloured by unit; the node test unit (grey) fills the leg
+
+The picture is the tree stage's own (``build/flow/tree/tree.png``): the node test unit, whose
+four box testers hold the widest leaves, fills the leg and the middle of the square.
+
+
 The cts stage's first setup repair stopped after 21 moves at -153.1 ps (TNS -104.8 ns, 3,853
 endpoints), against r28's -106.5 ps on r25's tree. Its SRAM taps put the ten macros 39.3 to
 107.7 ps ahead of the register mean in their third pass, against the 60 ps asked (ray store B
