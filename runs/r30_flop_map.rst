@@ -70,7 +70,10 @@ left 57 of 188 gates outside its 15 ps tolerance after 61 delay buffers. Hold be
 -136.4 ps (TNS -114.1 ns, 4,301 endpoints); the first round of repair reached a hold TNS of
 -19.2 ns after 1,680 iterations in about two hours (``top`` showed 31% of the cycles taken by the
 hypervisor at one reading), while one endpoint, a leading-one counter register of a box tester, stayed at -114.2 ps
-(a margin of 15 ps included) throughout.
+(a margin of 15 ps included); at the last reading before this landing, after 4,320 iterations
+in about three and a quarter hours, the round stood at -89.8 ps and a hold TNS of -3.6 ns, with
+1.4% more area, and had not yet ended, so the stage has no hold-buffer count or macro-input hold
+figure yet.
 
 That endpoint's shortest path, read on the tree database at the fast corner, has 130 ps of clock
 skew before the cts stage's balance: the launching register, behind a box tester's front gate,
