@@ -88,11 +88,11 @@ $(eval $(call hashed,tree,flow/tree.tcl $(BACKEND),$(BUILD)/place/place.odb))
 $(BUILD)/tree/tree.odb: $(BUILD)/tree/inputs.sha
 	$(call stage,tree,OUT=$(@D) $(OPENROAD) flow/tree.tcl)
 
-$(eval $(call hashed,cts,flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl flow/balance_gates.tcl $(BACKEND),$(BUILD)/tree/tree.odb))
+$(eval $(call hashed,cts,flow/cts.tcl flow/scan_stitch.tcl flow/hold_fix.tcl flow/balance_gates.tcl $(BACKEND),$(BUILD)/tree/tree.odb))
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call stage,cts,OUT=$(@D) $(OPENROAD) flow/cts.tcl)
 
-$(eval $(call hashed,global_route,flow/global_route.tcl flow/repair_hold.tcl $(BACKEND),$(BUILD)/cts/cts.odb))
+$(eval $(call hashed,global_route,flow/global_route.tcl flow/hold_fix.tcl $(BACKEND),$(BUILD)/cts/cts.odb))
 $(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/inputs.sha
 	$(call stage,global_route,OUT=$(@D) $(OPENROAD) flow/global_route.tcl)
 

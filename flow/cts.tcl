@@ -1,6 +1,6 @@
 # SRAM clock taps, chains by clock leaf, and repair on the trees
 source flow/setup.tcl
-source flow/repair_hold.tcl
+source flow/hold_fix.tcl
 source flow/scan_stitch.tcl
 source flow/balance_gates.tcl
 set out $::env(OUT)
@@ -164,9 +164,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup at the slow corner, then hold at the fast one with a margin for the
-# difference between estimated and extracted parasitics, in both modes.
+# difference between estimated and extracted parasitics (flow/hold_fix.tcl).
 repair_timing -setup -verbose -repair_tns 0 -max_iterations $tree_repair_iterations -skip_last_gasp
-repair_hold $hold_margin_ps
+hold_fix $hold_margin_ps $hold_fix_setup_keep_ps $hold_fix_rounds $out/hold_fix.rpt \
+  {} {global_connect; detailed_placement; estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

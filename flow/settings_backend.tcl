@@ -40,18 +40,19 @@ set sram_tap_delay_ps 20.0
 set sram_tap_reach_um 120.0
 set sram_tap_buffer BUFx4_ASAP7_75t_L
 set hold_margin_ps 15.0
-# The kit's delay cells are barred with the other sub-unit drives, and let in
-# for hold repair alone. With buffers only, r25's cts stage left -23.8 ps after
-# 10,463 hold buffers, the worst misses on the ray and fetch-return input
-# registers, whose -min input delay is zero from the mean clock arrival; with
-# the delay cells, r28 met the 15 ps margin with 6,064.
-set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# Hold repair in rounds of half a percent of the cells in buffers (about
-# 1,000), at most ten, until a round takes less than 5% off the hold TNS. r15
-# needed 7,825 buffers after the tree, and its -max_passes bound never held.
-set hold_round_percent 0.5
-set hold_rounds 10
-set hold_round_gain 0.05
+# Hold repair by chains of the kit's delay cells (HB1xp67 to HB4xp67, RVT)
+# at the endpoints, flow/hold_fix.tcl, in rounds until one adds nothing, at
+# most six; the delay cells stay barred from every other repair. On r30's
+# tree after the cts stage's setup repair, four rounds took the fast
+# corner's hold from -134.6 ps (TNS -98.3 ns) to +1.1 ps with 8,966 cells in
+# 467 s, the worst setup slack unchanged at -152.7 ps; 20 endpoints were
+# still under the margin. A chain may use a pin's setup slack at the slow
+# corner down to this much. With buffers only, r25's cts stage left -23.8 ps after 10,463 hold buffers; the
+# resizer's repair with the delay cells met the 15 ps margin with 6,064 in
+# r28, but in r30 its first round of half a percent of the cells had not
+# ended after 4,320 moves and three and a quarter hours.
+set hold_fix_setup_keep_ps 5.0
+set hold_fix_rounds 6
 
 # Setup repair after the tree and after global routing works on the worst
 # paths only (-repair_tns 0): in r11 its total-slack phase ignored this bound,
