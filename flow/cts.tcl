@@ -158,6 +158,14 @@ detailed_placement
 # it exists.
 set ::clock_tree_built 1
 constrain
+# The constraints bring the platform's parasitics, whose clock wire (51 ohm
+# per mm) is M2's; the tree is routed on M4 to M7 and was built and balanced
+# above with M5's. Left at the platform's (r33), the repairs saw a clock that
+# the tree stage had not built: on r33's tree, with M5's, the worst setup
+# slack after the setup repair is -110.0 ps (TNS -107.1 ns) against -153.2
+# ps (-228.8 ns), the worst hold before its repair -80.6 ps against -136.4,
+# and the hold fix needs 4,835 delay cells against 9,571.
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -178,7 +186,7 @@ check_placement -verbose
 # Hold buffers, and the worst hold slack at the macro inputs
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold(fix[0-9]+_)?[0-9]+$} [$inst getName]]} {
     incr hold_buffers
   }
 }

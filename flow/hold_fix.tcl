@@ -154,10 +154,11 @@ proc hold_fix {margin setup_keep rounds report_file before after} {
     uplevel #0 $before
     set added [hold_fix_round $margin $setup_keep $round $report]
     incr total $added
+    # run even when nothing was added, to close what "before" opened
     uplevel #0 $after
+    if {$added == 0} break
     puts [format "hold fix round %d: worst hold %.1f ps, hold TNS %.1f ps, worst setup %.1f ps" $round \
             [worst_slack -min] [total_negative_slack -min] [worst_slack -max]]
-    if {$added == 0} break
   }
   close $report
   puts "hold fix: $total delay cells"
