@@ -70,9 +70,12 @@ proc hold_fix_upstream {endpoint need setup_keep} {
   # from the endpoint back, skipping the endpoint and the launching register
   foreach pin [lreverse [lrange $pins 1 end-1]] {
     if {[get_property $pin direction] ne "input"} continue
+    # only pins of placed cells; a top-level pin has no instance pin
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} continue
     set chain [hold_fix_chain $need [expr {[hold_fix_setup $pin] - $setup_keep}]]
     if {$chain ne ""} {
-      return [list [sta::sta_to_db_pin $pin] $chain]
+      return [list $term $chain]
     }
   }
   return {}
@@ -103,6 +106,9 @@ proc hold_fix_round {margin setup_keep round report} {
     set setup [hold_fix_setup $pin]
     set chain [hold_fix_chain $need [expr {$setup - $setup_keep}]]
     set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} {
+      set chain {}
+    }
     if {$chain eq ""} {
       lassign [hold_fix_upstream $pin $need $setup_keep] term chain
       if {$chain ne ""} {
@@ -121,6 +127,11 @@ proc hold_fix_round {margin setup_keep round report} {
   }
   set added 0
   dict for {term chain} $plans {
+    if {[$term getNet] eq "NULL"} {
+      puts $report [format "round %d: %s has no net: not mended" $round [$term getName]]
+      incr short
+      continue
+    }
     # at the pin, which for a macro lies on its edge far from its origin
     set box [$term getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
