@@ -174,7 +174,7 @@ report_worst_slack -min
 # Setup at the slow corner, then hold at the fast one with a margin for the
 # difference between estimated and extracted parasitics (flow/hold_fix.tcl).
 repair_timing -setup -verbose -repair_tns 0 -max_iterations $tree_repair_iterations -skip_last_gasp
-hold_fix $hold_margin_ps $hold_fix_setup_keep_ps $hold_fix_rounds $out/hold_fix.rpt \
+hold_fix $hold_margin_ps $hold_fix_setup_keep_ps $hold_fix_rounds $out/hold_fix.rpt cts \
   {} {global_connect; detailed_placement; estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min
@@ -186,7 +186,7 @@ check_placement -verbose
 # Hold buffers, and the worst hold slack at the macro inputs
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {(^|/)hold(fix[0-9]+_)?[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold(fix_[a-z]+[0-9]+_)?[0-9]+$} [$inst getName]]} {
     incr hold_buffers
   }
 }

@@ -28,7 +28,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Hold, each round's delay cells legalised and routed incrementally
-hold_fix $hold_margin_ps $hold_fix_setup_keep_ps $hold_fix_rounds $out/hold_fix.rpt \
+hold_fix $hold_margin_ps $hold_fix_setup_keep_ps $hold_fix_rounds $out/hold_fix.rpt grt \
   {global_route -start_incremental} \
   {global_connect; detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
 

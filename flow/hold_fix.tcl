@@ -85,7 +85,7 @@ proc hold_fix_upstream {endpoint need setup_keep} {
 # slack leaves no room gets its chain at the nearest input pin upstream on its
 # shortest path that has room, which delays only the paths through that pin.
 # The report gets a line for each endpoint left with a miss.
-proc hold_fix_round {margin setup_keep round report} {
+proc hold_fix_round {margin setup_keep round report tag} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set ends {}
@@ -138,10 +138,13 @@ proc hold_fix_round {margin setup_keep round report} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach cell $chain {
       set net [$term getNet]
-      set buffer [odb::dbInst_create $block [$db findMaster $cell] "holdfix${round}_$added"]
+      set buffer [odb::dbInst_create $block [$db findMaster $cell] "holdfix_${tag}${round}_$added"]
+      if {$buffer eq "NULL"} {
+        error "hold fix: no cell made for holdfix_${tag}${round}_$added (name in use or no $cell)"
+      }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block "holdfix${round}_${added}_net"]
+      set new_net [odb::dbNet_create $block "holdfix_${tag}${round}_${added}_net"]
       $term disconnect
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
@@ -154,16 +157,19 @@ proc hold_fix_round {margin setup_keep round report} {
   return $added
 }
 
-# Rounds until one adds nothing. The script "before" runs ahead of each
+# Rounds until one adds nothing. The new cells are named after the stage's
+# tag, so that a later stage's cells never take an earlier one's names
+# (dbInst_create returns NULL on a name in use). The script "before" runs
+# ahead of each
 # round's edits and "after" behind them, to legalise the new cells and to
 # estimate the parasitics again (from placement, or from an incremental
 # global route).
-proc hold_fix {margin setup_keep rounds report_file before after} {
+proc hold_fix {margin setup_keep rounds report_file tag before after} {
   set report [open $report_file w]
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
     uplevel #0 $before
-    set added [hold_fix_round $margin $setup_keep $round $report]
+    set added [hold_fix_round $margin $setup_keep $round $report $tag]
     incr total $added
     # run even when nothing was added, to close what "before" opened
     uplevel #0 $after
