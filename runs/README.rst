@@ -43,6 +43,9 @@ r28     delay cells for hold repair     global route     -114 ***  -72 ***     -
 r30     flop map on QN, full flow       clock tree       -153 *    -105 *      -136 *   0.10      --         --
 r31     CI from scratch of 4565cdc      global place     --        --          --       0.10      --         24,649
 r32     CI from scratch of edb50dc      global place     --        --          --       0.10      --         24,649
+r33     hold fix in batches             global route     -92 ***   -152 ***    -34 ***  0         --         --
+r34     CI from scratch of 0c2e11b      global place     --        --          --       0.10      --         24,649
+r35     M5 clock wire in the cts stage  GDS              -81 ***   -79 ***     +15 ***  0         DR_R35     --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -144,3 +147,12 @@ round of hold repair after two hours when this table was written, and its record
 r32 is a clean clone of edb50dc run as CI runs it, with r30 and three trial cts stages beside it
 for part of the time: all four steps passed in 3,213 s, with the same chains and utilization as
 r31; the commits after it change only the run records and the README.
+r33 is a copy of 0c2e11b (hold repair by delay-cell chains, ``flow/hold_fix.tcl``) over r30's
+stages through placement, on eight threads: its cts stage ended at -153.2 ps (TNS -228.8 ns) with
+hold at +14.0 ps after 9,571 delay cells, and its global-routing stage stopped in its hold fix on
+a cell name already in use, after its setup repair had reached -92.0 ps (TNS -152.2 ns); its hold
+in the table is before that fix. r34 is a clean clone of 0c2e11b run as CI runs it, beside r33:
+all four steps passed in 2,912 s. r35 is r33's tree with the cts stage of 331e01b (the clock
+wire's parasitics set to M5's again after the constraints are read) and the later stages of
+e31bb0b, started stage by stage by hand; its figures are after global routing's repair and hold
+fix. Both are in ``r33_r35_gds.rst``.

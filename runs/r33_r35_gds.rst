@@ -1,0 +1,140 @@
+r33 and r35: hold repair in batches, the clock wire's parasitics, and the flow to GDS
+=====================================================================================
+
+Run r33 is a copy of 0c2e11b in a folder of its own: the frozen RTL, the flop map of 2e221d9
+and r30's stages from synthesis to placement, which the content hashes kept (the inputs of those
+stages did not change after 4565cdc). The tree stage ran again, since the back-end settings
+changed, and gave r30's tree to the picosecond (the same arrival and latency reports). It was
+started as ``ROUTE_END_ITER=0 make gds`` on eight threads, with a CI run from scratch of the same
+commit (r34) beside it. Its global-routing stage stopped in its hold fix (see below), and r35
+took over from r33's tree.
+
+Run r35 is r33's tree with the cts stage of 331e01b (the clock wire's parasitics restored after
+the constraints are read again; run in a scratch copy of 0c2e11b with that one script, before
+the commit) and the stages from global routing on of e31bb0b, each started by hand in its own
+folder on eight threads (detailed routing on twelve, its first pass only), since the stages'
+content hashes would have redone the cts stage for a comment and a report line.
+
+Hold repair in batches
+----------------------
+
+r30's cts stage had spent three and a quarter hours in the first round of the resizer's hold
+repair (4,320 moves, about 2.7 s a move) without ending. ``flow/hold_fix.tcl`` replaces it. Each
+round reads every endpoint under the 15 ps hold margin at the fast corner once, with its setup
+slack at the slow corner, and puts a chain of the kit's RVT delay cells (HB1xp67 to HB4xp67) in
+front of that endpoint pin alone, as long as the miss asks for, each cell counted at its
+slow-corner delay against the pin's setup slack less 5 ps. Where the endpoint's own setup slack
+leaves no room, the chain goes to the nearest input pin upstream on the endpoint's shortest path
+whose setup slack has room. Only then is the design legalised and timed again. The cells are
+placed at the pin, not at the cell's origin: with the origin, the chains in front of the stack
+SRAMs' inputs were placed far from the pins on the macros' far edge and took the worst setup
+slack from -152.7 to -298.1 ps in the first trial.
+
+The trial ran on r30's cts database with the resizer's hold rounds left out (the cts stage of
+4565cdc with ``hold_rounds`` 0, whose figures are in r30's record), in a session of its own on
+eight threads:
+
+=========  ==========  ============  ===========  ====================  =====================
+Round      Endpoints   Chains        Cells        Hold after, ps        Worst setup after, ps
+           under 15    (upstream)                 (TNS, ns)
+=========  ==========  ============  ===========  ====================  =====================
+before     --          --            --           -134.6 (-98.3)        -152.7
+1          4,195       4,194 (78)    8,681        -61.8 (-0.82)         -152.7
+2          186         186 (79)      209          -16.7 (-0.11)         -152.7
+3          40          37 (38)       50           -6.7 (-0.02)          -152.7
+4          20          20 (20)       26           +1.1 (0)              -152.7
+=========  ==========  ============  ===========  ====================  =====================
+
+8,966 cells in 467 s, against the resizer's 6,064 buffers in r28 (on r25's tree), since each
+endpoint gets its own chain where the resizer can share one at a driver. The worst setup slack
+did not move, and the setup TNS went from -227.3 to -224.2 ns. The flow allows six rounds.
+
+The cts stage
+-------------
+
+r33 ran the cts stage of 0c2e11b; r35 the same with the clock wire's parasitics set to M5's again
+after the constraints are read (331e01b). Both on r33's tree, eight threads, beside other runs.
+
+=================================  ===============================  ===============================
+Item                               r33 (0c2e11b, 2,166 s)           r35 (331e01b's cts stage)
+=================================  ===============================  ===============================
+Gate balance                       61 delay buffers, 57 of 188      the same (it runs before the
+                                   gates outside 15 ps              constraints are read again)
+SRAM clock advance (R12)           38.7 to 107.7 ps ahead of the    the same
+                                   register mean, 60 designed
+Setup before repair                -965.4 ps (scan_out[7])          -900.8 ps (scan_out[7])
+Setup after repair (worst          -153.2 ps, TNS -228.8 ns         -110.0 ps, TNS -107.1 ns
+endpoint, 300 moves at most)
+Hold before the fix                -136.4 ps                        -80.6 ps
+Hold fix                           six rounds, 9,571 delay cells,   four rounds and an empty
+                                   +14.0 ps after                   fifth, 4,835 cells, +15.0 ps
+Worst hold at the macro inputs     +19.1 ps                         +24.5 ps
+Cells                              212,088 logic cells: SLVT 2.7%,  207,352: SLVT 2.8%, LVT
+                                   LVT 13.6%, RVT 83.7%             13.8%, RVT 83.4%
+=================================  ===============================  ===============================
+
+The constraints are read again after the taps and chains, so that port budgets follow the tree,
+and with them the platform's parasitics, whose clock wire is M2's (51 ohm per mm), where the tree
+stage built and the balance measured the tree with M5's. In r33 the repairs therefore saw every
+clock leaf slower than the tree had been built for, and mended hold misses that the routed
+clock does not have. The routing stages read the global routes' parasitics and are not
+affected. The stage's hold-buffer count in ``hold_summary.rpt`` reads 0 in both: the count
+matched only the resizer's cell names; the cell counts above are from the stage's log, and the
+count is corrected in e31bb0b.
+
+Global routing
+--------------
+
+r33's global-routing stage routed with no overflow (nine extra passes, 1,891,090 um) and its
+setup repair ended at -92.0 ps (TNS -152.2 ns), but its hold fix stopped in its first round with
+"invalid command name NULL": the round named its cells as the cts stage's first round had, and
+``dbInst_create`` returns NULL on a name in use. The cells are now named after their stage
+(e31bb0b), and a cell that cannot be made stops the stage with its name.
+
+r35's global-routing stage (e31bb0b, 37 minutes):
+
+=================================  ===================================================
+Item                               Result
+=================================  ===================================================
+Routing                            no overflow after nine extra passes; 1,879,187 um;
+                                   28.6% of the resources used (M2 45%, M3 43%)
+Setup on global-route parasitics   -196.4 ps before repair; -79.9 ps (TNS -79.1 ns,
+                                   2,525 endpoints) after 300 moves on the worst
+                                   endpoints and the threshold swaps (3,442 cells)
+Hold fix                           913 endpoints under 15 ps: 990 cells, then 23;
+                                   hold +15.0 ps
+At the end of the stage            setup -81.0 ps (TNS -79.4 ns), hold +15.0 ps
+=================================  ===================================================
+
+Why setup misses after the tree
+-------------------------------
+
+On the trial's database (r30's tree, hold fixed), 3,855 endpoints of core_clk miss setup. The
+worst path, from one box tester's normalizer to its leading-one count, launches from a register
+behind the tester's front gate at 678 ps and captures behind its distance gate at 562 ps (slow
+corner): the front branch has two of the balance's delay buffers and a 20-sink leaf buffer of
+128 ps, the distance branch one delay buffer. With the 5% derates on the 430 and 350 ps of clock
+path below the common point (credit 32.8 ps), the path misses by 152.7 ps; its data path,
+clock-to-output included, is 1,105 ps. The ungated registers' tree starts with nine BUFx24 delay
+buffers (243 ps) that the builder added to meet the gates' tree, and the clock input passes two
+wire buffers (99 ps) before the root, so that the insertion delay is 560 to 680 ps at the slow
+corner. Only this path was read through its clocks; how far skew, rather than depth, decides the
+other endpoints is not measured here.
+
+These figures were read with the platform's M2-like clock wire that the cts stage then used
+(see above), so the leaf delays in them are longer than those of the routed clock.
+
+On r35's global-routing database (global-route parasitics, M4 to M7 for the clock), 2,524
+endpoints of core_clk miss setup. Their clock arrivals lie between 411 and 601 ps at the slow
+corner, and the skew between launch and capture is small for most: -14.2 ps on average over the
+300 worst (222 of them negative), -10.1 ps over all, and only 439 endpoints miss by less than
+their negative skew. The worst path (-81.0 ps), inside one box tester from the scale stage's
+digit pair to the rounding stage's product register, launches at 563 ps behind the distance gate
+and captures behind the product gate at 554 ps late or 480 ps early (the derated arrivals): its data path, clock-to-output included, is
+1,082 ps, against the 1,046 ps that the period leaves after the 33 ps uncertainty and the 31.5 ps
+setup time, so it misses by 36 ps with an ideal clock, and the clock costs the other 45 ps: 9 ps
+of skew and the 5% derates on the clock below the common point, net of the 37.8 ps credit. The skew figures above compare
+late arrivals at both ends. So after routing the setup misses come from logic depth in the box
+testers, the stack bank's inputs, the hit sort and the transform, with the derates on a long
+clock; the clock input's two wire buffers (70 ps), a leaf buffer of 82 ps above the gates and the
+gates' own delay buffers are the part of that clock that a tree change could take back.
