@@ -160,10 +160,9 @@ proc hold_fix_round {margin setup_keep round report tag} {
 # Rounds until one adds nothing. The new cells are named after the stage's
 # tag, so that a later stage's cells never take an earlier one's names
 # (dbInst_create returns NULL on a name in use). The script "before" runs
-# ahead of each
-# round's edits and "after" behind them, to legalise the new cells and to
-# estimate the parasitics again (from placement, or from an incremental
-# global route).
+# ahead of each round's edits and "after" behind them, to legalise the new
+# cells and to estimate the parasitics again (from placement, or from an
+# incremental global route).
 proc hold_fix {margin setup_keep rounds report_file tag before after} {
   set report [open $report_file w]
   set total 0
