@@ -45,7 +45,7 @@ r31     CI from scratch of 4565cdc      global place     --        --          -
 r32     CI from scratch of edb50dc      global place     --        --          --       0.10      --         24,649
 r33     hold fix in batches             global route     -92 ***   -152 ***    -34 ***  0         --         --
 r34     CI from scratch of 0c2e11b      global place     --        --          --       0.10      --         24,649
-r35     M5 clock wire in the cts stage  GDS              -81 ***   -79 ***     +15 ***  0         DR_R35     --
+r35     M5 clock wire in the cts stage  GDS              -81 ***   -79 ***     +15 ***  0         66,012 †   --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -53,7 +53,7 @@ r10's hold before its repair, which did not finish; r18's setup and hold after t
 from after the tree, before repair; r13's setup after its repair on the tree, and its hold where the
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
 adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
-which was as far as r22 and r23 went.
+which was as far as r22, r23, r27 and r35 went.
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near

@@ -138,3 +138,49 @@ late arrivals at both ends. So after routing the setup misses come from logic de
 testers, the stack bank's inputs, the hit sort and the transform, with the derates on a long
 clock; the clock input's two wire buffers (70 ps), a leaf buffer of 82 ps above the gates and the
 gates' own delay buffers are the part of that clock that a tree change could take back.
+
+Detailed routing, final stage and GDS (r35)
+-------------------------------------------
+
+.. image:: images/r35_gds.png
+   :alt: r35's GDS as streamed, eight layers shown; the notch at the upper right is empty
+
+=================================  ===================================================
+Stage                              Result
+=================================  ===================================================
+route (5,095 s, twelve threads)    first pass only (``ROUTE_END_ITER=0``): 66,012
+                                   violations, peak 47.8 GB with the swap file; no
+                                   antenna violation (the kit has no antenna rules)
+final (123 s)                      975,900 filler cells; design area 38,461 um2, 41%
+                                   of the L's rows
+gds (58 s)                         392.8 MB, cells kept as instances
+=================================  ===================================================
+
+The router's report lists at most 10,000 violations of a kind. Of the 39,916 that it lists, the
+end-of-line keep-out and spacing rules on M2 are the largest groups (8,831 and 3,899), then
+shorts (6,858, 3,761 of them on M2) and spacing on M2 to M4; 1,562 are cut-spacing errors of V3
+and V4, some on the interface pins at the left edge. The first pass of r23 and r27 ended with
+67,422, so the batch hold fix's cells did not make the first pass worse; the later passes, which
+rip up only around violations, have not been run on this design.
+
+The project's own checks on the routed design (``make signoff`` runs them after the sign-off
+command; here each was run by hand on r35's final database):
+
+=================================  ===================================================
+Check                              Result
+=================================  ===================================================
+vt-mix (154 s)                     208,438 logic cells: SLVT 9,199 (4.4%), LVT 28,087
+                                   (13.5%), RVT 171,152 (82.1%); TT leakage 1.439 mW,
+                                   the macros' views included; PASS against 28% and
+                                   30% (no leakage recovery run yet)
+vt-mix-bad (177 s)                 fails as it must on the all-SLVT copy (86.5%)
+xcheck (7 s)                       passed
+scan-shift (246 s)                 passed on all eight chains of the final netlist
+=================================  ===================================================
+
+.. image:: images/r35_global_route.png
+   :alt: r35 after global routing, cells coloured by unit
+
+The hand-off views (``make views``, 903 s on two threads beside the sign-off run) were written
+from r35's final database: abstract LEF, SPEF, the SS and FF Liberty models each in a session of
+its own, GDS, netlists and SDC. They were not compared with flat timing of the routed block.
