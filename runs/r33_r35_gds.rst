@@ -184,3 +184,74 @@ scan-shift (246 s)                 passed on all eight chains of the final netli
 The hand-off views (``make views``, 903 s on two threads beside the sign-off run) were written
 from r35's final database: abstract LEF, SPEF, the SS and FF Liberty models each in a session of
 its own, GDS, netlists and SDC. They were not compared with flat timing of the routed block.
+
+Sign-off (r35)
+--------------
+
+``signoff run signoff/paju_rtu.toml`` ran on r35 in parts, each with ``--only`` and a folder of
+its own, so that the checks that need no layout ran while the design was being routed: part 1
+(``lock,design,bench,coverage,mutants,size,goals``, six jobs) during global routing, part 2
+(every other check, twelve jobs) on the GDS, and part 3 (``timing,power,ir,routing,macros``,
+three jobs) beside part 2 once its drc windows held all twelve jobs. Part 1's size check found no
+netlist (r35's folder had not yet been given the synthesis); part 2 ran it again. The tool's own
+lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 84 s
+    PASS  coverage     3 of 3 items passed, 104 s
+    PASS  mutants      2 of 2 items passed, 606 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail bench_node_interval_cycles: 2.003 (at most 2) [open: ...]
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    OPEN  size         1 of 2 items passed, 96 s
+            fail cells: 1.7465e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned [open: ...]
+    PASS  structure    7 of 7 items passed, 151 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 482 s
+    PASS  grid         7 of 7 items passed, 632 s
+    PASS  placement    4 of 4 items passed, 666 s
+    PASS  gatesim      24 of 24 items passed, 914 s
+    PASS  rtl          7 of 7 items passed, 1706 s
+            note: not a full proof: 64 of 68885 compare points rest on 20000 random cycles (u_stack.word_c_q[100]_reg, ...)
+    PASS  crossings    7 of 7 items passed, 2120 s
+    FAIL  drc          3 of 19 items passed, 4108 s
+            fail rule/M4.AUX.3: 669 of 'M4 may not bend' ...
+            fail rule/M4.S.1: 510 of 'Min. vertical spacing between M4 : 24nm' ...
+            fail rule/M4.S.2: 386 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/M5.S.2: 48, M6.AUX.3: 31, M3.S.6: 10, M6.S.2: 6, V3.S.2: 6, M5.AUX.3: 4,
+                 M2.S.6: 3, M6.S.1: 2, V3.S.1: 2, and 4 more rules
+            note: the deck ran on 194 of the die's 968 windows; --seed draws others
+            note: 110742 markers lie in 19 rules that stock blocks break too, and are not judged
+    FAIL  electrical   6 of 13 items passed, 4769 s
+            fail slew/func/SS: 179 pins over; worst clone_1_u_tri_isect/u_gate_block_0_low.u_icg/SE 0.4403 ns (at most 0.32), ...
+            fail slew/func/TT: 32 pins over; fail slew/func/FF: 38 pins over (the same pins in shift)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+    PASS  parasitics   3 of 3 items passed, 4775 s
+    FAIL  slack        33 of 36 items passed, 4783 s
+            fail setup/func/SS: -0.1076 ns (at least 0), u_cache/check_index_q[6]_reg/QN to u_scheduler/g_slot[36].u_slot/phase[2]_reg/D; 2019 of 46529 endpoints miss, by 70.23 ns in all
+            fail hold/func/FF: -0.010604 ns (at least 0), u_node_test/u_box_test/child_planes[181]_reg/QN to u_node_test/u_box_test/tester[2].u_tester/axis[2].u_lo_scale.digit[7].pair[1]_reg/SI; 3 of 46482 endpoints miss, by 0.01256 ns in all
+            fail hold/shift/FF: the same, 3 of 46481 endpoints
+            note: paths that touch fakeram7_64x256, fakeram7_64x28, fakeram_256x128 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 4785 s
+    FAIL  lvs          6 of 7 items passed, 4993 s
+            fail shorts: 3156 shorts: core_clk to u_hit_out/net58144, apb_prdata[27] to net993, ... and 3151 more
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  macros       15 of 15 items passed, 5183 s
+
+(Lines are shortened here where "..." stands; the rest of each lists more places.) Checks
+that had not ended when this record was written: clocks, sdc, constrained, exceptions, routing, power, ir, levels, faults and record (parts 2 and 3 were still in the slow-corner timing audits and the power simulation). The
+drc figures are those of the router's first pass, whose 66,012 violations the later passes were
+not given the time to take out; the M4 bends and spacings cluster at x = 32 to 40 um, beside the
+interface pins of the left edge.
+
+Setup at sign-off (-107.6 ps in func at SS, on parasitics extracted from the first-pass wires)
+is 27 ps worse than at the end of global routing (-81.0 ps), and its worst endpoint moved from a
+box tester to the cache's check index feeding a scheduler slot's phase, a path that was also
+second worst in the hold-fix trial on r30's database (-150.6 ps there). Hold after extraction
+misses on 3 endpoints by 12.6 ps in all, the worst a scan input of one box tester, where the hold
+fix had left at least +15 ps on global-route parasitics; a post-route fix on extracted parasitics is the next step for them. Shift mode's
+setup passed.
