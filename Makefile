@@ -33,7 +33,7 @@ SETUP = flow/settings.tcl flow/setup.tcl scripts/vt_count.tcl $(SDC)
 BACKEND = $(SETUP) flow/settings_backend.tcl
 NETLIST = $(BUILD)/synth/paju_rtu.v
 
-.PHONY: synth floorplan macros pins pdn global_place place timing tree cts global_route route final gds gds-image flow clean-flow
+.PHONY: synth floorplan macros pins pdn global_place place timing tree cts global_route route eco final gds gds-image flow clean-flow
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -47,6 +47,7 @@ tree: $(BUILD)/tree/tree.odb
 cts: $(BUILD)/cts/cts.odb
 global_route: $(BUILD)/global_route/global_route.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/paju_rtu.gds
 flow: gds
@@ -104,7 +105,13 @@ ROUTE_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
 	$(call stage,route,OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/route.tcl)
 
-$(eval $(call hashed,final,flow/final.tcl $(BACKEND),$(BUILD)/route/route.odb))
+# Post-route ECO: port buffers, slew and hold on extracted parasitics, then
+# detailed routing from the existing wires (flow/eco.tcl)
+$(eval $(call hashed,eco,flow/eco.tcl flow/hold_fix.tcl $(BACKEND),$(BUILD)/route/route.odb))
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha | swap
+	$(call stage,eco,OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/eco.tcl)
+
+$(eval $(call hashed,final,flow/final.tcl $(BACKEND),$(BUILD)/eco/eco.odb))
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	$(call stage,final,OUT=$(@D) $(OPENROAD) flow/final.tcl)
 
@@ -127,7 +134,7 @@ $(BUILD)/final/paju_rtu.png: $(BUILD)/final/paju_rtu.gds
 	$(PYTHON_EXE) scripts/gds_image.py $< $(KIT)/KLayout/asap7.lyp $@
 
 clean-flow:
-	rm -rf $(foreach dir,synth floorplan macros pins pdn global_place place timing tree cts global_route route final,$(BUILD)/$(dir))
+	rm -rf $(foreach dir,synth floorplan macros pins pdn global_place place timing tree cts global_route route eco final,$(BUILD)/$(dir))
 
 # Sign-off of the level from the sources: every stage to GDS, the sign-off
 # command, then the project's own checks of what the command doesn't measure.

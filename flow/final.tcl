@@ -2,7 +2,7 @@
 source flow/setup.tcl
 set out $::env(OUT)
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # Every row is filled, so that the wells and rails are continuous. The filler

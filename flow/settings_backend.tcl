@@ -86,3 +86,14 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
   set route_end_iter $::env(ROUTE_END_ITER)
 }
 
+
+# Post-route ECO (flow/eco.tcl) on the kit's extraction. r35's sign-off read
+# hold at FF down to -10.6 ps on 3 endpoints after a hold fix on global-route
+# parasitics, 179 pins over the 320 ps slew limit at SS (scan links from a
+# QN to the next SI, and the scan enable at two clock gates), and one scan
+# input that met logic without a buffer. The hold margin here is smaller than
+# before routing, as the wires are now extracted; sign-off's own extraction
+# can differ from the kit's rules by a few ps.
+set eco_hold_margin_ps 8.0
+set eco_slew_margin_pct 10
+set eco_port_buffer BUFx4_ASAP7_75t_R
