@@ -100,16 +100,66 @@ foreach term [$block getBTerms] {
 }
 puts "ECO: $port_buffers port buffers"
 
+# Setup by threshold: every cell that drives a pin on an endpoint's worst
+# path under the margin takes its SLVT twin, which has the same footprint and
+# pins, so no wire changes. Clock gates and delay cells keep theirs. Rounds
+# stop when no endpoint misses, or when the SLVT share would pass its cap.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(TAP|FILL|DECAP)} $master]} {
+    incr logic_cells
+    if {[string match *_SL $master]} {
+      incr slvt_cells
+    }
+  }
+}
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set swaps [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_vt_margin_ps \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+      if {[regexp {^(ICG|HB)} $master]} continue
+      set twin [$db findMaster ${stem}SL]
+      if {$twin ne "NULL"} {
+        dict set swaps [$inst getName] [list $inst $twin]
+      }
+    }
+  }
+  set share [expr {100.0 * ($slvt_cells + [dict size $swaps]) / $logic_cells}]
+  if {[dict size $swaps] == 0 || $share > $eco_vt_slvt_cap_pct} {
+    puts [format "ECO threshold round %d: %d cells to swap, SLVT share would be %.1f%%: stopped" \
+            $round [dict size $swaps] $share]
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap inst twin
+    $inst swapMaster $twin
+  }
+  incr slvt_cells [dict size $swaps]
+  puts [format "ECO threshold round %d: %d cells to SLVT (%.1f%% of %d), worst setup %.1f ps, TNS %.1f ns, worst hold %.1f ps" \
+          $round [dict size $swaps] $share $logic_cells [worst_slack -max] \
+          [expr {[total_negative_slack -max] / 1000.0}] [worst_slack -min]]
+}
+
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 
 hold_fix $eco_hold_margin_ps $hold_fix_setup_keep_ps 1 $out/hold_fix.rpt eco {} {}
 
-# Cells that are new or took another master are legalised; the rest stay.
+# Cells that are new or took another size or function are legalised and
+# their nets routed again; a threshold swap alone keeps its wires.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set stem [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+  if {![dict exists $masters $name] || [regsub {_(R|L|SL)$} [dict get $masters $name] {}] ne $stem} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -123,24 +173,40 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# Every net on a changed cell loses its wires and is routed again.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# Every net on a changed cell loses its wires and is routed again, and so do
+# the other nets of each cell that shares a net with one. Without the second
+# set, r36's first router run stopped in pin access (DRT-1231) on the data
+# pin of a flop that had just got a hold chain, whose other pins kept their
+# wires. Clock nets keep theirs.
+proc net_set {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
 }
+set touched [net_set $changed]
+set neighbours [dict create]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    dict set neighbours [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set nets [dict merge $touched [net_set [dict values $neighbours]]]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets; [dict size $nets] nets with their neighbours' to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
+write_db $out/edits.odb
 
 detailed_route \
   -output_drc $out/route_drc.rpt \

@@ -97,3 +97,9 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
 set eco_hold_margin_ps 8.0
 set eco_slew_margin_pct 10
 set eco_port_buffer BUFx4_ASAP7_75t_R
+# Cells on the worst path of each endpoint under the margin take SLVT, in up
+# to six rounds, while SLVT stays under 20% of the cells (the product mix
+# allows 28%, and leakage recovery later gives back what has slack).
+set eco_vt_margin_ps 10.0
+set eco_vt_rounds 6
+set eco_vt_slvt_cap_pct 20.0
