@@ -208,11 +208,41 @@ puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets;
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 write_db $out/edits.odb
 
-detailed_route \
-  -output_drc $out/route_drc.rpt \
-  -droute_end_iter $route_end_iter \
-  -save_guide_updates \
-  -verbose 1
+# The router can stop at the end of its first pass with DRT-1231 (a pin
+# without an access point) on pins that the ECO did not touch: on r35's
+# wires, four flop inputs whose nets kept the first pass's wiring. Those pins'
+# nets lose their wires, and the router starts again, three times at most.
+proc route_eco {} {
+  detailed_route \
+    -output_drc $::out/route_drc.rpt \
+    -droute_end_iter $::route_end_iter \
+    -save_guide_updates \
+    -verbose 1
+}
+set log $out/eco.log
+for {set attempt 1} {[catch route_eco message]} {incr attempt} {
+  set file [open $log]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} [read $file]] {
+    lappend pins $pin
+  }
+  close $file
+  set cleared 0
+  foreach pin [lsort -unique $pins] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO: router stopped ($message), attempt $attempt; $cleared nets lose their wires"
+  if {$attempt >= 3 || $cleared == 0} {
+    error "ECO: detailed routing stopped: $message"
+  }
+}
 set antennas [check_antennas -report_file $out/antennas.rpt]
 puts "antenna violations: $antennas"
 puts "detailed route violations: [detailed_route_num_drvs]"
