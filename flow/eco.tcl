@@ -23,18 +23,10 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# One process corner in the kit's rules, read at both timing corners
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 asap7
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "extraction wrote no SPEF"
-  }
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-extract $out/before.spef
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl), at both timing corners
+read_spef -corner slow $out/before.spef
+read_spef -corner fast $out/before.spef
 puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
@@ -46,6 +38,67 @@ set db [ord::get_db]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Setup by threshold: every cell that drives a pin on an endpoint's worst
+# path under the margin takes its SLVT twin, which has the same footprint and
+# pins, so no wire changes. Clock gates and delay cells keep theirs. Rounds
+# stop when no endpoint misses, or when the SLVT share would pass its cap.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(TAP|FILL|DECAP)} $master]} {
+    incr logic_cells
+    if {[string match *_SL $master]} {
+      incr slvt_cells
+    }
+  }
+}
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set swaps [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_vt_margin_ps \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+      if {[regexp {^(ICG|HB)} $master]} continue
+      set twin [$db findMaster ${stem}SL]
+      if {$twin ne "NULL"} {
+        dict set swaps [$inst getName] [list $inst $twin]
+      }
+    }
+  }
+  set share [expr {100.0 * ($slvt_cells + [dict size $swaps]) / $logic_cells}]
+  if {[dict size $swaps] == 0 || $share > $eco_vt_slvt_cap_pct} {
+    puts [format "ECO threshold round %d: %d cells to swap, SLVT share would be %.1f%%: stopped" \
+            $round [dict size $swaps] $share]
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap inst twin
+    $inst swapMaster $twin
+  }
+  incr slvt_cells [dict size $swaps]
+  puts [format "ECO threshold round %d: %d cells to SLVT (%.1f%% of %d), worst setup %.1f ps, TNS %.1f ns, worst hold %.1f ps" \
+          $round [dict size $swaps] $share $logic_cells [worst_slack -max] \
+          [expr {[total_negative_slack -max] / 1000.0}] [worst_slack -min]]
+}
+
+# Without ECO_ROUTE the stage ends here: threshold swaps need no new wires,
+# and the routed database keeps its wiring. Port buffers, slew and hold need
+# the router.
+if {!$eco_route} {
+  check_placement -verbose
+  puts "after the threshold swaps alone:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  save_stage $out eco
+  exit
 }
 
 global_route -start_incremental
@@ -99,54 +152,6 @@ foreach term [$block getBTerms] {
   }
 }
 puts "ECO: $port_buffers port buffers"
-
-# Setup by threshold: every cell that drives a pin on an endpoint's worst
-# path under the margin takes its SLVT twin, which has the same footprint and
-# pins, so no wire changes. Clock gates and delay cells keep theirs. Rounds
-# stop when no endpoint misses, or when the SLVT share would pass its cap.
-set logic_cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(TAP|FILL|DECAP)} $master]} {
-    incr logic_cells
-    if {[string match *_SL $master]} {
-      incr slvt_cells
-    }
-  }
-}
-for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
-  set swaps [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_vt_margin_ps \
-                      -group_path_count 1000000 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
-      if {[regexp {^(ICG|HB)} $master]} continue
-      set twin [$db findMaster ${stem}SL]
-      if {$twin ne "NULL"} {
-        dict set swaps [$inst getName] [list $inst $twin]
-      }
-    }
-  }
-  set share [expr {100.0 * ($slvt_cells + [dict size $swaps]) / $logic_cells}]
-  if {[dict size $swaps] == 0 || $share > $eco_vt_slvt_cap_pct} {
-    puts [format "ECO threshold round %d: %d cells to swap, SLVT share would be %.1f%%: stopped" \
-            $round [dict size $swaps] $share]
-    break
-  }
-  dict for {name swap} $swaps {
-    lassign $swap inst twin
-    $inst swapMaster $twin
-  }
-  incr slvt_cells [dict size $swaps]
-  puts [format "ECO threshold round %d: %d cells to SLVT (%.1f%% of %d), worst setup %.1f ps, TNS %.1f ns, worst hold %.1f ps" \
-          $round [dict size $swaps] $share $logic_cells [worst_slack -max] \
-          [expr {[total_negative_slack -max] / 1000.0}] [worst_slack -min]]
-}
 
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 
@@ -249,12 +254,5 @@ puts "detailed route violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-
-extract $out/after.spef
-puts "after the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.rpt
 
 save_stage $out eco

@@ -103,3 +103,9 @@ set eco_port_buffer BUFx4_ASAP7_75t_R
 set eco_vt_margin_ps 10.0
 set eco_vt_rounds 6
 set eco_vt_slvt_cap_pct 20.0
+# ECO_ROUTE=0 in the environment keeps the routed wiring: the ECO stage then
+# makes the threshold swaps alone.
+set eco_route 1
+if {[info exists ::env(ECO_ROUTE)]} {
+  set eco_route $::env(ECO_ROUTE)
+}
