@@ -46,6 +46,9 @@ r32     CI from scratch of edb50dc      global place     --        --          -
 r33     hold fix in batches             global route     -92 ***   -152 ***    -34 ***  0         --         --
 r34     CI from scratch of 0c2e11b      global place     --        --          --       0.10      --         24,649
 r35     M5 clock wire in the cts stage  GDS              -81 ***   -79 ***     +15 ***  0         66,012 †   --
+r36     post-route ECO with router      detailed route   +10 ‡     0 ‡         +5 ‡     --        --         --
+r36b    ECO threshold swaps alone       GDS              +10 §     0 §         -11 §    --        66,012 †   --
+r37     CI from scratch of f11d93c      global place     --        --          --       0.10      --         24,649
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -53,7 +56,9 @@ r10's hold before its repair, which did not finish; r18's setup and hold after t
 from after the tree, before repair; r13's setup after its repair on the tree, and its hold where the
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
 adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
-which was as far as r22, r23, r27 and r35 went.
+which was as far as r22, r23, r27 and r35 went, and r36b kept r35's wires. ‡ At the kit's extraction of
+r35's wires after the ECO's edits, with the new nets unextracted; the router did not finish. § At sign-off
+(func at SS, FF for hold).
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
@@ -156,3 +161,11 @@ all four steps passed in 2,912 s. r35 is r33's tree with the cts stage of 331e01
 wire's parasitics set to M5's again after the constraints are read) and the later stages of
 e31bb0b, started stage by stage by hand; its figures are after global routing's repair and hold
 fix. Both are in ``r33_r35_gds.rst``.
+r36 and r36b take r35's routed database through the post-route ECO stage (``flow/eco.tcl``),
+each in a folder of its own; their record is ``r36_eco.rst``. r36 ran the
+stage with its router in three attempts (9b2fc17, f11d93c, and a resumption of the second from
+its database before routing), none of which finished routing; its figures are the flow's own
+at the kit's extraction after the edits. r36b is the stage of 41fdd69 with ``ECO_ROUTE=0``
+(threshold swaps alone, r35's wiring kept), then the final stage, GDS and the sign-off checks
+that the swaps can move. r37 is a clean clone of f11d93c run as CI runs it, beside r36: all four
+steps passed in 2,901 s.

@@ -2,9 +2,9 @@
 
 Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from the shader core, walks a seven-wide bounding volume hierarchy of merged node blocks held in the L1, tests the triangles of the leaves that each ray reaches in FP32, and returns the nearest hit of every ray with a status. It is one hard block in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with ten SRAM macros, in an L-shaped outline whose upper-right quarter is left to the shader core's load-store unit and L1. The block formats are those of "Memory-Efficient Bounding Volume Hierarchies with Merged Nodes for Hardware Ray Tracing" (Sections 3.1, 3.2, 4.1 and 4.2).
 
-![r35 as streamed to GDS after the detailed router's first pass, eight layers shown (run r35)](runs/images/r35_gds.png)
+![r35 as streamed to GDS after the detailed router's first pass, eight layers shown (run r35; r36b's GDS differs only in its threshold implants)](runs/images/r35_gds.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants meet the bar and coverage meets its bar, and the RTL is frozen. The whole flow now runs to GDS in one session: r35 (r33's tree, the cts stage of 331e01b, the later stages of e31bb0b) was routed with the detailed router's first pass only (66,012 violations), streamed, and given to `signoff run` in three parts that together name every check: the function checks during routing, the rest on the GDS, and the timing, power and drop again beside it (run record r33/r35, run table r35). It passed lock, design, bench, coverage, mutants, structure, equiv, grid, placement, gatesim, rtl, crossings, macros, parasitics and corners; it failed drc (16 of 19 rules, from the router's first pass), lvs (3,156 shorts, the same cause), slack (setup -107.6 ps in func at SS, 2,019 endpoints; hold -10.6 ps on 3 endpoints at FF) and electrical (slew at 179 pins, the worst 0.440 ns at two clock gates' SE pins; scan_in[0] without a port buffer); size and goals stay open as before; antenna, rebuilt and frozen had nothing to judge; clocks, sdc, constrained, exceptions, routing, power, ir, levels, faults and record had not ended when this was written (both parts were still running them at the landing, with the timing audits and the power simulation under way; they have no figure from this run). Each miss stands in `signoff/pending` with its figure and cause. Two flow changes made that possible. Hold repair is a batch fix of delay-cell chains at the endpoints (`flow/hold_fix.tcl`, 0c2e11b): minutes a stage, where the resizer's repair in r30 had not ended its first round after three and a quarter hours. And the cts stage now estimates the clock wires as M5, as the tree was built, after it rereads the constraints (331e01b): on the same tree its setup went from -153.2 to -110.0 ps and its hold cells from 9,571 to 4,835. Setup is the main miss: -81.0 ps (TNS -79.4 ns) after global routing's repair, and -107.6 ps in func at SS at sign-off on the first-pass wires (2,019 endpoints, TNS -70.2 ns); on the global routes the worst path misses by 36 ps with an ideal clock and its clock costs 45 ps more, so both the box testers' logic depth and the tree's insertion delay (411 to 601 ps) need work. Detailed routing past its first pass is the other.
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. The whole flow runs to GDS within one session, and every check of `signoff run` has a figure on a routed database (run records r33/r35 and r36). r35 was routed with the detailed router's first pass only (66,012 router violations), so drc (16 of 19 rules), lvs (3,156 shorts) and the routing check fail on it, as listed in `signoff/pending`. A post-route ECO stage (`make eco`) then works on the extracted wires. Its first step swaps each cell on a failing path to its SLVT twin, which has the same footprint, so the wiring stays as it is. On r35 that took setup in func at SS from -107.6 ps (2,019 endpoints) to +10.3 ps at sign-off, with SLVT at 10.0% of the cells against the 28% allowed (r36b). The ECO's other steps, port buffers, slew repair and a post-route hold fix, need the router to finish from the existing wires, and its passes from r35's first-pass wiring are too slow to end in a session (r36). So hold at FF (-10.6 ps on 3 endpoints), slew at 179 pins and one scan input's port buffer stay open with the routing. The next step is detailed routing to the end in a full run, which now ends with this ECO stage.
 
 ## Targets and results
 
@@ -14,26 +14,26 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 |---|---|---|---|---|
 | Node visit, pop to the ray's next pop, cache hit | at most 16 cycles | 15.958 cycles | bench run `visit`, 9ed8f04 | met, with no cycle to spare (design review S10) |
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.003 cycles (2.001 on 7ebcdab) | bench run `workload`, 9ed8f04 | open, listed in `signoff/pending`: node grants come only in even cycles, so 2.0 is the ceiling; the stack's later push writes (a2eb1a3) moved which rays are resident (design review S11) |
-| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | -81.0 ps (TNS -79.4 ns) after global routing's repair and hold fix, with the clock wire at M5's parasitics in the cts stage (r35: cts stage of 331e01b, later stages of e31bb0b); -107.6 ps at sign-off (func, SS, extracted from the first-pass wires; 2,019 of 46,529 endpoints, TNS -70.2 ns; worst u_cache/check_index_q[6] to a scheduler slot's phase). After the cts stage: -110.0 ps (r35) against -153.2 ps with the platform's clock wire (r33, 0c2e11b). On r35's global routes the worst path's data path alone misses by 36 ps and its clock costs 45 ps more (skew and derates below the common point), and the 300 worst endpoints see -14 ps of skew on average (run record r33/r35) | r35, r33 | open |
+| Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | +10.3 ps in func at SS at sign-off after the ECO stage's threshold swaps (r36b: 11,556 cells on failing paths to their SLVT twins, r35's wiring unchanged), against -107.6 ps on r35 (2,019 of 46,529 endpoints, TNS -70.2 ns; worst u_cache/check_index_q[6] to a scheduler slot's phase). The flow's own timing on the kit's extraction read the same -107.60 ps before the swaps. -81.0 ps (TNS -79.4 ns) after global routing's repair (r35); on those routes the worst path's data path alone missed by 36 ps and its clock cost 45 ps more (run record r33/r35) | r36b, r35 | met in func at SS on first-pass wires; open until the routing is complete |
 | Setup, interim, after placement | within about 5% of the period (-55 ps) | -47.2 ps (TNS -17.6 ns) with the flop map of 2e221d9 (r30, 4565cdc); -28.4 ps on the frozen RTL at its outline with the old map (r14, 9575572) | r30, r14 | met |
-| Hold, FF, 8 ps uncertainty | no negative slack | +15.0 ps after global routing with 5,848 delay cells from the batch hold fix (4,835 in the cts stage, 1,013 at global routing; r35, `flow/hold_fix.tcl`); -10.6 ps at sign-off at FF in func and shift on 3 of 46,482 endpoints (a box tester's scan input), on the first-pass wires. The resizer's hold repair in r30's cts stage had not ended its first round after three and a quarter hours; the batch fix takes minutes a stage | r35, r30 | open: 3 endpoints at sign-off, for a post-route fix |
+| Hold, FF, 8 ps uncertainty | no negative slack | -10.6 ps at sign-off at FF on 3 of 46,482 endpoints (a box tester's scan input), on r35 and on r36b, whose swaps left the hold paths alone; +15.0 ps at global-route parasitics after 5,848 delay cells from the batch hold fix (4,835 in the cts stage, 1,013 at global routing; r35, `flow/hold_fix.tcl`). The ECO stage's hold fix at an 8 ps margin took the kit's extraction to +4.9 ps with 131 delay cells (r36), but its router did not finish | r36b, r36, r35 | open: needs the ECO's router |
 | SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 38.7 to 107.7 ps for the ten macros after the third pass (r33 and r35, r30's tree); worst hold at the macro inputs +24.5 ps after the cts stage (r35); 25.6 and 7.3 to 108.8 ps (r20, 3f36181) | r35, r20 | open: the tap choice misses by up to 48 ps |
-| SLVT share after leakage recovery | at most 28% of cells | 4.4% of 208,438 logic cells on r35's routed database, before any recovery (`make vt-mix`, whose all-SLVT case fails as it must) | r35 | not judged yet: no recovery on a closed design |
-| RVT share after leakage recovery | at least 30% of cells | 82.1% (LVT 13.5%) on r35's routed database, before any recovery | r35 | not judged yet |
-| TT leakage before and after recovery | reported on the same closed design | 1.439 mW at TT on r35's routed database, the macros' views included (not a closed design; no recovery yet) | r35, `make vt-mix` | open |
-| Static IR drop per rail | at most 3% | 4.01% (flow's own analysis after placement, 0.154 W at SS with default activity, fed over all top straps, the macros' power left out); the worst pins lie on single M1 rail segments in the box testers | r14 | open: estimate only; the sign-off run on r35 (61 feed points of `signoff/power_sources.toml`) had not reached the drop at the landing; the grid check passed on r35 |
+| SLVT share after leakage recovery | at most 28% of cells | 10.0% of 208,438 logic cells after the ECO's threshold swaps (r36b), 4.4% before them (r35); no recovery yet (`make vt-mix`, whose all-SLVT case fails as it must) | r36b, r35 | not judged yet: no recovery on a closed design |
+| RVT share after leakage recovery | at least 30% of cells | 77.6% (LVT 12.5%) after the threshold swaps (r36b); 82.1% before them (r35) | r36b, r35 | not judged yet |
+| TT leakage before and after recovery | reported on the same closed design | 1.541 mW at TT after the threshold swaps (r36b), 1.439 mW before them (r35), the macros' views included; not a closed design and no recovery yet | r36b, r35, `make vt-mix` | open |
+| Static IR drop per rail | at most 3% | 4.35% on VDD and 4.04% on VSS at sign-off on r35 (`ir`, with the bench's workload activity, the 61 feed points of `signoff/power_sources.toml` and the SRAM powers of the limits), the worst node at the way-0 tag SRAM; 4.01% in the flow's own analysis after placement (r14, default activity, fed over all top straps), whose worst pins lay on M1 rail segments in the box testers | r35, r14 | open, listed in `signoff/pending`; the macros' power rests on the limits' figures, so the drop is an estimate |
 | Global routing overflow | none | none after nine extra passes, 28.6% of resources used (M2 45%, M3 43%) with 5,000 to 10,000 hold cells more than before (r33, r35); 24.1% on the frozen RTL before the batch hold fix (r20) | r35, r33, r20 | met |
 | Cells | planned size | 185,053 at synthesis (r30); 207,352 logic cells after the cts stage of r35 (SLVT 2.8%, LVT 13.8%, RVT 83.4%), 199,627 placed (r30); 180,973 and 194,830 at RTL freeze (r14) | r35, r30, r14 | the planned 50,000 is corrected to the measured count (design review R9); the sign-off size check allows 150,000 logic cells, so it is listed in `signoff/pending` |
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's routed netlist (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
-| Logic and gate simulation at sign-off | clean | on r35's routed netlist: `rtl` passed 7 of 7 items (64 of 68,885 compare points, stack words, rest on 20,000 random cycles, the rest proved; 1,706 s), `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7; `size` open (174,650 cells, buffers and ties aside, against 150,000) | r35 | met but for size |
-| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r35's GDS after the router's first pass (66,012 router violations): `drc` failed 16 of 19 rules on 194 of 968 windows (M4.AUX.3 669, M4.S.1 510, M4.S.2 386, M5.S.2 48, M6.AUX.3 31 and smaller), `lvs` 3,156 shorts (6 of 7 items pass; the kit has no LVS deck, so metal and vias are traced to the cells' pins), `slack` setup -107.6 ps and hold -10.6 ps (3 endpoints), `electrical` slew at 179 pins and one port buffer; `grid`, `placement`, `macros`, `parasitics` and `corners` passed; `antenna` N/A (the kit has no rules); routing, power, ir, clocks, sdc, constrained and exceptions had not ended at the landing, so the drop at sign-off has no figure yet | r35 | open: each miss in `signoff/pending` |
+| Logic and gate simulation at sign-off | clean | on r36b's routed netlist (after the threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7; the same on r35's; `size` open (174,650 cells, buffers and ties aside, against 150,000) | r36b, r35 | met but for size |
+| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r35's wiring after the router's first pass (66,012 router violations), the same on r36b's GDS: `drc` failed 16 of 19 rules on 194 of 968 windows (M4.AUX.3 669, M4.S.1 510, M4.S.2 386, M5.S.2 48, M6.AUX.3 31 and smaller), `lvs` 3,156 shorts (6 of 7 items pass; the kit has no LVS deck, so metal and vias are traced to the cells' pins); `slack` on r36b passes setup in both modes and misses hold at FF by 10.6 ps on 5 endpoints; `electrical` slew at 135 pins at SS and scan_in[0]'s port buffer (r36b); `clocks` clock slew at TT over 60 ps at 129 of 22,242 register pins (r35); `ir` 4.35% and 4.04% (r35); `power`, `grid`, `placement`, `macros`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` passed; `antenna` N/A (the kit has no rules) | r36b, r35 | open: each miss in `signoff/pending` |
 
-What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, now on a routed netlist (r35); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid and placement on r35's routed database; the final stage, the GDS stream and the hand-off views on a routed database (r35).
+What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35).
 
-What is open: setup (-81.0 ps after global routing in r35, -107.6 ps at sign-off), from the box testers' logic depth and the clock tree's insertion delay of 411 to 601 ps with the derates on it (run record r33/r35); detailed routing past its first pass (66,012 violations in r35), and with it drc and the routing check; lvs (3,156 shorts) and the electrical check (slew at the clock gates' SE pins, scan_in[0]'s port buffer); hold on 3 endpoints after extraction; the SRAM tap choice; the node interval's last 0.003; the cell count against the size check; leakage recovery to the product Vt mix on a closed design; a post-route ECO stage for the last violations; and the comparison of the hand-off views with flat timing. In r30's tree 62 of 803 leaf buffers serve registers spread over more than 60 um (run record r30); that tree is the one r33 and r35 used.
+What is open: detailed routing past its first pass (66,012 violations in r35), and with it drc, lvs (3,156 shorts) and the routing check; the ECO stage's router from existing wires, which did not finish from r35's first-pass wiring (r36), so hold at FF (-10.6 ps on 5 endpoints), slew at 135 pins and scan_in[0]'s port buffer wait for it; clock slew at TT at 129 register pins (r35); the static drop (4.35% on VDD, at the way-0 tag SRAM); setup after global routing (-81.0 ps in r35) without the threshold swaps, from the box testers' logic depth and the tree's insertion delay of 411 to 601 ps; the SRAM tap choice; the node interval's last 0.003; the cell count against the size check; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. In r30's tree 62 of 803 leaf buffers serve registers spread over more than 60 um (run record r30); that tree is the one r33 and r35 used.
 
 ## Layout of the repository
 
