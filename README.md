@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![r35 as streamed to GDS after the detailed router's first pass, eight layers shown (run r35; r36b's GDS differs only in its threshold implants)](runs/images/r35_gds.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. The whole flow runs to GDS within one session, and every check of `signoff run` has a figure on a routed database (run records r33/r35 and r36). r35 was routed with the detailed router's first pass only (66,012 router violations), so drc (16 of 19 rules), lvs (3,156 shorts) and the routing check fail on it, as listed in `signoff/pending`. A post-route ECO stage (`make eco`) then works on the extracted wires. Its first step swaps each cell on a failing path to its SLVT twin, which has the same footprint, so the wiring stays as it is. On r35 that took setup in func at SS from -107.6 ps (2,019 endpoints) to +10.3 ps at sign-off, with SLVT at 10.0% of the cells against the 28% allowed (r36b). The ECO's other steps, port buffers, slew repair and a post-route hold fix, need the router to finish from the existing wires, and its passes from r35's first-pass wiring are too slow to end in a session (r36). So hold at FF (-10.6 ps on 3 endpoints), slew at 179 pins and one scan input's port buffer stay open with the routing. The next step is detailed routing to the end in a full run, which now ends with this ECO stage.
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. The whole flow runs to GDS within one session, and every check of `signoff run` has a figure on a routed database (run records r33/r35 and r36). r35 was routed with the detailed router's first pass only (66,012 router violations), so drc (16 of 19 rules), lvs (3,156 shorts) and the routing check (38 of 42 items) fail on it, with clock slew at TT (129 register pins) and the static drop (4.35%), as listed in `signoff/pending`. A post-route ECO stage (`make eco`) then works on the extracted wires. Its first step swaps each cell on a failing path to its SLVT twin, which has the same footprint, so the wiring stays as it is. On r35 that took setup in func at SS from -107.6 ps (2,019 endpoints) to +10.3 ps at sign-off, with SLVT at 10.0% of the cells against the 28% allowed (r36b). The ECO's other steps, port buffers, slew repair and a post-route hold fix, need the router to finish from the existing wires, and its passes from r35's first-pass wiring are too slow to end in a session (r36). So hold at FF (-10.6 ps on 3 endpoints), slew at 179 pins and one scan input's port buffer stay open with the routing. The next step is detailed routing to the end in a full run, which now ends with this ECO stage.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's routed netlist (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
 | Logic and gate simulation at sign-off | clean | on r36b's routed netlist (after the threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7; the same on r35's; `size` open (174,650 cells, buffers and ties aside, against 150,000) | r36b, r35 | met but for size |
-| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r35's wiring after the router's first pass (66,012 router violations), the same on r36b's GDS: `drc` failed 16 of 19 rules on 194 of 968 windows (M4.AUX.3 669, M4.S.1 510, M4.S.2 386, M5.S.2 48, M6.AUX.3 31 and smaller), `lvs` 3,156 shorts (6 of 7 items pass; the kit has no LVS deck, so metal and vias are traced to the cells' pins); `slack` on r36b passes setup in both modes and misses hold at FF by 10.6 ps on 5 endpoints; `electrical` slew at 135 pins at SS and scan_in[0]'s port buffer (r36b); `clocks` clock slew at TT over 60 ps at 129 of 22,242 register pins (r35); `ir` 4.35% and 4.04% (r35); `power`, `grid`, `placement`, `macros`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` passed; `antenna` N/A (the kit has no rules) | r36b, r35 | open: each miss in `signoff/pending` |
+| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r35's wiring after the router's first pass (66,012 router violations), the same on r36b's GDS: `drc` failed 16 of 19 rules on 194 of 968 windows (M4.AUX.3 669, M4.S.1 510, M4.S.2 386, M5.S.2 48, M6.AUX.3 31 and smaller), `lvs` 3,156 shorts (6 of 7 items pass; the kit has no LVS deck, so metal and vias are traced to the cells' pins); `slack` on r36b passes setup in both modes and misses hold at FF by 10.6 ps on 5 endpoints; `electrical` slew at 135 pins at SS and scan_in[0]'s port buffer (r36b); `routing` 38 of 42 items (r35); `clocks` clock slew at TT over 60 ps at 129 of 22,242 register pins (r35); `ir` 4.35% and 4.04% (r35); `levels`, `faults` and `record` N/A (no hardened block, no planted fault, and the first record written, from r35's fourth part, `runs/signoff.csv`); `power`, `grid`, `placement`, `macros`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` passed; `antenna` N/A (the kit has no rules) | r36b, r35 | open: each miss in `signoff/pending` |
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35).
 
