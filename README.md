@@ -16,7 +16,7 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.003 cycles (2.001 on 7ebcdab) | bench run `workload`, 9ed8f04 | open, listed in `signoff/pending`: node grants come only in even cycles, so 2.0 is the ceiling; the stack's later push writes (a2eb1a3) moved which rays are resident (design review S11) |
 | Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | +10.3 ps in func at SS at sign-off after the ECO stage's threshold swaps (r36b: 11,556 cells on failing paths to their SLVT twins, r35's wiring unchanged), against -107.6 ps on r35 (2,019 of 46,529 endpoints, TNS -70.2 ns; worst u_cache/check_index_q[6] to a scheduler slot's phase). The flow's own timing on the kit's extraction read the same -107.60 ps before the swaps. -81.0 ps (TNS -79.4 ns) after global routing's repair (r35); on those routes the worst path's data path alone missed by 36 ps and its clock cost 45 ps more (run record r33/r35) | r36b, r35 | met in func at SS on first-pass wires; open until the routing is complete |
 | Setup, interim, after placement | within about 5% of the period (-55 ps) | -47.2 ps (TNS -17.6 ns) with the flop map of 2e221d9 (r30, 4565cdc); -28.4 ps on the frozen RTL at its outline with the old map (r14, 9575572) | r30, r14 | met |
-| Hold, FF, 8 ps uncertainty | no negative slack | -10.6 ps at sign-off at FF on 3 of 46,482 endpoints (a box tester's scan input), on r35 and on r36b, whose swaps left the hold paths alone; +15.0 ps at global-route parasitics after 5,848 delay cells from the batch hold fix (4,835 in the cts stage, 1,013 at global routing; r35, `flow/hold_fix.tcl`). The ECO stage's hold fix at an 8 ps margin took the kit's extraction to +4.9 ps with 131 delay cells (r36), but its router did not finish | r36b, r36, r35 | open: needs the ECO's router |
+| Hold, FF, 8 ps uncertainty | no negative slack | -10.6 ps at sign-off at FF in func and shift, on 3 of 46,482 endpoints on r35 and 5 on r36b (17.4 ps in all), a box tester's scan inputs; the swaps left the hold paths alone; +15.0 ps at global-route parasitics after 5,848 delay cells from the batch hold fix (4,835 in the cts stage, 1,013 at global routing; r35, `flow/hold_fix.tcl`). The ECO stage's hold fix at an 8 ps margin took the kit's extraction to +4.9 ps with 131 delay cells (r36), but its router did not finish | r36b, r36, r35 | open: needs the ECO's router |
 | SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 38.7 to 107.7 ps for the ten macros after the third pass (r33 and r35, r30's tree); worst hold at the macro inputs +24.5 ps after the cts stage (r35); 25.6 and 7.3 to 108.8 ps (r20, 3f36181) | r35, r20 | open: the tap choice misses by up to 48 ps |
 | SLVT share after leakage recovery | at most 28% of cells | 10.0% of 208,438 logic cells after the ECO's threshold swaps (r36b), 4.4% before them (r35); no recovery yet (`make vt-mix`, whose all-SLVT case fails as it must) | r36b, r35 | not judged yet: no recovery on a closed design |
 | RVT share after leakage recovery | at least 30% of cells | 77.6% (LVT 12.5%) after the threshold swaps (r36b); 82.1% before them (r35) | r36b, r35 | not judged yet |
@@ -27,7 +27,7 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
-| Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's routed netlist (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
+| Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's and r36b's routed netlists (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
 | Logic and gate simulation at sign-off | clean | on r36b's routed netlist (after the threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7; the same on r35's; `size` open (174,650 cells, buffers and ties aside, against 150,000) | r36b, r35 | met but for size |
 | DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r35's wiring after the router's first pass (66,012 router violations), the same on r36b's GDS: `drc` failed 16 of 19 rules on 194 of 968 windows (M4.AUX.3 669, M4.S.1 510, M4.S.2 386, M5.S.2 48, M6.AUX.3 31 and smaller), `lvs` 3,156 shorts (6 of 7 items pass; the kit has no LVS deck, so metal and vias are traced to the cells' pins); `slack` on r36b passes setup in both modes and misses hold at FF by 10.6 ps on 5 endpoints; `electrical` slew at 135 pins at SS and scan_in[0]'s port buffer (r36b); `routing` 38 of 42 items (r35); `clocks` clock slew at TT over 60 ps at 129 of 22,242 register pins (r35); `ir` 4.35% and 4.04% (r35); `levels`, `faults` and `record` N/A (no hardened block, no planted fault, and the first record written, from r35's fourth part, `runs/signoff.csv`); `power`, `grid`, `placement`, `macros`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` passed; `antenna` N/A (the kit has no rules) | r36b, r35 | open: each miss in `signoff/pending` |
 
