@@ -128,7 +128,7 @@ The project's own checks on r36b: ``make vt-mix`` passed with SLVT 10.0%, LVT 12
 77.6% of 208,438 logic cells and 1.541 mW of leakage at TT (1.439 mW on r35), and its all-SLVT
 case failed as it must; the scan shift passed on all eight chains of r36b's netlist and failed
 on the copy with two tails swapped; xcheck passed. The timing audits (clocks, sdc, constrained,
-exceptions) had not ended on r36b at the landing; their figures are r35's, from its fourth
+exceptions) had not ended on r36b when this record was written; their figures are r35's, from its fourth
 sign-off part, which also gave the routing check (38 of 42 items fail), levels, faults and record
 (N/A; the first ``runs/signoff.csv`` was written from that part's six figures, 102.5 mW of
 power among them).

@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![r35 as streamed to GDS after the detailed router's first pass, eight layers shown (run r35; r36b's GDS differs only in its threshold implants)](runs/images/r35_gds.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. The whole flow runs to GDS within one session, and every check of `signoff run` has a figure on a routed database (run records r33/r35 and r36). r35 was routed with the detailed router's first pass only (66,012 router violations), so drc (16 of 19 rules), lvs (3,156 shorts) and the routing check (38 of 42 items) fail on it, with clock slew at TT (129 register pins) and the static drop (4.35%), as listed in `signoff/pending`. A post-route ECO stage (`make eco`) then works on the extracted wires. Its first step swaps each cell on a failing path to its SLVT twin, which has the same footprint, so the wiring stays as it is. On r35 that took setup in func at SS from -107.6 ps (2,019 endpoints) to +10.3 ps at sign-off, with SLVT at 10.0% of the cells against the 28% allowed (r36b). The ECO's other steps, port buffers, slew repair and a post-route hold fix, need the router to finish from the existing wires, and its passes from r35's first-pass wiring are too slow to end in a session (r36). So hold at FF (-10.6 ps on 3 endpoints), slew at 179 pins and one scan input's port buffer stay open with the routing. The next step is detailed routing to the end in a full run, which now ends with this ECO stage.
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. The flow runs from synthesis to GDS, and every check of `signoff run` has a figure on a routed database (run records r33/r35 and r36). r35 was routed with the detailed router's first pass only (66,012 router violations), so drc (16 of 19 rules), lvs (3,156 shorts) and the routing check (38 of 42 items) fail on it, with clock slew at TT (129 register pins) and the static drop (4.35%), as listed in `signoff/pending`. A post-route ECO stage (`make eco`) then works on the extracted wires. Its first step swaps each cell on a failing path to its SLVT twin, which has the same footprint, so the wiring stays as it is. On r35 that took setup in func at SS from -107.6 ps (2,019 endpoints) to +10.3 ps at sign-off, with SLVT at 10.0% of the cells against the 28% allowed (r36b). The ECO's other steps, port buffers, slew repair and a post-route hold fix, need the router to finish from the existing wires, and its passes from r35's first-pass wiring took over two hours each, so it was stopped (r36). Hold at FF (-10.6 ps on 5 endpoints), slew at 135 pins and one scan input's port buffer therefore stay open with the routing. The next step is detailed routing to the end in a full run, which now ends with this ECO stage.
 
 ## Targets and results
 
