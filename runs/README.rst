@@ -49,6 +49,7 @@ r35     M5 clock wire in the cts stage  GDS              -81 ***   -79 ***     +
 r36     post-route ECO with router      detailed route   +10 ‡     0 ‡         +5 ‡     --        --         --
 r36b    ECO threshold swaps alone       GDS              +10 §     0 §         -11 §    --        66,012 †   --
 r37     CI from scratch of f11d93c      global place     --        --          --       0.10      --         24,649
+r38     CI from scratch of 4bbd65e      global place     --        --          --       0.10      --         24,649
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -168,4 +169,6 @@ its database before routing), none of which finished routing; its figures are th
 at the kit's extraction after the edits. r36b is the stage of 41fdd69 with ``ECO_ROUTE=0``
 (threshold swaps alone, r35's wiring kept), then the final stage, GDS and the sign-off checks
 that the swaps can move. r37 is a clean clone of f11d93c run as CI runs it, beside r36: all four
-steps passed in 2,901 s.
+steps passed in 2,901 s. r38 is the same for 4bbd65e, beside r36b's sign-off: all four steps
+passed in 2,485 s; the commits after it change only the run records, the README and the
+pending list, and add ``runs/signoff.csv``.
