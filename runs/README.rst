@@ -57,6 +57,8 @@ r42     clock trunk, leaves, slew       detailed route   -92 ***   -92 ***     +
 r42b    buffer at each SRAM clock pin   cts              -96 *     --          +15 *    --        --         --
 r43     CI from scratch of 879b80a      global place     --        --          --       0.10      --         --
 r44     CI from scratch of 01fcdaf      global place     --        --          --       0.10      --         --
+r45     full flow of 2dd7551            detailed route   -91 ***   -92 ***     +15 ***  0         2 ‡        --
+r46     CI from scratch of 2dd7551      global place     --        --          --       0.10      --         --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -198,3 +200,9 @@ r44 is a clean clone of 01fcdaf run as CI runs it, niced beside r42's detailed r
 steps passed in 3,455 s (bench 1,213 s, flow 3,061 s, early sign-off 394 s, floorplan check 88 s);
 the commits after it change the cts stage, its settings and the documents, none of which CI runs.
 r42's detailed routing was stopped at 80% of its first pass (37,633 violations) for the hand-in of its commit.
+r45 is the whole flow of 2dd7551 from synthesis in an empty build folder, taken through detailed
+routing to the router's end; ‡ is the router's own count after its last pass (two M2 spacing
+violations). Its record, with each pass's time and size, the ECO stage, the GDS and sign-off, is
+``r45_route.rst``. r46 is a clean clone of 2dd7551 run as CI runs it, beside r45's synthesis and
+global placement: all four steps passed in 1,159 s (bench 581 s, flow 966 s, early sign-off
+193 s, floorplan check 32 s).

@@ -1,0 +1,74 @@
+r45: the full flow of 2dd7551 to the end of detailed routing
+=============================================================
+
+r45 is the whole flow of 2dd7551 from synthesis (``make route``, then ``make gds-image``), in
+an empty build folder. Its stages through the tree repeat r42's exactly (same synthesis, same
+placement slack to the picosecond, same tree figures); its cts stage is r42b's (a BUFx8 beside
+each SRAM clock pin, 6caab57). The machine ran the early stages about twice as fast as in r42
+and the detailed router about three times as fast (the same twelve threads and jemalloc), with
+nothing else running but the first part of a sign-off run at low priority (three jobs) and this
+record being written.
+
+Stages before routing
+---------------------
+
+=================  ========  ========  =============================================================
+Stage              r45       r42       r45 figures
+=================  ========  ========  =============================================================
+synth              245 s     514 s     185,063 cells, 33,734.5 um2
+floorplan to pdn   194 s     409 s
+global_place       510 s     1,047 s
+place              895 s     1,792 s   -54.95 ps (TNS -35.3 ns), as r42
+tree               133 s     311 s     TT clock slew 48.0 ps worst, no pin over 60 ps (make clock-slew)
+cts                965 s     2,238 s   -96.3 ps (TNS -104.5 ns), hold +15.0 ps, 5,903 delay cells,
+                                       SRAMs 47.4 to 71.4 ps ahead, worst macro-input hold +26.0 ps
+global_route       1,507 s   3,820 s   no overflow after 23 extra passes (r42: 15), 31.42% used,
+                                       M2 50.12%, M3 46.90%, M4 40.38%, 2,008,726 um; -90.7 ps
+                                       (TNS -91.9 ns), hold +15.0 ps after 1,289 more delay cells
+                                       (7,192 in all; r42: 960 and 6,900)
+=================  ========  ========  =============================================================
+
+The pin buffers beside the SRAM clock pins cost global routing eight more extra passes and the
+hold fix 329 more delay cells than r42's database without them; the setup after repair is 1.7 ps
+better.
+
+Detailed routing
+----------------
+
+Detailed routing (``make route``, twelve threads, jemalloc, a swap file of 48 GB) started at
+19:22 on r45's global-route database. Pin access took seconds. Each pass, from the router's own
+lines (elapsed time, violations after the pass, and the largest resident size among its
+progress lines; the router's own peak counts the swap):
+
+=====  ==================  ===========  ===========  =========================
+Pass   Mode                Time         Violations   Resident (router's peak)
+=====  ==================  ===========  ===========  =========================
+0      every net           33 min 6 s   64,351       45.1 GB (47.6 GB)
+1      rip up all, -2      46 min 28 s  9,895        43.9 GB (47.7 GB)
+2      rip up all, -5      34 min 57 s  7,177        -- (47.7 GB)
+=====  ==================  ===========  ===========  =========================
+
+In r42, on a machine that ran the same first pass about three times slower, its 80% point came
+after 68 minutes; r45 reached it after 24 minutes 24 seconds with 38,536 violations (r42:
+37,633).
+
+First pass by layer and kind (the router's table after the pass; 64,351 in all, of which
+17,444 are rechecks):
+
+================  ======  ======  ======  ======  ======  ======  ======
+Kind              M1      M2      M3      M4      M5      M6      M7
+================  ======  ======  ======  ======  ======  ======  ======
+eolKeepOut        0       22,467  1,687   1,921   661     99      6
+Recheck           20      9,174   5,733   1,861   530     111     15
+Short             0       3,460   803     1,449   610     429     47
+Metal spacing     239     1,238   2,850   1,617   334     99      24
+EOL               0       3,567   473     426     107     20      13
+================  ======  ======  ======  ======  ======  ======  ======
+
+and cut spacing on V3 (877), V4 (864), V5 (175) and V6 (55), shorts on the vias (288). M2's
+end-of-line keep-out is the largest group, as in r35. The first pass laid 1,635,382 um of wire
+(M3 468,823 um, M4 384,560 um, M2 281,652 um) and 2,243,977 vias.
+
+The fourth pass, the first that reroutes only around violations, took 19 minutes 39 seconds
+and left 290; the fifth left 9, and from the seventh on two M2 spacing violations stayed, in
+passes of 30 to 80 seconds each, up to the router's 64-pass limit.
