@@ -44,16 +44,17 @@ times:
      - 33 min (64,351 violations)
    * - Detailed routing, to its end
      - not reached
-     - see the run record r45
+     - 2 h 36 min, 26 passes, no violation left
 
 r45 is the same flow as r42 with the cts stage of 6caab57; the machine ran the
 early stages about twice as fast and the router about three times as fast. The
 router's first three passes rip up every net in each clip that they route;
 r45's took 33, 46 and 35 minutes and left 7,177 violations, and its fourth pass,
-the first that reroutes only around violations, left 290. So the flat route
-fits in one session when the machine runs at r45's speed, and does not at
-r42's: the whole flow to a routed database took about four and a half hours in
-r45, and would take about ten at r42's pace.
+the first that reroutes only around violations, left 290, and the 26th none.
+The whole flow to a routed database took 3 h 52 min in r45; scaled by the
+ratios above (about 2 before routing, 2.7 in the router) it would take about
+10 h at r42's pace. So the flat route fits in one session when the machine runs
+at r45's speed, and does not at r42's.
 
 Decision
 --------

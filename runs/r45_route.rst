@@ -71,4 +71,47 @@ end-of-line keep-out is the largest group, as in r35. The first pass laid 1,635,
 
 The fourth pass, the first that reroutes only around violations, took 19 minutes 39 seconds
 and left 290; the fifth left 9, and from the seventh on two M2 spacing violations stayed, in
-passes of 30 to 80 seconds each, up to the router's 64-pass limit.
+passes of 30 to 80 seconds each, until the 26th pass (number 25) cleared them. The router then
+reported **zero violations**; the antenna check found none (the kit has no antenna rules), and
+the stage saved the routed database. Detailed routing took 2 h 35 min 43 s of the stage's
+9,485 s, with 26 h 37 min of processor time; the router's own peak, 47.7 GB, counts the swap
+file, and the resident size read in its progress lines stayed under 45.2 GB. The routed wire is
+1,629,676 um with 2,199,745 vias.
+
+=====  ==================  ===========  ===========  =========================
+Pass   Mode                Time         Violations   Largest resident size read
+=====  ==================  ===========  ===========  =========================
+3      around violations   19 min 39 s  290          24.6 GB
+4      around violations   3 min 33 s   9            7.4 GB
+5      around violations   1 min 23 s   4            5.2 GB
+6-24   around violations   0.5-1.7 min  2            under 7 GB
+25     around violations   1 min 7 s    0            --
+=====  ==================  ===========  ===========  =========================
+
+The whole flow from synthesis to the routed database took 3 h 52 min (13,934 s of stage time, 18:07 to 22:00 by the clock).
+
+ECO, final stage and GDS
+------------------------
+
+To have sign-off's verdict on the routed design within the session, the ECO stage ran with
+``ECO_ROUTE=0`` (threshold swaps only, the routed wiring kept; 401 s with its extraction).
+On the kit's extraction of the routed wires, setup at SS read -103.2 ps (TNS -44.1 ns) and hold
+at FF -1.8 ps before the swaps. Five rounds took 11,316 cells on failing paths to their SLVT
+twins (SLVT 9.4% of 212,924 logic cells): setup -22.5 ps on one endpoint (TNS -22.5 ps), hold
+-4.3 ps. The final stage (78 s) placed 988,694 filler cells (design area 39,376 um2, 42%), and
+the GDS (32 s) is 389.8 MB with the cells kept as instances.
+
+.. image:: images/r45_gds.png
+   :alt: r45's GDS, M2 to M7 filled, M8 and M9 outlined
+
+The ECO stage with its router (the flow's default) was tried on the same routed database in a
+folder of its own at low priority beside sign-off (r45e): extraction 115 s, two port buffers
+(scan_en and test_mode), the hold fix's first round at +6.1 ps on the kit's extraction, and 184
+new or resized cells whose 370 nets, with their neighbours' nets (2,675 in all), lost their
+wires for the router. The router's first pass from the existing wires reached 10% after 5 min
+59 s (r45's first pass from nothing: 2 min 4 s) at 30.9 GB resident, and the run was stopped
+there so that sign-off kept the memory (swap use had reached 7 GB). That first pass visits every
+clip of the die, as r36's did, so the ECO's router costs about as much as r45's first pass
+before its repair passes.
+
+SIGNOFF_RESULTS

@@ -2,9 +2,9 @@
 
 Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from the shader core, walks a seven-wide bounding volume hierarchy of merged node blocks held in the L1, tests the triangles of the leaves that each ray reaches in FP32, and returns the nearest hit of every ray with a status. It is one hard block in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with ten SRAM macros, in an L-shaped outline whose upper-right quarter is left to the shader core's load-store unit and L1. The block formats are those of "Memory-Efficient Bounding Volume Hierarchies with Merged Nodes for Hardware Ray Tracing" (Sections 3.1, 3.2, 4.1 and 4.2).
 
-![r35 as streamed to GDS after the detailed router's first pass, eight layers shown (run r35; r36b's GDS differs only in its threshold implants)](runs/images/r35_gds.png)
+![r45 as streamed to GDS after detailed routing to the router's end with no violation left and the ECO stage's threshold swaps, M2 to M7 filled and M8 and M9 outlined (run r45)](runs/images/r45_gds.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. The flow runs from synthesis to GDS, and every check of `signoff run` has a figure on a routed database (run records r33/r35 and r36). r35 was routed with the detailed router's first pass only (66,012 router violations), so drc (16 of 19 rules), lvs (3,156 shorts) and the routing check (38 of 42 items) fail on it, with clock slew at TT (129 register pins) and the static drop (4.35%), as listed in `signoff/pending`. A post-route ECO stage (`make eco`) then works on the extracted wires. Its first step swaps each cell on a failing path to its SLVT twin, which has the same footprint, so the wiring stays as it is. On r35 that took setup in func at SS from -107.6 ps (2,019 endpoints) to +10.3 ps at sign-off, with SLVT at 10.0% of the cells against the 28% allowed (r36b). The ECO's other steps, port buffers, slew repair and a post-route hold fix, need the router to finish from the existing wires, and its passes from r35's first-pass wiring took over two hours each, so it was stopped (r36). Hold at FF (-10.6 ps on 5 endpoints), slew at 135 pins and one scan input's port buffer therefore stay open with the routing. The next step is detailed routing to the end in a full run, which now ends with this ECO stage. r42 rebuilt the design from synthesis with the placement for the router, the power grid designed from the block's current and a new clock tree (a trunk to the registers' centroid, leaves within 40 um and a clock slew target): at TT no register clock pin is over 60 ps in the flow's estimate after the tree (103 with the old tree on the same placement), and global routing ended with no overflow at -92.4 ps of setup; its detailed routing was stopped at 80% of the first pass for this hand-in, with 37,633 violations and under 37 GB resident (run record r42).
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, with rtl, equiv, gatesim, structure, crossings, placement, power, size, bench, coverage and mutants; SIGNOFF_SUMMARY The ECO stage's router (port buffers, slew repair and the post-route hold fix), which those misses need, was tried on r45's routed wires and stopped in its first pass for lack of time (run record r45). The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
 
 ## Targets and results
 
@@ -16,20 +16,20 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Node interval, 24 rays resident, cache hits | at most 2.0 cycles | 2.000 cycles, with the window's ends corrected for the visits still owed by the rays resident there; a probe outside the repository counted a node grant in every second cycle of the window on ten L1 delay draws, and the corrected count is within 1.1 visits of the grants on each (2.000 on nine, 2.001 on one). It read 2.003 before the correction, which counted only the visits of the rays taken in during the window | bench run `workload`, 9ed8f04 RTL, bench of this commit | met, at the ceiling: node grants come only in even cycles, so 2.0 is the loop's limit and an estimate a visit short reads 2.001 |
 | Setup, SS, 5% OCV, 33 ps uncertainty | no negative slack | +10.3 ps in func at SS at sign-off after the ECO stage's threshold swaps (r36b: 11,556 cells on failing paths to their SLVT twins, r35's wiring unchanged), against -107.6 ps on r35 (2,019 of 46,529 endpoints, TNS -70.2 ns; worst u_cache/check_index_q[6] to a scheduler slot's phase). The flow's own timing on the kit's extraction read the same -107.60 ps before the swaps. -81.0 ps (TNS -79.4 ns) after global routing's repair (r35); on those routes the worst path's data path alone missed by 36 ps and its clock cost 45 ps more (run record r33/r35). -98.0 ps (TNS -108.7 ns) after global routing's repair with the placement for the router (r39, whose padding added 3% of wire) | r36b, r35, r39 | met in func at SS on first-pass wires; open until the routing is complete |
 | Setup, interim, after placement | within about 5% of the period (-55 ps) | -47.2 ps (TNS -17.6 ns) with the flop map of 2e221d9 (r30, 4565cdc); -28.4 ps on the frozen RTL at its outline with the old map (r14, 9575572) | r30, r14 | met |
-| Hold, FF, 8 ps uncertainty | no negative slack | -10.6 ps at sign-off at FF in func and shift, on 3 of 46,482 endpoints on r35 and 5 on r36b (17.4 ps in all), a box tester's scan inputs; the swaps left the hold paths alone; +15.0 ps at global-route parasitics after 5,848 delay cells from the batch hold fix (4,835 in the cts stage, 1,013 at global routing; r35, `flow/hold_fix.tcl`). The ECO stage's hold fix at an 8 ps margin took the kit's extraction to +4.9 ps with 131 delay cells (r36), but its router did not finish. Delay cells for hold, a figure of each run: 5,848 (r35), 6,251 (r39: 5,104 in the cts stage, 1,147 at global routing) | r36b, r36, r35, r39 | open: needs the ECO's router |
+| Hold, FF, 8 ps uncertainty | no negative slack | -4.3 ps at sign-off at FF in func and shift on 5 endpoints of r45's routed database with the ECO stage's threshold swaps alone (no post-route hold fix; worst u_node_test/u_xform/align_sum[56]_reg to a miss-table index register), after 7,192 delay cells (5,903 in the cts stage, 1,289 at global routing); the ECO stage's hold fix read +6.1 ps on the kit's extraction of those wires, but its router was stopped (r45e). -10.6 ps at sign-off at FF in func and shift, on 3 of 46,482 endpoints on r35 and 5 on r36b (17.4 ps in all), a box tester's scan inputs; the swaps left the hold paths alone; +15.0 ps at global-route parasitics after 5,848 delay cells from the batch hold fix (4,835 in the cts stage, 1,013 at global routing; r35, `flow/hold_fix.tcl`). The ECO stage's hold fix at an 8 ps margin took the kit's extraction to +4.9 ps with 131 delay cells (r36), but its router did not finish. Delay cells for hold, a figure of each run: 5,848 (r35), 6,251 (r39: 5,104 in the cts stage, 1,147 at global routing) | r45, r45e, r36b, r36, r35, r39 | open: needs the ECO's router |
 | SRAM clock advance (design review R12) | 60 ps ahead of the registers' mean | 54.5 to 71.5 ps for the ten macros after the cts stage's taps with delay buffers (r42, d242320; worst 11.5 ps from the target against the taps' 5 ps tolerance), worst hold at the macro inputs +16.8 ps; 38.7 to 107.7 ps with the taps of r30 to r35; the taps' long wires gave the macros' clock pins 64 to 162 ps of slew at TT in r42, 64 to 162 ps, and with a BUFx8 beside each pin 47.4 to 71.4 ps ahead and 68.7 ps of slew at worst (r42b) | r42, r42b, r35 | open: within 13 ps, not within the tolerance |
 | SLVT share after leakage recovery | at most 28% of cells | 10.0% of 208,438 logic cells after the ECO's threshold swaps (r36b), 4.4% before them (r35); no recovery yet (`make vt-mix`, whose all-SLVT case fails as it must) | r36b, r35 | not judged yet: no recovery on a closed design |
 | RVT share after leakage recovery | at least 30% of cells | 77.6% (LVT 12.5%) after the threshold swaps (r36b); 82.1% before them (r35) | r36b, r35 | not judged yet |
 | TT leakage before and after recovery | reported on the same closed design | 1.541 mW at TT after the threshold swaps (r36b), 1.439 mW before them (r35), the macros' views included. The recovery ECO (`make leakage`) tried on r36b took it to 1.517 mW with 10,060 threshold steps and no cell moved, setup +10.2 ps (r41); the SRAMs' views carry 1.289 of sign-off's 1.586 mW, so the goal of the recovery's level (the specification's "Leakage recovery") is expected to miss. Not on a closed design | r41, r36b, r35 | open: needs the closed design |
 | Hand-off views against flat timing | the block's Liberty models agree with its flat timing | on r36b, setup and hold arcs within 0.001 ps at SS and FF; 56 clock-to-output arcs at SS and 47 at FF early by up to 13.3 ps (outputs on long wires), so `make views-check` fails, as it does on its spoiled copies | r36b, 506968b | open: a listed miss |
 | Static IR drop per rail | at most 3% | 4.35% on VDD and 4.04% on VSS at sign-off on r35 (`ir`, with the bench's workload activity, the 61 feed points of `signoff/power_sources.toml` and the SRAM powers of the limits), the worst node at the way-0 tag SRAM; 4.01% in the flow's own analysis after placement (r14, default activity, fed over all top straps), whose worst pins lay on M1 rail segments in the box testers. With the grid designed from the block's current (50c9804), the flow's analysis on r35's cells with sign-off's workload power reads 1.72% on VDD and 1.24% on VSS (4.12% and 3.85% on the old grid); not yet judged by sign-off on a routed database | r35, r14 | open, listed in `signoff/pending`; the macros' power rests on the limits' figures, so the drop is an estimate |
-| Global routing overflow | none | none after nine extra passes, 28.6% of resources used (M2 45%, M3 43%) with 5,000 to 10,000 hold cells more than before (r33, r35); 29.66% (M2 49.4%, M3 45.6%) with one padding site per cell (r39); 24.1% on the frozen RTL before the batch hold fix (r20) | r39, r35, r33, r20 | met |
+| Global routing overflow | none | none after 23 extra passes, 31.42% of resources used (M2 50.1%, M3 46.9%), and a detailed route that ended with no violation (r45); none after nine extra passes, 28.6% of resources used (M2 45%, M3 43%) with 5,000 to 10,000 hold cells more than before (r33, r35); 29.66% (M2 49.4%, M3 45.6%) with one padding site per cell (r39); 24.1% on the frozen RTL before the batch hold fix (r20) | r45, r39, r35, r33, r20 | met |
 | Cells | at most 362,000 (twice the planned size) | 174,654 cells by the size check, buffers and ties aside, on r36b's routed netlist; 180,973 at synthesis at RTL freeze (r14), 185,053 with the flop map of 2e221d9 (r30); 207,352 logic cells after the cts stage of r35 | size check on r36b (0e96e75 limits), r30, r14 | met: the planned size is the frozen RTL's 180,973 cells (design review R9), and the first planned 50,000 is corrected wherever the documents gave it |
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 on the frozen RTL with the bench of adaf560 (25 of 30 before: the last timing changes moved the draw, and three survivors got tests). The three left over all modules (a stack bank's reset value, the divider's exponent bump, a miss-table entry's gate clock) are judged unreachable from the ports by reasoning, not by proof | mutants, 9ed8f04 RTL, adaf560 bench | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's and r36b's routed netlists (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
-| Logic and gate simulation at sign-off | clean | on r36b's routed netlist (after the threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7; the same on r35's; `size` passes with 174,654 cells against the ceiling of 362,000 (twice the corrected planned size) | r36b, r35 | met |
+| Logic and gate simulation at sign-off | clean | on r45's routed netlist (after the ECO stage's threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7, `placement` 4 of 4, `power` 4 of 4; the same on r36b's and r35's; `size` passes with 174,654 cells against the ceiling of 362,000 (twice the corrected planned size) | r45, r36b, r35 | met |
 | DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r35's wiring after the router's first pass (66,012 router violations), the same on r36b's GDS: `drc` failed 16 of 19 rules on 194 of 968 windows (M4.AUX.3 669, M4.S.1 510, M4.S.2 386, M5.S.2 48, M6.AUX.3 31 and smaller), `lvs` 3,156 shorts (6 of 7 items pass; the kit has no LVS deck, so metal and vias are traced to the cells' pins); `slack` on r36b passes setup in both modes and misses hold at FF by 10.6 ps on 5 endpoints; `electrical` slew at 135 pins at SS and scan_in[0]'s port buffer (r36b); `routing` 38 of 42 items (r35); `clocks` clock slew at TT over 60 ps at 129 of 22,242 register pins (r35); `ir` 4.35% and 4.04% (r35); `levels`, `faults` and `record` N/A (no hardened block, no planted fault, and the first record written, from r35's fourth part, `runs/signoff.csv`); `power`, `grid`, `placement`, `macros`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` passed; `antenna` N/A (the kit has no rules) | r36b, r35 | open: each miss in `signoff/pending` |
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35).
@@ -40,7 +40,7 @@ What is open: detailed routing to its end (r35 stopped after the first pass with
 
 | Path | Contents |
 |---|---|
-| `doc/` | the specification (`spec.rst`, with the node-visit loop in `loop.rst`), the interface specification, the integration notes and the design review |
+| `doc/` | the specification (`spec.rst`, with the node-visit loop in `loop.rst`), the interface specification, the integration notes, the design review and the node test partition review (a partition held back while the flat flow fits in one run) |
 | `rtl/` | the RTL, one module per file; top `paju_rtu` |
 | `model/` | the bit-exact reference model, the scene generator and the model's own tests |
 | `tb/` | the top-level bench and the behavioural SRAM models |
