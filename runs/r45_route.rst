@@ -114,4 +114,58 @@ there so that sign-off kept the memory (swap use had reached 7 GB). That first p
 clip of the die, as r36's did, so the ECO's router costs about as much as r45's first pass
 before its repair passes.
 
-SIGNOFF_RESULTS
+Sign-off
+--------
+
+``signoff run signoff/paju_rtu.toml -j 15`` on r45's GDS and final database (started 22:09, with
+the ECO trial above beside it for its first minutes). The tool's lines as read at the hand-in
+(the later checks had not all reported by then; those that had not are named below):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s      (174,654 of the 362,000 cells)
+    PASS  bench        16 of 16 items passed, 113 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 119 s
+    PASS  design       14 of 14 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 216 s
+    PASS  placement    4 of 4 items passed, 320 s
+    PASS  equiv        6 of 6 items passed, 469 s
+    PASS  mutants      2 of 2 items passed, 650 s
+    PASS  gatesim      24 of 24 items passed, 766 s
+    FAIL  drc          3 of 4 items passed, 1273 s
+            fail pending/*: nothing fails under the pending row paju_rtu:drc: remove the row
+            note: the deck ran on 194 of the die's 968 windows; --seed draws others
+            note: 169363 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  crossings    7 of 7 items passed, 1364 s
+    PASS  rtl          7 of 7 items passed, 1387 s
+    FAIL  lvs          7 of 8 items passed, 2191 s
+            fail pending/*: nothing fails under the pending row paju_rtu:lvs: remove the row
+    PASS  power        4 of 4 items passed, 2373 s
+    FAIL  ir           2 of 3 items passed, 3410 s
+            fail pending/*: nothing fails under the pending row paju_rtu:ir: remove the row
+    OPEN  electrical   5 of 13 items passed, 3732 s
+            fail slew/func/SS: 92 pins over; worst u_stack/_6724_/B 0.3809 ns (at most 0.32)
+            fail capacitance/func/SS: 2 pins over; worst u_stack/_7169_/Y 28.11 fF (at most 23.04)
+            (and the same in shift, capacitance at TT and FF)
+    PASS  parasitics   3 of 3 items passed, 3736 s
+    OPEN  slack        29 of 36 items passed, 3741 s
+            fail setup/func/SS: -0.02313 ns, scan_in[0] to u_regs/paddr_q[1]_reg/SI; 1 of 46528 endpoints
+            fail hold/func/FF: -0.004303 ns, u_node_test/u_xform/align_sum[56]_reg/QN to
+                 u_cache/u_miss/g_update[3].index_q[24]_reg/SI; 6 of 46481 endpoints, 0.01202 ns in all
+            fail hold/func/SS and TT: -0.001328 ns, u_tri_isect/u_fma_1/a_exp[7]_reg/QN to
+                 u_tri_isect/p_z[28]_reg/SI; 1 endpoint (and the same four in shift)
+    PASS  corners      11 of 11 items passed, 3741 s
+
+drc passes every rule that it judges and lvs every item, for the first time on this design (r35
+and r36b: 16 of 19 rules and 3,156 shorts on first-pass wiring), and the static drop passes at
+1.00% on VDD (7.0 mV) and 1.22% on VSS (8.5 mV) against 3% with the grid designed from the
+block's current (r35 on the old grid: 4.35% and 4.04%). Their pending rows are removed. The
+"fail pending" lines are the tool's demand to remove those rows, not misses of the design.
+
+The misses are the ones that the ECO stage's router exists for: the setup miss is a scan input
+that meets a flop without a port buffer (the ECO's first step gives it one), and the hold misses
+(-4.3 ps at FF) are scan links that the post-route hold fix reaches (r45e read +6.1 ps on the kit's
+extraction after it). Slew and capacitance sit in the stack's logic (92 pins at SS against 135 on
+r36b), for the ECO's repair_design. LATE_CHECKS
