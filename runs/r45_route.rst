@@ -6,8 +6,8 @@ an empty build folder. Its stages through the tree repeat r42's exactly (same sy
 placement slack to the picosecond, same tree figures); its cts stage is r42b's (a BUFx8 beside
 each SRAM clock pin, 6caab57). The machine ran the early stages about twice as fast as in r42
 and the detailed router about three times as fast (the same twelve threads and jemalloc), with
-nothing else running but the first part of a sign-off run at low priority (three jobs) and this
-record being written.
+a CI run from a clean clone (r46) beside synthesis and global placement and the first part of a
+sign-off run (three jobs, low priority) beside detailed routing.
 
 Stages before routing
 ---------------------
@@ -44,8 +44,8 @@ progress lines; the router's own peak counts the swap):
 Pass   Mode                Time         Violations   Resident (router's peak)
 =====  ==================  ===========  ===========  =========================
 0      every net           33 min 6 s   64,351       45.1 GB (47.6 GB)
-1      rip up all, -2      46 min 28 s  9,895        43.9 GB (47.7 GB)
-2      rip up all, -5      34 min 57 s  7,177        -- (47.7 GB)
+1      rip up all          46 min 28 s  9,895        43.9 GB (47.7 GB)
+2      rip up all          34 min 57 s  7,177        30.5 GB (47.7 GB)
 =====  ==================  ===========  ===========  =========================
 
 In r42, on a machine that ran the same first pass about three times slower, its 80% point came
@@ -168,4 +168,10 @@ The misses are the ones that the ECO stage's router exists for: the setup miss i
 that meets a flop without a port buffer (the ECO's first step gives it one), and the hold misses
 (-4.3 ps at FF) are scan links that the post-route hold fix reaches (r45e read +6.1 ps on the kit's
 extraction after it). Slew and capacitance sit in the stack's logic (92 pins at SS against 135 on
-r36b), for the ECO's repair_design. LATE_CHECKS
+r36b), for the ECO's repair_design.
+
+At the hand-in the run had been going for 1 h 25 min and was still in its timing audits; clocks,
+routing, grid, macros, sdc, constrained, exceptions, goals, levels, faults and record had not
+reported, and the run ended with the session, so their pending rows keep the earlier figures
+(clocks and routing from r35) until a run reads them on a routed database. The run was started
+with ``--record``, so ``runs/signoff.csv`` was not renewed either.
