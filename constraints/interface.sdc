@@ -38,7 +38,37 @@ set fetch_outputs [get_ports {fetch_req_valid fetch_req_addr[*] fetch_req_id[*] 
 set_output_delay {*}$core_arrival -max [expr {0.45 * $core_period}] $fetch_outputs
 set_output_delay {*}$core_arrival -min 0 $fetch_outputs
 
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Each scan input is timed against the clock of the chain that it feeds. A
+# chain that begins on an apb_clk register would otherwise make its scan input
+# a crossing from core_clk, bounded to one core_clk period while the port's
+# input delay already holds the reference pin's core_clk latency: r45 left
+# 9 ps for the port's buffer and wire there. Until the chains are stitched in
+# the clock tree stage, the scan inputs feed no register and count as
+# core_clk's.
+set apb_data_pins [dict create]
+foreach pin [all_registers -clock apb_clk -edge_triggered -data_pins] {
+  dict set apb_data_pins [get_full_name $pin] 1
+}
+set core_scan_inputs {}
+set apb_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  set apb_ends 0
+  set other_ends 0
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[dict exists $apb_data_pins [get_full_name $pin]]} {
+      incr apb_ends
+    } else {
+      incr other_ends
+    }
+  }
+  if {$apb_ends > 0 && $other_ends == 0} {
+    lappend apb_scan_inputs $port
+  } else {
+    lappend core_scan_inputs $port
+  }
+}
+
+set test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_inputs]
 set_input_delay {*}$core_arrival -max [expr {0.40 * $core_period}] $test_inputs
 set_input_delay {*}$core_arrival -min 0 $test_inputs
 
@@ -56,6 +86,13 @@ set_input_delay {*}$apb_arrival -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_arrival -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# Scan inputs of chains that begin on an apb_clk register (above), with the
+# test ports' share of the period
+if {[llength $apb_scan_inputs] > 0} {
+  set_input_delay {*}$apb_arrival -max [expr {0.40 * $apb_period}] $apb_scan_inputs
+  set_input_delay {*}$apb_arrival -min 0 $apb_scan_inputs
+}
 
 # Reset ports
 set_input_delay {*}$core_arrival 0 [get_ports {core_rst_n apb_rst_n}]

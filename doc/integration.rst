@@ -141,8 +141,14 @@ and the first core_clk flop (u_hit_out/hit_out_t[28]_reg) takes it on the next
 rising edge. Hold therefore has half a period in hand, which covers the 220 ps
 by which the core_clk tree reaches that flop later than the apb_clk tree
 reaches the latch at FF. The only other scan path between the domains is the
-one from scan_in[0] to the first apb_clk flop (u_regs/paddr_q[1]_reg), whose
-input delay counts from the mean core_clk arrival like every other test port.
+one from scan_in[0] to the first apb_clk flop (u_regs/paddr_q[1]_reg). Each
+scan input is timed against the clock of the chain that it feeds, so
+scan_in[0]'s input delay counts from the mean apb_clk arrival, with the test
+ports' 40% of the period, in both modes. Timed against core_clk, as up to r45,
+it was in the functional mode a crossing into apb_clk bounded to one core_clk
+period, inside which its input delay already held the core_clk latency of its
+reference pin: 9 ps were left for the port's buffer and wire, and r45 missed
+setup there by 23.1 ps at sign-off.
 
 Paths that a flop launches into the other domain keep their functional bound
 in shift, one period with no hold check. They end at a D input, which every
@@ -155,7 +161,8 @@ stage holds at the end of shift is therefore not defined, and pattern
 generation must take the nine first stages as unknown in the capture cycle.
 
 The figures below come from OpenSTA on r36b's routed database with the
-sign-off parasitics, one corner in each session (SS for setup, FF for hold).
+sign-off parasitics, one corner in each session (SS for setup, FF for hold),
+with scan_in[0] still timed against core_clk.
 
 .. list-table::
    :header-rows: 1
