@@ -107,7 +107,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
 
 # Post-route ECO: port buffers, slew and hold on extracted parasitics, then
 # detailed routing from the existing wires (flow/eco.tcl)
-$(eval $(call hashed,eco,flow/eco.tcl flow/extract.tcl flow/hold_fix.tcl $(BACKEND),$(BUILD)/route/route.odb))
+$(eval $(call hashed,eco,flow/eco.tcl flow/extract.tcl flow/hold_fix.tcl flow/electrical.tcl $(BACKEND),$(BUILD)/route/route.odb))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha | swap
 	$(call stage,eco,(OUT=$(@D) STAGE=route SPEF=$(@D)/before.spef $(OPENROAD) flow/extract.tcl && \
 	  OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/eco.tcl))

@@ -13,6 +13,7 @@
 # no wire, and the later ones work around violations.
 source flow/setup.tcl
 source flow/hold_fix.tcl
+source flow/electrical.tcl
 set out $::env(OUT)
 set ::clock_tree_built 1
 load_stage route
@@ -40,6 +41,48 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Threshold swaps that keep the hold margin. A faster cell shortens the early
+# paths through it as well: in r45 flops made SLVT took their scan links to
+# the next SI to -4.3 ps, from at least +10 ps before. A swap is left out
+# where its output's hold slack is under the margin, which allows for that
+# step; the others are made. Hold slacks are read only once the timing paths
+# in hand are done with, since reading them updates the timing that those
+# point into. Takes a dict of name {inst twin pin}, makes the swaps that it
+# keeps and returns the number left out. (Swapping a round's cells together
+# and undoing those under the margin was tried on r45: after the undo, setup
+# read -816.6 ps on the kit's extraction, so swaps are not taken back.)
+proc swap_keeping_hold {swapsVar} {
+  upvar $swapsVar swaps
+  set left 0
+  dict for {name swap} $swaps {
+    if {[get_property [lindex $swap 2] slack_min] < $::eco_vt_hold_keep_ps} {
+      dict unset swaps $name
+      incr left
+    }
+  }
+  dict for {name swap} $swaps {
+    lassign $swap inst twin
+    $inst swapMaster $twin
+  }
+  return $left
+}
+
+# The SLVT twin of the cell that drives an output pin, with the same
+# footprint and pins, as name {inst twin pin} in a dict of swaps. Clock gates,
+# delay cells and cells already SLVT keep theirs.
+proc add_slvt_swap {swapsVar pin} {
+  upvar $swapsVar swaps
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] || [regexp {^(ICG|HB)} $master]} {
+    return
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin ne "NULL"} {
+    dict set swaps [$inst getName] [list $inst $twin $pin]
+  }
+}
+
 # Setup by threshold: every cell that drives a pin on an endpoint's worst
 # path under the margin takes its SLVT twin, which has the same footprint and
 # pins, so no wire changes. Clock gates and delay cells keep theirs. Rounds
@@ -62,14 +105,7 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
-      if {[regexp {^(ICG|HB)} $master]} continue
-      set twin [$db findMaster ${stem}SL]
-      if {$twin ne "NULL"} {
-        dict set swaps [$inst getName] [list $inst $twin]
-      }
+      add_slvt_swap swaps $pin
     }
   }
   set share [expr {100.0 * ($slvt_cells + [dict size $swaps]) / $logic_cells}]
@@ -78,14 +114,44 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
             $round [dict size $swaps] $share]
     break
   }
-  dict for {name swap} $swaps {
-    lassign $swap inst twin
-    $inst swapMaster $twin
+  set hold_kept [swap_keeping_hold swaps]
+  if {[dict size $swaps] == 0} {
+    puts "ECO threshold round $round: every swap would break the hold margin: stopped"
+    break
   }
   incr slvt_cells [dict size $swaps]
-  puts [format "ECO threshold round %d: %d cells to SLVT (%.1f%% of %d), worst setup %.1f ps, TNS %.1f ns, worst hold %.1f ps" \
-          $round [dict size $swaps] $share $logic_cells [worst_slack -max] \
+  puts [format "ECO threshold round %d: %d cells to SLVT (%.1f%% of %d), %d kept for hold, worst setup %.1f ps, TNS %.1f ns, worst hold %.1f ps" \
+          $round [dict size $swaps] $share $logic_cells $hold_kept [worst_slack -max] \
           [expr {[total_negative_slack -max] / 1000.0}] [worst_slack -min]]
+}
+
+# Slew by threshold: the driver of each pin over the slew limit takes its
+# SLVT twin, whose output is stronger on the same footprint and pins, so no
+# wire changes; rounds stop when no driver is left to swap. What stays goes
+# to repair_design when the ECO routes. Capacitance is the driver's own limit
+# and needs a buffer or a larger cell.
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set swaps [dict create]
+  set violators [slew_violators]
+  dict for {name value} $violators {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "ECO: slew violator $name not found"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[get_property $driver is_port]} continue
+      add_slvt_swap swaps $driver
+    }
+  }
+  set hold_kept [swap_keeping_hold swaps]
+  if {[dict size $swaps] == 0} {
+    puts "ECO slew round $round: [dict size $violators] pins over the slew limit, no driver to swap ($hold_kept kept for hold)"
+    break
+  }
+  incr slvt_cells [dict size $swaps]
+  puts [format "ECO slew round %d: %d pins over the limit, %d drivers to SLVT, %d kept for hold; %d pins over after, worst setup %.1f ps, worst hold %.1f ps" \
+          $round [dict size $violators] [dict size $swaps] $hold_kept [sta::max_slew_violation_count] \
+          [worst_slack -max] [worst_slack -min]]
 }
 
 # Without ECO_ROUTE the stage ends here: threshold swaps need no new wires,

@@ -127,6 +127,12 @@ set eco_port_buffer BUFx4_ASAP7_75t_R
 # to six rounds, while SLVT stays under 20% of the cells (the product mix
 # allows 28%, and leakage recovery later gives back what has slack).
 set eco_vt_margin_ps 10.0
+# A cell whose output's hold slack is under this keeps its threshold. In r45
+# the swaps took hold on the kit's extraction from -1.8 to -4.3 ps, at scan
+# links from flops made SLVT whose outputs had read at least +10 ps before, so
+# the step of an SLVT flop is over 14 ps; this leaves the post-route margin of
+# 8 ps beside a step of up to 17 ps.
+set eco_vt_hold_keep_ps 25.0
 set eco_vt_rounds 6
 set eco_vt_slvt_cap_pct 20.0
 # ECO_ROUTE=0 in the environment keeps the routed wiring: the ECO stage then

@@ -13,7 +13,7 @@ leakage: $(LEAKAGE)/paju_rtu.gds $(LEAKAGE)/leakage.rpt
 # The swaps are chosen in func mode. A second session applies them to the
 # closed database again in shift mode, undoes any that shift mode does not
 # allow, fills the rows and writes the database and views.
-$(eval $(call hashed,leakage,flow/leakage.tcl flow/extract.tcl constraints/shift.sdc $(BACKEND),$(BUILD)/final/final.odb))
+$(eval $(call hashed,leakage,flow/leakage.tcl flow/electrical.tcl flow/extract.tcl constraints/shift.sdc $(BACKEND),$(BUILD)/final/final.odb))
 $(LEAKAGE)/leakage.odb: $(LEAKAGE)/inputs.sha
 	$(call stage,leakage,( \
 	  if [ -f $(LEAKAGE_SPEF)/SS.spef ] && [ -f $(LEAKAGE_SPEF)/FF.spef ] && [ $(LEAKAGE_SPEF)/SS.spef -nt $(BUILD)/final/final.odb ]; then \
