@@ -60,6 +60,11 @@ r44     CI from scratch of 01fcdaf      global place     --        --          -
 r45     full flow of 2dd7551            GDS              -91 ***   -92 ***     +15 ***  0         0          --
 r45e    ECO stage with router on r45    ECO route        -23 ‡     -0.02 ‡     +6 ‡     --        --         --
 r46     CI from scratch of 2dd7551      global place     --        --          --       0.10      --         --
+r45s    sign-off of r45 under a9d7447   GDS              +10 §     0 §         -10 §    --        --         --
+r47     ECO router on r45, a9d7447      ECO route, stop  +10 ‡     0 ‡         +6 ‡     --        --         --
+r47t    ECO swaps keeping hold, slew    ECO swaps        +10 §     0 §         -5 §     --        --         --
+r48     CI from scratch of a9d7447      global place     --        --          --       0.10      --         --
+r49     CI from scratch of aa52528      global place     --        --          --       0.10      --         --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -68,7 +73,7 @@ from after the tree, before repair; r13's setup after its repair on the tree, an
 stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* Global-routing overflow at a layer
 adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
 which was as far as r22, r23, r27 and r35 went, and r36b kept r35's wires. ‡ At the kit's extraction of
-r35's wires after the ECO's edits, with the new nets unextracted; the router did not finish. § At sign-off
+r35's wires (r36) or r45's (r45e, r47) after the ECO's edits, with the new nets unextracted; the router did not finish. § At sign-off
 (func at SS, FF for hold).
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
@@ -210,3 +215,12 @@ global placement: all four steps passed in 1,159 s (bench 581 s, flow 966 s, ear
 193 s, floorplan check 32 s).
 r45e is the ECO stage with its router on r45's routed database, in a folder of its own at low
 priority beside r45's sign-off, stopped at 10% of its router's first pass; its figures are in ``r45_route.rst``.
+r45s is a full sign-off run of r45's GDS and final database (threshold swaps alone) under the
+constraints of a9d7447, which time each scan input against the clock of the chain that it feeds;
+setup passes everywhere, and the routing check had not reported at the hand-in. r47 is the ECO stage with its router on r45's routed database under the same
+constraints, run by hand from r45's stages; its router stopped three times with DRT-1231 and the
+stage wrote no database. r47t is the same stage with threshold swaps alone and the swap rules of
+aa52528 (hold kept, slew by threshold), in a folder of its own, with sign-off's slack and
+electrical checks on its final database. r48 and r49 are clean clones of
+a9d7447 and aa52528 run as CI runs them: all four steps passed in 1,328 s (beside r47's router)
+and in 1,392 s (bench 656 s, flow 1,213 s, early sign-off 179 s, floorplan check 23 s). Their records are in ``r47_eco.rst``.
