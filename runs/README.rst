@@ -60,7 +60,7 @@ r44     CI from scratch of 01fcdaf      global place     --        --          -
 r45     full flow of 2dd7551            GDS              -91 ***   -92 ***     +15 ***  0         0          --
 r45e    ECO stage with router on r45    ECO route        -23 ‡     -0.02 ‡     +6 ‡     --        --         --
 r46     CI from scratch of 2dd7551      global place     --        --          --       0.10      --         --
-r45s    sign-off of r45 under a9d7447   GDS              +10 §     0 §         -10 §    --        --         --
+r45s    sign-off of r45 under a9d7447   GDS              +10 §     0 §         -10 §    --        0          --
 r47     ECO router on r45, a9d7447      ECO route, stop  +10 ‡     0 ‡         +6 ‡     --        --         --
 r47t    ECO swaps keeping hold, slew    ECO swaps        +10 §     0 §         -5 §     --        --         --
 r48     CI from scratch of a9d7447      global place     --        --          --       0.10      --         --
@@ -217,7 +217,8 @@ r45e is the ECO stage with its router on r45's routed database, in a folder of i
 priority beside r45's sign-off, stopped at 10% of its router's first pass; its figures are in ``r45_route.rst``.
 r45s is a full sign-off run of r45's GDS and final database (threshold swaps alone) under the
 constraints of a9d7447, which time each scan input against the clock of the chain that it feeds;
-setup passes everywhere, and the routing check had not reported at the hand-in. r47 is the ECO stage with its router on r45's routed database under the same
+setup passes everywhere, and its DRC column is sign-off's routing check, which passes every
+judged item (as do clocks, sdc, constrained, exceptions and ir). r47 is the ECO stage with its router on r45's routed database under the same
 constraints, run by hand from r45's stages; its router stopped three times with DRT-1231 and the
 stage wrote no database. r47t is the same stage with threshold swaps alone and the swap rules of
 aa52528 (hold kept, slew by threshold), in a folder of its own, with sign-off's slack and

@@ -196,10 +196,25 @@ cut to 40 um and 20 registers, a trunk, a 50 ps slew target at SS); its one fail
 demand to remove the pending row, which is removed. On r35's tree it had missed clock slew at
 129 register pins.
 
-At the hand-in the run had been going for about 2 h 45 min and ir, routing, exceptions, goals,
-levels, faults and record had not reported: from about 03:00 one timing audit (shift at SS) ran
-alone for over 40 minutes, and the routing check had read six of its strips. The routing row
-therefore still stands on r35's figures, and runs/signoff.csv is not renewed.
+    PASS  exceptions   3 of 3, 8968 s
+    PASS  ir           2 of 2, 9424 s
+    FAIL  routing      6 of 7, 9898 s
+            fail pending/*: nothing fails under the pending row paju_rtu:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL paju_rtu (not signed off): 24 passed; failed: routing, clocks; open: slack, electrical
+
+The run took 9,936 s (2 h 46 min; from about 03:00 one timing audit, shift at SS, ran alone for
+over 40 minutes). routing passes every judged item on r45's finished route for the first time
+(r35's first-pass wiring failed 38 of 42), so its pending row is removed too; the verdict's
+two fails are the tool's demands to remove the clocks and routing rows, and with them removed
+only slack and electrical stay open. The static drop passes again under the new constraints.
+runs/signoff.csv is renewed from this run (``--record``): setup_slack_ns 0.010099, hold_slack_ns
+-0.009819, power_mw 113.658, wire_length_um 1.62968e+06, 14 exceptions covering 2,216
+endpoints.
 
 Setup passes in every mode and corner: the worst setup path reads +10.1 ps in func at SS (the
 worst path's report in timing/func/SS), +174.0 ps at TT and +243.4 ps at FF, and shift has over

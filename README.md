@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![r45 as streamed to GDS after detailed routing to the router's end with no violation left and the ECO stage's threshold swaps, M2 to M7 filled and M8 and M9 outlined (run r45)](runs/images/r45_gds.png)
 
-The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, the static drop (1.00% on VDD, 1.22% on VSS, against 3%, on the grid designed from the block's current), rtl, equiv, gatesim, structure, crossings, placement, power, parasitics, corners, size, bench, coverage and mutants. Run again under the constraints of a9d7447 (r45s), it also passes grid and macros, and setup in every mode and corner: r45's one setup miss (-23.1 ps at scan_in[0]) came from timing that scan input against core_clk across the crossing bound while its chain begins on an apb_clk flop, and a9d7447 times each scan input against the clock of the chain that it feeds. It misses hold at FF by 9.8 ps on 7 endpoints (scan_in[0]'s new hold check, and scan links from flops that the threshold swaps made SLVT), and slew at 92 pins and capacitance at 3 in the stack's logic. The ECO stage's router, which the delay cells and buffers for those misses need, stopped three times on r45's wires with DRT-1231 on scan-enable pins of nets that the ECO had not touched (r47, 3 h 57 min, no database written). Threshold swaps that keep the hold margin and mend slew by threshold (aa52528) leave, with no new wire, setup at +10.1 ps, hold at FF -4.9 ps on 5 endpoints (met at TT and SS), slew at 10 pins and capacitance at 3 in sign-off's slack and electrical checks (r47t). The clocks check passes on the finished route for the first time (r45s). Run records r45 and r47. The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
+The design is not signed off. The RTL passes every run of its bench against the reference model, its mutants and coverage meet their bars, and the RTL is frozen at 9ed8f04. r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, the static drop (1.00% on VDD, 1.22% on VSS, against 3%, on the grid designed from the block's current), rtl, equiv, gatesim, structure, crossings, placement, power, parasitics, corners, size, bench, coverage and mutants. Run again in full under the constraints of a9d7447 (r45s, 2 h 46 min), it also passes grid, macros, clocks, routing, sdc, constrained and exceptions, and setup in every mode and corner: r45's one setup miss (-23.1 ps at scan_in[0]) came from timing that scan input against core_clk across the crossing bound while its chain begins on an apb_clk flop, and a9d7447 times each scan input against the clock of the chain that it feeds. Its clocks and routing checks pass on the finished route for the first time, and only slack and electrical stay open: it misses hold at FF by 9.8 ps on 7 endpoints (scan_in[0]'s new hold check, and scan links from flops that the threshold swaps made SLVT), and slew at 92 pins and capacitance at 3 in the stack's logic. The ECO stage's router, which the delay cells and buffers for those misses need, stopped three times on r45's wires with DRT-1231 on scan-enable pins of nets that the ECO had not touched (r47, 3 h 57 min, no database written). Threshold swaps that keep the hold margin and mend slew by threshold (aa52528) leave, with no new wire, setup at +10.1 ps, hold at FF -4.9 ps on 5 endpoints (met at TT and SS), slew at 10 pins and capacitance at 3 in sign-off's slack and electrical checks (r47t). The clocks check passes on the finished route for the first time (r45s). Run records r45 and r47. The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
 
 ## Targets and results
 
@@ -30,11 +30,11 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | Coverage | 90% of lines and branches | 100% of lines (1,436 of 1,436), 98.5% of branches (649 of 659) | coverage, 9ed8f04 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's and r36b's routed netlists (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
 | Logic and gate simulation at sign-off | clean | on r45's routed netlist (after the ECO stage's threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7, `placement` 4 of 4, `power` 4 of 4; the same on r36b's and r35's; `size` passes with 174,654 cells against the ceiling of 362,000 (twice the corrected planned size) | r45, r36b, r35 | met |
-| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r45's GDS (routed to the router's end, no violation left; threshold swaps alone after it) under a9d7447's constraints (r45s): `drc` passes every judged rule, `lvs` every item (the kit has no LVS deck, so metal and vias are traced to the cells' pins), `grid`, `macros`, `power`, `parasitics` and `corners` pass; `slack` passes setup everywhere and misses hold at FF by 9.8 ps on 7 endpoints, `electrical` slew at 92 pins and capacitance at 3; `clocks` passes every judged item on the finished route for the first time (the tool's one fail is its demand to remove the pending row, which is removed; on r35's tree it had missed clock slew at 129 register pins), and `sdc` and `constrained` pass; `ir`, `routing`, `exceptions`, `goals`, `levels`, `faults` and `record` had not reported at this hand-in (the run's timing audits go one at a time; on r35's first-pass wiring 38 of 42 routing items failed); `antenna` N/A (the kit has no rules). On r45 under 2dd7551's constraints `ir` passed at 1.00% on VDD and 1.22% on VSS. On r35's first-pass wiring drc failed 16 of 19 rules and lvs had 3,156 shorts | r45s, r45, r35 | open: hold and electrical, for the ECO stage's router; routing still to be read on a finished route |
+| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r45's GDS (routed to the router's end, no violation left; threshold swaps alone after it) under a9d7447's constraints (r45s): `drc` passes every judged rule, `lvs` every item (the kit has no LVS deck, so metal and vias are traced to the cells' pins), `grid`, `macros`, `power`, `parasitics` and `corners` pass; `slack` passes setup everywhere and misses hold at FF by 9.8 ps on 7 endpoints, `electrical` slew at 92 pins and capacitance at 3; `clocks` passes every judged item on the finished route for the first time (the tool's one fail is its demand to remove the pending row, which is removed; on r35's tree it had missed clock slew at 129 register pins), and so does `routing` (the router's checker afresh on every tile, with opens, shorts and wires inside the die; on r35's first-pass wiring 38 of 42 items had failed), both pending rows removed; `sdc`, `constrained`, `exceptions`, `ir` (static drop) and `goals` pass; `levels` and `faults` N/A; the verdict was FAIL only for the two pending rows' removal, OPEN on slack and electrical without them; `antenna` N/A (the kit has no rules). On r45 under 2dd7551's constraints `ir` passed at 1.00% on VDD and 1.22% on VSS. On r35's first-pass wiring drc failed 16 of 19 rules and lvs had 3,156 shorts | r45s, r45, r35 | open: hold and electrical, for the ECO stage's router |
 
-What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35); detailed routing to the router's end with no violation left, in one run of the whole flow (r45); drc, lvs and the static drop at sign-off on that routed design (r45); setup at sign-off in every mode and corner on it, with clocks (the tree of d242320), grid, macros, sdc and constrained, under the constraints that time each scan input against its chain's clock (r45s).
+What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit, frozen at 9ed8f04; the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35); detailed routing to the router's end with no violation left, in one run of the whole flow (r45); drc, lvs and the static drop at sign-off on that routed design (r45); setup at sign-off in every mode and corner on it, with clocks (the tree of d242320), routing, grid, macros, sdc, constrained, exceptions and ir, under the constraints that time each scan input against its chain's clock (r45s).
 
-What is open: the ECO stage's router from existing wires, which stopped three times with DRT-1231 on scan-enable pins of untouched nets (r47), after r36 (from r35's first-pass wiring) and r45e (stopped for lack of time) did not finish either; so hold at FF (-9.8 ps on 7 endpoints, scan_in[0]'s new check among them) and the capacitance and last slew pins wait for delay cells and buffers (r45s, r47t); the routing check on a finished route, which neither r45's nor r45s's sign-off run reached before its hand-in; setup after global routing (-90.7 ps in r45) without the threshold swaps, from the box testers' logic depth and the tree's insertion; the SRAM tap choice; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. The build folder's stages up to routing are r45's, made under 2dd7551's interface.sdc: `make` on a9d7447 or later rebuilds from the floorplan, and r47 and r47t were run by hand on r45's databases (run record r47).
+What is open: the ECO stage's router from existing wires, which stopped three times with DRT-1231 on scan-enable pins of untouched nets (r47), after r36 (from r35's first-pass wiring) and r45e (stopped for lack of time) did not finish either; so hold at FF (-9.8 ps on 7 endpoints, scan_in[0]'s new check among them) and the capacitance and last slew pins wait for delay cells and buffers (r45s, r47t); setup after global routing (-90.7 ps in r45) without the threshold swaps, from the box testers' logic depth and the tree's insertion; the SRAM tap choice; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. The build folder's stages up to routing are r45's, made under 2dd7551's interface.sdc: `make` on a9d7447 or later rebuilds from the floorplan, and r47 and r47t were run by hand on r45's databases (run record r47).
 
 ## Layout of the repository
 
