@@ -106,7 +106,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
 	$(call stage,route,OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/route.tcl)
 
 # Post-route ECO: port buffers, slew and hold on extracted parasitics, then
-# detailed routing from the existing wires (flow/eco.tcl)
+# detailed routing again from the guides with every wire removed (flow/eco.tcl)
 $(eval $(call hashed,eco,flow/eco.tcl flow/extract.tcl flow/hold_fix.tcl flow/electrical.tcl $(BACKEND),$(BUILD)/route/route.odb))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha | swap
 	$(call stage,eco,(OUT=$(@D) STAGE=route SPEF=$(@D)/before.spef $(OPENROAD) flow/extract.tcl && \

@@ -7,10 +7,9 @@
 # repair_design mends slew and capacitance with a margin; the hold fix puts
 # delay cells before the endpoints that miss the post-route hold margin. Only
 # the new and resized cells are legalised (the others are locked around
-# detailed_placement), the wires of every net whose pins changed are removed,
-# global routing routes those nets incrementally, and the detailed router then
-# starts from the existing wires: its first three passes reroute only what has
-# no wire, and the later ones work around violations.
+# detailed_placement), global routing routes the nets whose pins changed
+# incrementally, and the detailed router then routes the whole design again
+# from the guides (the reason is given where it starts).
 source flow/setup.tcl
 source flow/hold_fix.tcl
 source flow/electrical.tcl
@@ -167,6 +166,11 @@ if {!$eco_route} {
   exit
 }
 
+# The edits' timing runs on one thread. r50's first run stopped with a
+# segmentation fault in the delay calculation's worker threads
+# (GraphDelayCalc::findDriverArcDelays, read with gdb) at the hold fix's
+# first timing update after repair_design; r47 had passed the same point.
+set_thread_count 1
 global_route -start_incremental
 
 # Port buffers: a buffer at the port's pin, the port's loads (or its driver)
@@ -223,8 +227,8 @@ repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 
 hold_fix $eco_hold_margin_ps $hold_fix_setup_keep_ps 1 $out/hold_fix.rpt eco {} {}
 
-# Cells that are new or took another size or function are legalised and
-# their nets routed again; a threshold swap alone keeps its wires.
+# Cells that are new or took another size or function are legalised; the
+# others stay where they are.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -244,76 +248,41 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# Every net on a changed cell loses its wires and is routed again, and so do
-# the other nets of each cell that shares a net with one. Without the second
-# set, r36's first router run stopped in pin access (DRT-1231) on the data
-# pin of a flop that had just got a hold chain, whose other pins kept their
-# wires. Clock nets keep theirs.
-proc net_set {insts} {
-  set nets [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-        dict set nets [$net getName] $net
-      }
+# Detailed routing starts again from the guides, with every wire removed.
+# Starting from the existing wires gained no time in this version of the
+# router: on r45's wires (r47) its passes took 34 to 36 minutes each, as a
+# fresh route's do (r45: 33 to 46), and DRT-1231 (a pin without an access
+# point) stopped it three times on scan-enable pins of flops that the ECO had
+# not touched, each stop losing the run. The route stage's own router, with
+# pin access on the whole design, finished r45 without such a stop. Global
+# routing first updates the guides of the nets whose pins changed.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
     }
   }
-  return $nets
 }
-set touched [net_set $changed]
-set neighbours [dict create]
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    dict set neighbours [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-set nets [dict merge $touched [net_set [dict values $neighbours]]]
-dict for {name net} $nets {
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets; [dict size $nets] nets with their neighbours' to route again"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets; wires of all $cleared routed nets removed, guides kept"
 write_db $out/edits.odb
-
-# The router can stop at the end of its first pass with DRT-1231 (a pin
-# without an access point) on pins that the ECO did not touch: on r35's
-# wires, four flop inputs whose nets kept the first pass's wiring. Those pins'
-# nets lose their wires, and the router starts again, three times at most.
-proc route_eco {} {
-  detailed_route \
-    -output_drc $::out/route_drc.rpt \
-    -droute_end_iter $::route_end_iter \
-    -save_guide_updates \
-    -verbose 1
-}
-set log $out/eco.log
-for {set attempt 1} {[catch route_eco message]} {incr attempt} {
-  set file [open $log]
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} [read $file]] {
-    lappend pins $pin
-  }
-  close $file
-  set cleared 0
-  foreach pin [lsort -unique $pins] {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm $term_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "ECO: router stopped ($message), attempt $attempt; $cleared nets lose their wires"
-  if {$attempt >= 3 || $cleared == 0} {
-    error "ECO: detailed routing stopped: $message"
-  }
-}
+set_thread_count $route_threads
+detailed_route \
+  -output_drc $out/route_drc.rpt \
+  -droute_end_iter $route_end_iter \
+  -save_guide_updates \
+  -verbose 1
 set antennas [check_antennas -report_file $out/antennas.rpt]
 puts "antenna violations: $antennas"
 puts "detailed route violations: [detailed_route_num_drvs]"

@@ -67,7 +67,7 @@ The test command is `make ci`; `.ci/run` installs what is missing and calls it. 
 | `make timing` | placed timing at SS (setup) and FF (hold), top paths by unit |
 | `make tree` | clock trees of the registers and clock gates, SRAM clock pins left off |
 | `make cts` | SRAM clock taps ahead of the registers, chains stitched again by clock leaf, setup and hold repair |
-| `make global_route`, `route`, `eco`, `final`, `gds` | global routing with repair, detailed routing on M2 to M7, the post-route ECO on extracted parasitics (port buffers, slew and hold, then detailed routing again from the existing wires), filler and the views, GDS streamed by KLayout |
+| `make global_route`, `route`, `eco`, `final`, `gds` | global routing with repair, detailed routing on M2 to M7, the post-route ECO on extracted parasitics (threshold swaps, port buffers, slew and hold, then detailed routing again from the guides with every wire removed), filler and the views, GDS streamed by KLayout |
 | `make gds-image` | a picture of the streamed GDS, M2 to M7 filled and M8 and M9 outlined, into `build/flow/final/paju_rtu.png` |
 | `make views` | the hand-off views of the final layout into `build/flow/views/`: abstract LEF, SPEF, Liberty models at SS and FF (each written in a session of its own), GDS, netlists and SDC (integration notes, "Hand-off views") |
 | `make swap` | a 48 GB swap file under `/var/cache`, switched on as root: detailed routing's first pass needs more than the machine's 47 GB (r17); the route stage calls it first |
