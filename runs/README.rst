@@ -65,6 +65,7 @@ r47     ECO router on r45, a9d7447      ECO route, stop  +10 ‡     0 ‡      
 r47t    ECO swaps keeping hold, slew    ECO swaps        +10 §     0 §         -5 §     --        --         --
 r48     CI from scratch of a9d7447      global place     --        --          --       0.10      --         --
 r49     CI from scratch of aa52528      global place     --        --          --       0.10      --         --
+r50     ECO routed from guides, r45     GDS, sign-off    +8 §      0 §         -4 §     --        0          --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -225,3 +226,10 @@ aa52528 (hold kept, slew by threshold), in a folder of its own, with sign-off's 
 electrical checks on its final database. r48 and r49 are clean clones of
 a9d7447 and aa52528 run as CI runs them: all four steps passed in 1,328 s (beside r47's router)
 and in 1,392 s (bench 656 s, flow 1,213 s, early sign-off 179 s, floorplan check 23 s). Their records are in ``r47_eco.rst``.
+
+r50 is the ECO stage of 5c3ef49 on r45's routed database, by hand: the edits (threshold swaps,
+2 port buffers, 74 buffers, 75 delay cells; 152 new or resized cells), then detailed routing
+from the guides with every wire removed (2 h 40 min, 15 passes, no violation left, peak
+47.8 GB), the final stage, the GDS and a full sign-off run (8,435 s): 26 checks pass, drc, lvs,
+routing, clocks and ir among them; slack misses hold at FF by 4.0 ps on one scan link, and
+electrical slew at 14 pins at SS; capacitance now passes. Its record is in ``r50_eco.rst``.
