@@ -9,7 +9,9 @@ kit = "asap7"
 cells = 362000
 
 [limits]
-ir_drop_pct = 3.0
+# the block's share of the 3% static drop per rail: the drops of the block and
+# of the shader core's grid above its M9 pins add, and the block takes 2.0%
+ir_drop_pct = 2.0
 
 # core_clk: 900 MHz at SS, 0.63 V, 100 C; hold also at FF
 [[timing.clock]]
