@@ -132,6 +132,7 @@ module paju_rtu (
   wire [1:0]  done_status;
 
   wire        intake_done;
+  wire        intake_claiming;
   wire        intake_claimed;
   wire [5:0]  intake_slot;
   wire        intake_store;
@@ -171,6 +172,7 @@ module paju_rtu (
     .rst              (core_rst),
     .test_en          (test_en),
     .intake_claimed   (intake_claimed),
+    .intake_claim     (intake_claiming),
     .intake_valid     (intake_done),
     .intake_slot      (intake_slot),
     .intake_format    (root_format),
@@ -442,6 +444,7 @@ module paju_rtu (
     .ray_b         (intake_ray_b),
     .root_write    (root_write),
     .root          (root),
+    .claiming      (intake_claiming),
     .claimed       (intake_claimed),
     .done          (intake_done),
     .slot          (intake_slot),

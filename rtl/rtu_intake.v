@@ -31,7 +31,9 @@ module rtu_intake (
   output         root_write,
   output [30:0]  root,
 
-  // the ray is in its slot, which stays claimed until then
+  // the offered free slot is claimed in this cycle; the ray is in its slot, which stays claimed
+  // until then
+  output         claiming,
   output         claimed,
   output         done,
   output [5:0]   slot,
@@ -100,6 +102,7 @@ module rtu_intake (
   end
 
   assign ray_in_ready = ready_q;
+  assign claiming = claim;
   assign claimed = claimed_q;
   assign slot = slot_q;
 

@@ -116,7 +116,20 @@ module rtu_miss_table (
   reg  [3:0]  request_entry_q;
   reg  [30:0] request_index_q;
   reg         request_taken_q;
-  wire [3:0]  pending_entry = lowest(pending);
+
+  // The pick goes round from the entry after the one last taken, so that no pending entry waits
+  // for more than 15 others while misses keep coming.
+  reg  [3:0]  request_pointer;
+
+  always @(posedge clk) begin
+    if (rst)
+      request_pointer <= 4'd0;
+    else if (request_taken)
+      request_pointer <= request_entry_q + 4'd1;
+  end
+
+  wire [15:0] pending_upper = pending & ({16{1'b1}} << request_pointer);
+  wire [3:0]  pending_entry = lowest((|pending_upper) ? pending_upper : pending);
 
   always @(posedge clk) begin
     if (rst) begin

@@ -8,8 +8,10 @@ module rtu_scheduler (
   input         rst,
   input         test_en,
 
-  // intake write of a new ray, and the slot claimed for it ahead of the write
+  // intake write of a new ray, the slot claimed for it ahead of the write, and the claim of the
+  // offered free slot in this cycle
   input         intake_claimed,
+  input         intake_claim,
   input         intake_valid,
   input  [5:0]  intake_slot,
   input         intake_format,
@@ -370,9 +372,30 @@ module rtu_scheduler (
   assign grant_entry = slot_entry[grant_slot_q];
   assign grant_buf = grant_buf_q;
 
-  // next free slot, circular from the pointer, and the lowest done slot
-  wire [63:0] free_upper = slot_free & ({64{1'b1}} << pointer);
-  wire [63:0] free_pool = (|free_upper) ? free_upper : slot_free;
+  reg       free_valid_q;
+  reg [5:0] free_slot_q;
+
+  // Next free slot, circular from the allocation pointer. The slot that the intake has claimed stays
+  // free until the ray's writes are in, and the offered slot may be claimed in this cycle: both are
+  // left out, so that free_valid counts only slots that no ray holds.
+  wire [63:0] claim_hit = intake_claim ? (64'd1 << free_slot_q) : 64'd0;
+  wire [63:0] slot_open = slot_free & ~intake_soon & ~claim_hit;
+  wire [63:0] free_upper = slot_open & ({64{1'b1}} << pointer);
+  wire [63:0] free_pool = (|free_upper) ? free_upper : slot_open;
+
+  // Next done slot, circular from the slot after the one that the hit output read last, so that
+  // a done ray waits for at most 63 other results.
+  reg  [5:0]  done_pointer;
+
+  always @(posedge clk) begin
+    if (rst)
+      done_pointer <= 6'd0;
+    else if (release_valid)
+      done_pointer <= release_slot + 6'd1;
+  end
+
+  wire [63:0] done_upper = slot_done & ({64{1'b1}} << done_pointer);
+  wire [63:0] done_pool = (|done_upper) ? done_upper : slot_done;
   wire        free_any;
   wire [5:0]  free_first;
   wire        done_any;
@@ -385,13 +408,11 @@ module rtu_scheduler (
   );
 
   rtu_first64 u_done (
-    .bits  (slot_done),
+    .bits  (done_pool),
     .valid (done_any),
     .index (done_first)
   );
 
-  reg       free_valid_q;
-  reg [5:0] free_slot_q;
   reg       done_valid_q;
   reg [5:0] done_slot_q;
   reg [1:0] done_status_q;
