@@ -242,6 +242,13 @@ registered with the candidates. An intake can move the pointer into the next
 group between the two levels, and a candidate taken from below the old pointer
 would then belong to neither pool of level 2 and its slot would be lost.
 
+Two more picks are registered in every cycle. The free pick offers the intake
+the first free slot in circular order from the allocation pointer, leaving out
+the slot that the intake holds and the one it claims in that cycle. The done
+pick offers the hit output the first done slot in circular order from the slot
+after the one that the hit output read last. Neither pick can pass over a slot
+for good.
+
 Ray store
 ---------
 
@@ -354,7 +361,8 @@ Fetch unit
 ----------
 
 The fetch unit owns both fetch ports. Node requests come from miss entries in
-the Request state, lowest entry first, through a register in the miss table
+the Request state, in circular order from the entry after the one last taken
+(so a pending entry waits for at most 15 others), through a register in the miss table
 that holds the entry and its block index, so that the address add starts from
 flops. A miss is thus offered to the port register in the second cycle after
 its check. Primitive requests come from a queue of two, one per buffer slot of
@@ -396,7 +404,11 @@ Intake
 A ray offered at the port is taken into the intake register when ray_in_ready is
 high. ray_in_ready is high when the intake register is empty, a slot is free,
 the core is out of reset and the register file has delivered both bases. In the
-next cycle the intake claims the next free slot. The A and B words are then
+next cycle the intake claims the next free slot. A claimed slot stays in the Free
+phase until the ray's writes are in, but the scheduler's free pool leaves out the
+claimed slot and the slot being claimed in that cycle. ray_in_ready is therefore
+low once the last free slot has been claimed, and at most 65 rays (64 slots and
+the hit output register) are taken and not yet answered. The A and B words are then
 written when the ray-store port is free, and the root, as the ray's only stack
 entry, in a cycle in which the bank of the slot's word 0 has no read, no push
 word and an empty write buffer, each in its own cycle. The
@@ -408,8 +420,10 @@ FORMAT.
 Hit output
 ----------
 
-Done rays stay in their slots, which form the hit queue. The hit output picks
-the lowest done slot when its output register is empty, reads the ray's A and
+Done rays stay in their slots, which form the hit queue. When its output
+register is empty, the hit output picks the first done slot in circular order
+from the slot after the one it read last, so a done ray waits for at most 63
+other results. It reads the ray's A and
 B words and loads tag, status, t (the running tmax), primitive ID, u and v. The
 slot is freed when the read is made. The status is FORMAT or OVERFLOW for a ray
 that ended with an error, else HIT if any triangle test replaced the ray's tmax,
