@@ -107,22 +107,25 @@ The block's supply pins are on M9. Its M8 and M9 straps stand for the shader
 core's grid and are meant to be joined to it. No power crosses the notch. Signals
 use M1 to M7 only.
 
-The block's limit of 3% static IR drop per rail is measured from its own M9
-pins. The drop in the shader core's grid above those pins adds to it, so the
-shader core must budget its own share on top of the block's. The SRAM views carry
-no power, and the block's analysis assumes 3 mW for each 64x256 and 256x128
-macro and 0.5 mW for each 64x28 (25 mW for the ten macros).
+The 3% static IR drop per rail is shared, because the drop in the shader core's
+grid adds to the block's. The block's share is 2.0% from its M9 feed points to
+its cells, and the shader core must keep its drop to those points within 1.0%.
+The SRAM views carry no power, and the block's analysis assumes 3 mW for each
+64x256 and 256x128 macro and 0.5 mW for each 64x28 (25 mW for the ten macros).
 
 Scan and test
 =============
 
 The block has full scan in eight chains (scan_in[7:0] to scan_out[7:0]) that
 shift at 100 MHz with scan_en and test_mode high. Capture runs at functional
-timing. Every flop is scannable except the first stages of the synchronizers,
-and a chain that crosses between clock domains does so through a lockup latch.
-In test_mode the reset synchronizers pass the raw reset pins through, so the
-tester controls both resets. scan_en also drives the test enable of every clock
-gate. In functional operation both scan_en and test_mode must be tied low.
+timing, under the func constraints with scan_en at 0, which bound the paths
+between the two clocks to one core_clk period with no hold check. The tester
+must therefore pulse core_clk and apb_clk in separate capture cycles. Every flop
+is scannable except the first stages of the synchronizers, and a chain that
+crosses between clock domains does so through a lockup latch. In test_mode the
+reset synchronizers pass the raw reset pins through, so the tester controls both
+resets. scan_en also drives the test enable of every clock gate. In functional
+operation both scan_en and test_mode must be tied low.
 
 Clocks in scan shift
 --------------------
@@ -159,6 +162,9 @@ at FF by up to 224 ps (u_regs/u_req_sync.meta_reg and the command register
 u_regs/cmd_data, cmd_kind), with no effect on the shifted data. What a first
 stage holds at the end of shift is therefore not defined, and pattern
 generation must take the nine first stages as unknown in the capture cycle.
+The 34 flops of cmd_data and cmd_kind are core_clk scan flops whose D inputs
+are the held word on apb_clk. In a capture cycle that pulses core_clk alone
+that word is stable, so they capture a determined value.
 
 The figures below come from OpenSTA on r36b's routed database with the
 sign-off parasitics, one corner in each session (SS for setup, FF for hold),
@@ -456,17 +462,13 @@ Static IR drop
 --------------
 
 The 3% static drop per rail of the specification is the whole drop from the
-supply at the bumps to a cell's rails. The block and the shader core share it,
-because the drop in the shader core's grid ahead of the block's M9 pins adds
-to the drop inside the block. The block takes 2.0% of it, from its M9 feed
-points to its cells, and leaves 1.0% to the shader core for the path from the
-bumps to those points. The block's analysis feeds each rail at points on its
-own M9 straps, one every 43.2 um in both directions, which stand for the
-shader core's bumps (signoff/power_sources.toml). The shader core must keep
-its own drop at those points within 1.0%.
+supply at the bumps to a cell's rails, and it is split between the block and
+the shader core as given under Power. The block's analysis feeds each rail at
+points on its own M9 straps, one every 43.2 um in both directions, which stand
+for the shader core's bumps (signoff/power_sources.toml).
 
-Sign-off read 4.35% on VDD and 4.04% on VSS on r35, at the way-0 tag SRAM,
-more than the whole 3%. The grid was then designed to the 2.0% share (see the
-specification's power grid section): on r35's cells with the workload's power
-the flow's own analysis reads 1.72% on VDD and 1.24% on VSS with it. Sign-off
-has not yet judged it on a routed database.
+The block's target is its 2.0% share of the 3%, which is the limit that
+sign-off applies. Sign-off passed the drop on r45 at 1.00% on VDD and 1.22% on
+VSS, and passed it again on r50, both against a limit of 3.0%. The next layout
+is judged against 2.0%. The figures rest on the assumed power of the macros, so
+they are estimates.

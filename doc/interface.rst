@@ -121,9 +121,13 @@ reciprocal, and the triangle test the origin and the direction, so the block
 never checks one against the other. The tag is opaque. Tags need not be unique,
 but results are told apart only by their tags.
 
-ray_in_ready is high when a ray slot is free, the core is out of reset and the
-core holds NODE_BASE and PRIM_BASE. A ray whose root has bit 31 set is accepted
-like any other and returns FORMAT without a fetch.
+ray_in_ready is high when a ray slot is free, the core is out of reset, the core
+holds NODE_BASE and PRIM_BASE, and the ray taken before it has been written into
+its slot. A slot counts as free only when no ray holds or is claiming it, so
+ray_in_ready is low once the last free slot has been claimed. At most 65 rays
+are taken and not yet answered (64 in the slots and one in the hit output
+register). A ray whose root has bit 31 set is accepted like any other and
+returns FORMAT without a fetch.
 
 Hit output
 ==========
@@ -169,10 +173,13 @@ Hit output
      - 32
      - Barycentric v of the nearest hit, F32, 0 if none
 
-Each accepted ray gives exactly one result. Results leave in any order, which
-is not the order of intake, and are identified by their tags. Back-pressure on
-hit_out_ready holds finished rays in their slots, and when every slot holds a
-finished ray, ray_in_ready stays low. It never holds off fetch returns.
+Each accepted ray gives exactly one result. Results are identified by their tags
+and do not leave in the order of intake. The next result is taken from the
+finished rays circularly by slot, starting from the slot after the one whose
+result was read last, so a finished ray waits for at most 63 other results.
+Back-pressure on hit_out_ready holds finished rays in their slots, and when
+every slot holds a finished ray, ray_in_ready stays low. It never holds off
+fetch returns.
 
 Fetch request
 =============
@@ -369,8 +376,9 @@ and every node block is fetched again from the new base.
 
 The ERROR bits are kept sticky in core_clk, and a read returns their
 synchronized copy. A ray that ends with an error sets its bit before its
-result is offered at the hit port, and a read that starts 4 apb_clk cycles or
-more after that result was accepted sees the bit.
+result is offered at the hit port, and a read whose setup phase starts 4
+apb_clk periods or more after the core_clk edge at which that result was
+accepted sees the bit.
 
 A write of 1 to FLUSH ends when the core has taken the request and completed
 the flush, whatever the ratio of the two clocks. The core takes it only when no
@@ -440,14 +448,17 @@ clock must run while it is asserted. A reset must be held low for at least 8
 cycles of its own clock. Both resets together must be low at the same time for
 at least 8 apb_clk cycles.
 
+apb_clk may stop between APB accesses while the core runs, but after a core
+reset the core takes no ray until apb_clk has run for the replay of the bases.
+
 Reset behaviour
 ===============
 
 A reset of one domain alone leaves the other domain running. Each reset pin
 passes through a two-flop synchronizer, so the reset takes effect at the third
 rising edge of its own clock after the pin falls, and the logic runs again from
-the third edge after the pin rises. The outputs behave as follows from that
-edge on while each reset is asserted.
+the third edge after the pin rises. The outputs behave as follows after that
+edge while each reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +481,9 @@ edge on while each reset is asserted.
      - Low. The L1 holds its returns until the reset ends.
      - Unchanged
    * - apb_pready
-     - Reads end as usual. A write to a crossing register ends only after the
-       reset.
+     - Reads end as usual. A write to a crossing register that the core has
+       not acted on when the reset takes effect ends only after the reset. One
+       that it has acted on can end during the reset.
      - Low
    * - apb_prdata, apb_pslverr
      - Unchanged
@@ -479,7 +491,7 @@ edge on while each reset is asserted.
 
 For example, with core_rst_n falling just after edge 0 of core_clk, ray_in_ready,
 hit_out_valid, fetch_req_valid and fetch_rsp_ready are low after edge 3. A
-transfer at edge 1 or 2 still takes place. A ray or return taken then is lost
+transfer at edge 1, 2 or 3 still takes place. A ray or return taken then is lost
 with the rest of the core's state, a result taken then has been delivered, and a
 request taken then is owed like any other. When core_rst_n rises just after an
 edge, fetch_rsp_ready is high after the third edge that follows, so the first
@@ -488,17 +500,19 @@ return can be taken at the fourth.
 Core reset alone
 ----------------
 
-Every resident ray is dropped without a result, the cache is invalidated, and
-the ERROR bits are cleared. A flush in progress counts as complete. The
-record of owed fetch IDs and the beat phase of the return port are kept. After
-the reset, a return whose ID was owed before the reset is accepted and dropped,
-including the second beat of a primitive return whose first beat came before
-the reset, and an owed ID is not requested again until its return has been
-dropped. A FLUSH write that meets the reset is taken again after it, and its
-flush runs on the emptied cache before the write ends. The core then asks the
-register file to replay NODE_BASE and PRIM_BASE and raises ray_in_ready when
-both have arrived, holding the values that the register file has at that time. A ray offered in the first cycle after the reset
-ends stays offered and is taken when ray_in_ready rises.
+Every resident ray is dropped without a result and the cache is invalidated. The
+ERROR bits are cleared, and a read whose setup phase starts 4 apb_clk periods or
+more after the reset takes effect reads them as 0. A flush in progress counts as
+complete. The record of owed fetch IDs and the beat phase of the return port are
+kept. After the reset, a return whose ID was owed before the reset is accepted
+and dropped, including the second beat of a primitive return whose first beat
+came before the reset, and an owed ID is not requested again until its return
+has been dropped. A FLUSH write that meets the reset is taken again after it,
+and its flush runs on the emptied cache before the write ends. The core then
+asks the register file to replay NODE_BASE and PRIM_BASE and raises ray_in_ready
+when both have arrived, holding the values that the register file has at that
+time. A ray offered in the first cycle after the reset ends stays offered and is
+taken when ray_in_ready rises.
 
 APB reset alone
 ---------------

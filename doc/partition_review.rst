@@ -185,8 +185,8 @@ Findings
        simulation runs on the joined netlists.
      - ``make scan-shift`` on both levels' netlists, and its spoiled case
    * - P6
-     - Power. The drop limit of 3% per rail is the block's; across two levels
-       the drops add.
+     - Power. The block's share of the 3% drop per rail is 2.0%; across two
+       levels inside the block the drops add.
      - Medium
      - Share it out: the partition's grid keeps its own drop under 1% with its
        supply pins on M7 straps, and the top joins them from M8 and M9; the

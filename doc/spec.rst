@@ -353,9 +353,12 @@ Box test
 The box test decides which children a ray hits and gives each hit child its
 entry distance tnear, which is the sort key. It is conservative, so whenever the
 exact real-number slab test on the same F32 inputs hits a box, this test hits it
-too. The model and the RTL compute it identically, bit for bit. The results are
-in the 1-8-15 format, and the ray is carried into the node's frame in a wider
-format so that the transform itself cannot overflow.
+too. This exact test is the FP32 model of the requirements. A round-to-nearest
+F32 slab test can also hit boxes whose anchors, scales or planes are not exact
+in F32, and this test may miss those. The model and the RTL compute it
+identically, bit for bit. The results are in the 1-8-15 format, and the ray is
+carried into the node's frame in a wider format so that the transform itself
+cannot overflow.
 
 Formats and rounding
 --------------------
@@ -979,9 +982,10 @@ been generated from that grid. Both extra sets lie far from the cache SRAMs.
 Drop budget
 -----------
 
-Sign-off allows 3% of 0.7 V, 21 mV per rail, with ideal feed points. The
-shader core's own grid adds its drop on top, so we keep 1% (7 mV) for it and
-design the block to 2% (14 mV).
+The requirements allow 3% of 0.7 V, 21 mV per rail, from the bumps to the
+cells. The shader core's own grid adds its drop to the block's, so it keeps 1%
+(7 mV) and the block takes 2% (14 mV) from its M9 feed points, which is the
+limit that sign-off applies.
 
 .. list-table:: Drop budget per rail
    :header-rows: 1

@@ -22,7 +22,7 @@ The RTL is frozen at 9ed8f04: later RTL changes need a reason from a report, a r
 | RVT share after leakage recovery | at least 30% of cells | 77.6% (LVT 12.5%) after the threshold swaps (r36b); 82.1% before them (r35) | r36b, r35 | not judged yet |
 | TT leakage before and after recovery | reported on the same closed design | 1.541 mW at TT after the threshold swaps (r36b), 1.439 mW before them (r35), the macros' views included. The recovery ECO (`make leakage`) tried on r36b took it to 1.517 mW with 10,060 threshold steps and no cell moved, setup +10.2 ps (r41); the SRAMs' views carry 1.289 of sign-off's 1.586 mW, so the goal of the recovery's level (the specification's "Leakage recovery") is expected to miss. Not on a closed design | r41, r36b, r35 | open: needs the closed design |
 | Hand-off views against flat timing | the block's Liberty models agree with its flat timing | on r50 (views from the leakage stage's database, no swap made), `make views-check` passes: 0 of 4,468 arcs off by more than 3 ps, clock-to-output within 0.73 ps at SS and FF, and `views-check-bad` fails its spoiled copies. Before, on r36b, setup and hold arcs within 0.001 ps at SS and FF; 56 clock-to-output arcs at SS and 47 at FF early by up to 13.3 ps (outputs on long wires), so `make views-check` fails, as it does on its spoiled copies | r50, r36b, 506968b | met on r50, not yet on a closed design |
-| Static IR drop per rail | at most 3% | 4.35% on VDD and 4.04% on VSS at sign-off on r35 (`ir`, with the bench's workload activity, the 61 feed points of `signoff/power_sources.toml` and the SRAM powers of the limits), the worst node at the way-0 tag SRAM; 4.01% in the flow's own analysis after placement (r14, default activity, fed over all top straps), whose worst pins lay on M1 rail segments in the box testers. With the grid designed from the block's current (50c9804), the flow's analysis on r35's cells with sign-off's workload power reads 1.72% on VDD and 1.24% on VSS (4.12% and 3.85% on the old grid); not yet judged by sign-off on a routed database | r35, r14 | open, listed in `signoff/pending`; the macros' power rests on the limits' figures, so the drop is an estimate |
+| Static IR drop per rail | at most 2.0% per rail (the block's share of the 3%) | 1.00% on VDD and 1.22% on VSS at sign-off on r45, and passed again on r50, both judged against the former 3.0% limit. The macros' power rests on the limits' figures, so the drop is an estimate | r50, r45 | the next layout is judged against 2.0% |
 | Global routing overflow | none | none after 23 extra passes, 31.42% of resources used (M2 50.1%, M3 46.9%), and a detailed route that ended with no violation (r45); none after nine extra passes, 28.6% of resources used (M2 45%, M3 43%) with 5,000 to 10,000 hold cells more than before (r33, r35); 29.66% (M2 49.4%, M3 45.6%) with one padding site per cell (r39); 24.1% on the frozen RTL before the batch hold fix (r20) | r45, r39, r35, r33, r20 | met |
 | Cells | at most 362,000 (twice the planned size) | 174,654 cells by the size check, buffers and ties aside, on r36b's routed netlist; 180,973 at synthesis at RTL freeze (r14), 185,053 with the flop map of 2e221d9 (r30); 207,352 logic cells after the cts stage of r35 | size check on r36b (0e96e75 limits), r30, r14 | met: the planned size is the frozen RTL's 180,973 cells (design review R9), and the first planned 50,000 is corrected wherever the documents gave it |
 | Outline | L at 52% utilization | 436.32 x 218.16 um (bounding box 95,188 um2, L-shaped core 69,982 um2) from `make outline` on the netlist at RTL freeze: 51.1% as synthesized, 52.6% after global placement | r14pre, r14 | met |
