@@ -1437,7 +1437,8 @@ the RTL. It drives the ports with an L1 model that answers every accepted reques
 exactly once after a random delay and in any order between IDs, checks every
 result by tag against the model, and checks that every ray completes exactly
 once. It also checks that no fetch ID is requested twice while owed and that
-fetch_rsp_valid is never held off by fetch_rsp_ready (zero cycles expected).
+fetch_rsp_valid is never held off by fetch_rsp_ready (zero cycles expected),
+and that at most 65 rays are taken and not yet answered in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1476,7 +1477,12 @@ fetch_rsp_valid is never held off by fetch_rsp_ready (zero cycles expected).
        clear
    * - race
      - Lookups one cycle before and in the same cycle as a fill of their
-       block, and three misses to one set
+       block, and three misses to one set. Then the slot picks: every slot
+       full of finished rays behind a slow hit output, where no ray may be
+       passed by more than 64 later results; 80 rays offered with
+       hit_out_ready low, of which exactly 65 are taken; and rays that each
+       miss on a block of their own behind a slow fetch port, where at most 32
+       node requests may go out between a ray's intake and its result
    * - boxes
      - Rays built in the bench to touch one child box exactly at an edge or a
        corner, some with an infinite reciprocal or with tmin or tmax at the

@@ -15,6 +15,8 @@ module paju_rtu_tb;
   localparam int ProtectCycles = 2;
   localparam int WorkloadPass = 2;
   localparam int WorkloadSpan = 2;
+  localparam int SlotCount = 64;
+  localparam int HeldRays = SlotCount + 1;
   localparam logic [511:0] Unloaded = {16{32'hDEAD_A55A}};
 
   localparam logic [11:0] RegNodeBase = 12'h000;
@@ -161,6 +163,9 @@ module paju_rtu_tb;
   int job_window [0:MaxJobs-1];
   longint job_accepted [0:MaxJobs-1];
   longint job_completed [0:MaxJobs-1];
+  int job_results_mark [0:MaxJobs-1];
+  int job_requests_mark [0:MaxJobs-1];
+  int job_results_ahead [0:MaxJobs-1];
   int job_total;
   int job_by_tag [logic [31:0]];
   int send_queue [$];
@@ -203,6 +208,13 @@ module paju_rtu_tb;
   int stall_hit;
   int stall_req;
   int stall_ray;
+  int most_resident;
+
+  // slot pick bounds, 0 where a run sets none
+  int results_ahead_limit;
+  int requests_ahead_limit;
+  int most_results_ahead;
+  int most_requests_ahead;
 
   // L1 model: one record per fetch ID, since an ID is owed at most once
   bit owed [0:127];
@@ -357,6 +369,26 @@ module paju_rtu_tb;
     return send_queue.size() != 0 || offer_job >= 0 || in_flight != 0;
   endfunction
 
+  // A ray that more results, or more node requests, have passed than the run allows is reported
+  // when its count first goes over, with the number of other rays that went over at that moment.
+  function automatic void check_results_ahead();
+    int over [$];
+    foreach (job_by_tag[tag]) if (completed_count - job_results_mark[job_by_tag[tag]] == results_ahead_limit + 1) over.push_back(job_by_tag[tag]);
+    if (over.size() != 0) begin
+      fail($sformatf("ray tag %h, accepted at cycle %0d, has no result after %0d results delivered since (at most %0d allowed), and %0d more rays with it",
+                     ray_tag(job_ray[over[0]]), job_accepted[over[0]], results_ahead_limit + 1, results_ahead_limit, over.size() - 1));
+    end
+  endfunction
+
+  function automatic void check_requests_ahead();
+    int over [$];
+    foreach (job_by_tag[tag]) if (requests_node - job_requests_mark[job_by_tag[tag]] == requests_ahead_limit + 1) over.push_back(job_by_tag[tag]);
+    if (over.size() != 0) begin
+      fail($sformatf("ray tag %h, accepted at cycle %0d, has no result after %0d node requests sent since (at most %0d allowed), and %0d more rays with it",
+                     ray_tag(job_ray[over[0]]), job_accepted[over[0]], requests_ahead_limit + 1, requests_ahead_limit, over.size() - 1));
+    end
+  endfunction
+
   // L1 memory
   function automatic logic [511:0] scene_line(logic [31:0] addr, string what);
     logic [31:0] line;
@@ -468,6 +500,7 @@ module paju_rtu_tb;
     if (prim) counted_prim_requests++;
     else counted_node_requests++;
     if (!prim) node_request_log.push_back(cycle);
+    if (!prim && requests_ahead_limit > 0) check_requests_ahead();
     if (prim && in_flight == 1) begin
       foreach (job_by_tag[tag]) job_triangles[job_by_tag[tag]] += (owed_beat0[id][39:36] > 8) ? 8 : int'(owed_beat0[id][39:36]);
     end
@@ -583,9 +616,13 @@ module paju_rtu_tb;
         job_state[job] = JobDone;
         job_completed[job] = cycle;
         if (got == job_expect[job]) counted_prim_visits += job_prim_visits[job];
+        job_results_ahead[job] = completed_count - job_results_mark[job];
+        if (job_results_ahead[job] > most_results_ahead) most_results_ahead = job_results_ahead[job];
+        if (requests_node - job_requests_mark[job] > most_requests_ahead) most_requests_ahead = requests_node - job_requests_mark[job];
         in_flight--;
         completed_count++;
         last_progress = cycle;
+        if (results_ahead_limit > 0) check_results_ahead();
       end
     end
     prev_hit_pending = bench_started && hit_out_valid && !hit_out_ready;
@@ -603,6 +640,8 @@ module paju_rtu_tb;
       job_by_tag[tag] = offer_job;
       job_state[offer_job] = JobInFlight;
       job_accepted[offer_job] = cycle;
+      job_results_mark[offer_job] = completed_count;
+      job_requests_mark[offer_job] = requests_node;
       if (trace) $display("trace %0d: ray tag %h root %h in", cycle, tag, ray_root(job_ray[offer_job]));
       in_flight++;
       accepted_count++;
@@ -692,6 +731,15 @@ module paju_rtu_tb;
     end
   endtask
 
+  // Every slot and the hit output register can hold one ray that has not been answered.
+  task automatic check_intake_bound();
+    if (in_flight <= most_resident) return;
+    most_resident = in_flight;
+    if (in_flight > HeldRays) begin
+      fail($sformatf("%0d rays accepted and not yet answered, where the %0d slots and the hit output register hold %0d", in_flight, SlotCount, HeldRays));
+    end
+  endtask
+
   task automatic check_watchdog();
     if (in_flight > 0 && cycle - last_progress > WatchdogCycles) begin
       if (fail_count == 0) begin
@@ -713,6 +761,7 @@ module paju_rtu_tb;
     drive_rays();
     serve_requests();
     serve_returns();
+    check_intake_bound();
     check_watchdog();
   end
 
@@ -937,7 +986,8 @@ module paju_rtu_tb;
     delay_long_pct = 100;
   endfunction
 
-  task automatic finish_run();
+  // Checks at the end of a run, or of one part of a run that goes on after both resets.
+  task automatic end_phase();
     int missing;
     wait_jobs_done("end of run", 200000);
     wait_l1_idle("end of run", 20000);
@@ -951,8 +1001,12 @@ module paju_rtu_tb;
     if (counted_prim_requests != counted_prim_visits) begin
       fail($sformatf("%0d primitive blocks requested where the model's rays visit %0d leaves", counted_prim_requests, counted_prim_visits));
     end
+  endtask
+
+  task automatic finish_run();
+    end_phase();
     $display("fetch requests: %0d node, %0d primitive; returns held off: %0d cycles", requests_node, requests_prim, return_stalls);
-    $display("rays: %0d accepted, %0d completed", accepted_count, completed_count);
+    $display("rays: %0d accepted, %0d completed, at most %0d resident", accepted_count, completed_count, most_resident);
     $display("FIGURE cycles %0d", cycle);
     if (fail_count != 0) begin
       $display("BENCH FAIL %0d errors in %s", fail_count, test_name);
@@ -2118,6 +2172,159 @@ module paju_rtu_tb;
       release_holds();
       wait_jobs_done("race miss table", 20000);
     end
+    end_phase();
+
+    // finished rays at the hit output, rays at a full table and misses at the fetch port
+    run_slots();
+  endtask
+
+  // Slot picks. Rays that end at once with FORMAT, or with MISS after one visit of a node block
+  // whose children are all empty, keep the slots busy while the hit output or the fetch port is
+  // slow, and every ray must still leave while later rays pass it.
+  localparam logic [31:0] FormatRoot = 32'h8000_0001;
+
+  // The visit scene's NODE_BASE is line 0x100, so node 0x700 is line 0x800, clear of its blocks.
+  localparam logic [31:0] EmptyRoot = 32'h0000_0700;
+  localparam int EmptyLine = 14'h800;
+  localparam int EmptyBlocks = 1792;
+  localparam int SlotWindow = 1500;
+
+  // At its intake a ray shares the block with at most 64 others (63 slots and the hit output
+  // register). The hit output is kept slower than the rays here, so every ray has finished long
+  // before its turn, and no ray taken in after it may leave first.
+  localparam int ResultsAheadLimit = HeldRays - 1;
+
+  // With 15 rays in flight no miss waits for a free miss entry. A pending request may be passed
+  // once by each of the other 15 entries, and one more round is allowed for the requests sent
+  // while the ray is taken in and after its block has returned.
+  localparam int FetchRays = 15;
+  localparam int RequestsAheadLimit = 32;
+
+  function automatic int add_root_job(logic [31:0] root, logic [31:0] tag, int pass);
+    int job;
+    job = add_job(0, 32'h0, pass);
+    job_ray[job][415:384] = tag;
+    job_ray[job][383:352] = root;
+    job_expect[job] = empty_root_result(job_ray[job]);
+    job_alternative[job] = job_expect[job];
+    job_node_visits[job] = root[31] ? 0 : 1;
+    job_prim_visits[job] = 0;
+    return job;
+  endfunction
+
+  task automatic start_slot_phase(int blocks, int cap);
+    relocation = 32'h0;
+    alias_enable = 0;
+    resident_cap = cap;
+    results_ahead_limit = 0;
+    requests_ahead_limit = 0;
+    load_case("visit");
+    for (int k = 0; k < blocks; k++) memory[EmptyLine + k] = empty_node();
+    initial_reset();
+    program_bases();
+  endtask
+
+  task automatic wait_taken(int job, string what);
+    for (int waited = 0; waited < 2000 && job_state[job] == JobQueued; waited++) core_cycles(1);
+    if (job_state[job] == JobQueued) fail($sformatf("%s: ray tag %h not taken in 2000 cycles", what, ray_tag(job_ray[job])));
+  endtask
+
+  // a ray on the port whenever the block may take one, its root going round blocks in turn
+  task automatic keep_offering(logic [31:0] root, int blocks, logic [31:0] tag_base, int pass, int cycles);
+    for (int c = 0; c < cycles && fail_count == 0; c++) begin
+      if (send_queue.size() < 2) queue_job(add_root_job(root + job_total % blocks, tag_base + job_total, pass));
+      core_cycles(1);
+    end
+  endtask
+
+  // The hit output register and 63 slots full of finished rays, then a slow hit output with a ray
+  // offered whenever one can be taken. The last ray taken into the full table is followed.
+  task automatic crowd_hit_output(logic [31:0] root, logic [31:0] tag_base, int pass, int ready_pct, string what);
+    int followed;
+    int first;
+    hit_ready_pct = 0;
+    first = completed_count;
+    most_results_ahead = 0;
+    results_ahead_limit = ResultsAheadLimit;
+    for (int k = 0; k < SlotCount; k++) queue_job(add_root_job(root, tag_base + job_total, pass));
+    followed = job_total - 1;
+    wait_taken(followed, what);
+    core_cycles(200);
+    hit_ready_pct = ready_pct;
+    keep_offering(root, 1, tag_base, pass, SlotWindow);
+    if (job_state[followed] == JobDone) begin
+      $display("%s: the last ray into the full table (tag %h) left after %0d cycles and %0d other results",
+               what, ray_tag(job_ray[followed]), job_completed[followed] - job_accepted[followed], job_results_ahead[followed]);
+    end else begin
+      $display("%s: the last ray into the full table (tag %h) is still resident after %0d cycles and %0d other results",
+               what, ray_tag(job_ray[followed]), cycle - job_accepted[followed], completed_count - job_results_mark[followed]);
+    end
+    $display("%s: hit_out_ready high in %0d%% of cycles, %0d results, at most %0d of them between a ray's intake and its own result (limit %0d)",
+             what, ready_pct, completed_count - first, most_results_ahead, ResultsAheadLimit);
+    results_ahead_limit = 0;
+    hit_ready_pct = 100;
+    wait_jobs_done(what, 5000);
+  endtask
+
+  // No ray is offered while 65 are unanswered, which a correct block never takes anyway, so that
+  // a fault of the intake bound cannot end this run before the order of the results is judged.
+  task automatic run_hit_order();
+    set_traffic(0, 0, 100, 2, 12, 0, 0, 0);
+    start_slot_phase(1, HeldRays);
+    crowd_hit_output(FormatRoot, 32'hA100_0000, 0, $urandom_range(50, 30), "hit_order format");
+
+    // one fetch, then every visit hits
+    queue_job(add_root_job(EmptyRoot, 32'hA200_0000, 1));
+    wait_jobs_done("hit_order warm-up", 2000);
+    crowd_hit_output(EmptyRoot, 32'hA200_0000, 1, 25, "hit_order miss");
+  endtask
+
+  // The bench offers more rays than the block can hold, so only ray_in_ready limits the intake.
+  task automatic run_intake_full();
+    int taken;
+    set_traffic(0, 0, 100, 2, 12, 0, 0, 0);
+    start_slot_phase(1, MaxJobs);
+    taken = accepted_count;
+    for (int k = 0; k < 80; k++) queue_job(add_root_job(k % 2 == 0 ? 32'h8000_0005 : EmptyRoot, 32'hA300_0000 + k, 2));
+    core_cycles(600);
+    taken = accepted_count - taken;
+    $display("intake_full: %0d of 80 rays taken with hit_out_ready low", taken);
+    if (taken != HeldRays) begin
+      fail($sformatf("intake_full: %0d rays taken with hit_out_ready low, where the %0d slots and the hit output register hold %0d",
+                     taken, SlotCount, HeldRays));
+    end
+    hit_ready_pct = 100;
+    wait_jobs_done("intake_full", 5000);
+  endtask
+
+  // Every ray misses on a block of its own and the fetch port takes a request in one cycle of
+  // ten, so node requests queue in the miss table while rays keep coming.
+  task automatic run_fetch_order();
+    int first;
+    set_traffic(0, 100, 10, 1, 2, 0, 0, 0);
+    start_slot_phase(EmptyBlocks, FetchRays);
+    first = requests_node;
+    most_requests_ahead = 0;
+    requests_ahead_limit = RequestsAheadLimit;
+    keep_offering(EmptyRoot, EmptyBlocks, 32'hA400_0000, 3, 2 * SlotWindow);
+    $display("fetch_order: %0d node requests, at most %0d of them between a ray's intake and its result (limit %0d)",
+             requests_node - first, most_requests_ahead, RequestsAheadLimit);
+    foreach (job_by_tag[tag]) begin
+      if (requests_node - job_requests_mark[job_by_tag[tag]] > most_requests_ahead) begin
+        $display("fetch_order: ray tag %h, accepted at cycle %0d, still resident after %0d node requests",
+                 tag, job_accepted[job_by_tag[tag]], requests_node - job_requests_mark[job_by_tag[tag]]);
+      end
+    end
+    requests_ahead_limit = 0;
+    wait_jobs_done("fetch_order", 5000);
+  endtask
+
+  task automatic run_slots();
+    run_hit_order();
+    end_phase();
+    run_intake_full();
+    end_phase();
+    run_fetch_order();
     finish_run();
   endtask
 
@@ -2160,6 +2367,11 @@ module paju_rtu_tb;
     stall_hit = 0;
     stall_req = 0;
     stall_ray = 0;
+    most_resident = 0;
+    results_ahead_limit = 0;
+    requests_ahead_limit = 0;
+    most_results_ahead = 0;
+    most_requests_ahead = 0;
     job_total = 0;
     job_by_tag.delete();
     send_queue.delete();
@@ -2263,6 +2475,19 @@ module paju_rtu_tb;
       "apb": run_apb();
       "race": run_race();
       "boxes": run_boxes();
+      "slots": run_slots();
+      "hit_order": begin
+        run_hit_order();
+        finish_run();
+      end
+      "intake_full": begin
+        run_intake_full();
+        finish_run();
+      end
+      "fetch_order": begin
+        run_fetch_order();
+        finish_run();
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
