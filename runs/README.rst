@@ -66,6 +66,8 @@ r47t    ECO swaps keeping hold, slew    ECO swaps        +10 §     0 §        
 r48     CI from scratch of a9d7447      global place     --        --          --       0.10      --         --
 r49     CI from scratch of aa52528      global place     --        --          --       0.10      --         --
 r50     ECO routed from guides, r45     GDS, sign-off    +8 §      0 §         -4 §     --        0          --
+r51     slot picks, whole flow          detailed route   -78 ***   -60 ***     +15 ***  0         --         --
+r52     CI from scratch of 72edd84      global place     --        --          --       0.10      --         --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -233,3 +235,9 @@ from the guides with every wire removed (2 h 40 min, 15 passes, no violation lef
 47.8 GB), the final stage, the GDS and a full sign-off run (8,435 s): 26 checks pass, drc, lvs,
 routing, clocks and ir among them; slack misses hold at FF by 4.0 ps on one scan link, and
 electrical slew at 14 pins at SS; capacitance now passes. Its record is in ``r50_eco.rst``.
+
+r51 is the whole flow of 346f8f7 (the slot picks) from synthesis in an empty build folder,
+``make route``: no global-routing overflow, -77.9 ps (TNS -60.0 ns) after global routing's
+repair, 6,174 delay cells. Its detailed routing was still running when its record was written.
+r52 is a clean clone of 72edd84 run as CI runs it, beside r51's global routing and detailed
+routing. Their records are in ``r51_relayout.rst``.
