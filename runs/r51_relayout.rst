@@ -33,11 +33,28 @@ better setup than r45's (-77.9 ps against -90.7 ps after global routing's repair
 fewer delay cells; the tree's stage ended 12.9 ps worse. The figures are the flow's own, with
 parasitics estimated from placement and from the global routes.
 
+The tree's TT clock slew, from ``make clock-slew STAGE=tree`` (wires from placement): 22,451
+clock pins, worst 47.7 ps, none over 60 ps (r45: 48.0 ps); core_clk register arrivals 438.3 to
+545.6 ps.
+
 Detailed routing
 ----------------
 
-Detailed routing started at 00:30 on the global-route database with twelve threads, jemalloc
-and the swap file.
+Detailed routing (twelve threads, jemalloc, the swap file of 48 GB) started on the global-route
+database. Its first pass, from the router's own lines:
+
+=====  ==================  ===========  ===========  =========================
+Pass   Mode                Time         Violations   Router's peak
+=====  ==================  ===========  ===========  =========================
+0      every net           1 h 7 min    63,432       47.8 GB
+=====  ==================  ===========  ===========  =========================
+
+r45's first pass took 33 min and left 64,351 on the RTL before, on the faster machine. By
+layer and kind the count is r45's within a few percent (M2's end-of-line keep-out 22,155,
+r45: 22,467; M2 shorts 3,409, r45: 3,460). The first pass laid 1,640,077 um of wire (r45:
+1,635,382 um) and 2,241,154 vias. The second pass was running when this record was written; the
+stage did not finish, so r51 has no routed database yet, and neither the ECO stage nor sign-off
+has run on the RTL of 346f8f7.
 
 CI from a clean clone (r52)
 ---------------------------

@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![r50 as streamed to GDS after the ECO stage (threshold swaps, buffers and delay cells) and detailed routing again from the guides to the router's end with no violation left, M2 to M7 filled and M8 and M9 outlined (run r50)](runs/images/r50_gds.png)
 
-The design is not signed off, and no layout of its current RTL has reached sign-off. The RTL changed at 346f8f7: the hit output picks done slots, and the miss table its pending node fetch requests, in circular order from the one after the last taken, and the scheduler's free pool leaves out the slot that the intake has claimed and the one it claims in that cycle, so a finished ray waits for at most 63 other results and at most 65 rays are taken and not yet answered (the bench's race run fails on the RTL before, one check for each fault). The new layout of that RTL, r51 (the whole flow from synthesis in an empty build folder), reached detailed routing with no global-routing overflow and -77.9 ps of setup after global routing's repair (r45: -90.7 ps); on this machine the flow's stages ran about 2.7 times slower than r45's, so the flow, the ECO stage's second route and sign-off together take more than one working session (run record r51). Every sign-off figure below is of the RTL before that change (9ed8f04), and sign-off now judges the static drop against the block's 2.0% share of the 3% per rail. Of those layouts, the latest routed design, r50 (the ECO stage of 5c3ef49 on r45's placement, routed again from the guides with every wire removed, 2 h 40 min with no violation left), passes 26 sign-off checks, drc, lvs, routing, clocks, ir and capacitance among them; only slack (hold at FF -4.0 ps on one scan link) and electrical (slew at 14 pins at SS) stay open (run record r50). The RTL of 346f8f7 passes every run of its bench against the reference model, and its mutants and coverage meet their bars (bench of 72edd84). r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, the static drop (1.00% on VDD, 1.22% on VSS, against 3%, on the grid designed from the block's current), rtl, equiv, gatesim, structure, crossings, placement, power, parasitics, corners, size, bench, coverage and mutants. Run again in full under the constraints of a9d7447 (r45s, 2 h 46 min), it also passes grid, macros, clocks, routing, sdc, constrained and exceptions, and setup in every mode and corner: r45's one setup miss (-23.1 ps at scan_in[0]) came from timing that scan input against core_clk across the crossing bound while its chain begins on an apb_clk flop, and a9d7447 times each scan input against the clock of the chain that it feeds. Its clocks and routing checks pass on the finished route for the first time, and only slack and electrical stay open: it misses hold at FF by 9.8 ps on 7 endpoints (scan_in[0]'s new hold check, and scan links from flops that the threshold swaps made SLVT), and slew at 92 pins and capacitance at 3 in the stack's logic. The ECO stage's router, which the delay cells and buffers for those misses need, stopped three times on r45's wires with DRT-1231 on scan-enable pins of nets that the ECO had not touched (r47, 3 h 57 min, no database written). Threshold swaps that keep the hold margin and mend slew by threshold (aa52528) leave, with no new wire, setup at +10.1 ps, hold at FF -4.9 ps on 5 endpoints (met at TT and SS), slew at 10 pins and capacitance at 3 in sign-off's slack and electrical checks (r47t). The clocks check passes on the finished route for the first time (r45s). Run records r45 and r47. The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
+The design is not signed off, and no layout of its current RTL has reached sign-off. The RTL changed at 346f8f7: the hit output picks done slots, and the miss table its pending node fetch requests, in circular order from the one after the last taken, and the scheduler's free pool leaves out the slot that the intake has claimed and the one it claims in that cycle, so a finished ray waits for at most 63 other results and at most 65 rays are taken and not yet answered (the bench's race run fails on the RTL before, one check for each fault). The new layout of that RTL, r51 (the whole flow from synthesis in an empty build folder), reached detailed routing with no global-routing overflow and -77.9 ps of setup after global routing's repair (r45: -90.7 ps), and the router's first pass left 63,432 violations in 1 h 7 min (r45: 64,351 in 33 min); on this machine the flow's stages ran about 2.7 times slower than r45's, so the flow, the ECO stage's second route and sign-off together take more than one working session (run record r51). Every sign-off figure below is of the RTL before that change (9ed8f04), and sign-off now judges the static drop against the block's 2.0% share of the 3% per rail. Of those layouts, the latest routed design, r50 (the ECO stage of 5c3ef49 on r45's placement, routed again from the guides with every wire removed, 2 h 40 min with no violation left), passes 26 sign-off checks, drc, lvs, routing, clocks, ir and capacitance among them; only slack (hold at FF -4.0 ps on one scan link) and electrical (slew at 14 pins at SS) stay open (run record r50). The RTL of 346f8f7 passes every run of its bench against the reference model, and its mutants and coverage meet their bars (bench of 72edd84). r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, the static drop (1.00% on VDD, 1.22% on VSS, against 3%, on the grid designed from the block's current), rtl, equiv, gatesim, structure, crossings, placement, power, parasitics, corners, size, bench, coverage and mutants. Run again in full under the constraints of a9d7447 (r45s, 2 h 46 min), it also passes grid, macros, clocks, routing, sdc, constrained and exceptions, and setup in every mode and corner: r45's one setup miss (-23.1 ps at scan_in[0]) came from timing that scan input against core_clk across the crossing bound while its chain begins on an apb_clk flop, and a9d7447 times each scan input against the clock of the chain that it feeds. Its clocks and routing checks pass on the finished route for the first time, and only slack and electrical stay open: it misses hold at FF by 9.8 ps on 7 endpoints (scan_in[0]'s new hold check, and scan links from flops that the threshold swaps made SLVT), and slew at 92 pins and capacitance at 3 in the stack's logic. The ECO stage's router, which the delay cells and buffers for those misses need, stopped three times on r45's wires with DRT-1231 on scan-enable pins of nets that the ECO had not touched (r47, 3 h 57 min, no database written). Threshold swaps that keep the hold margin and mend slew by threshold (aa52528) leave, with no new wire, setup at +10.1 ps, hold at FF -4.9 ps on 5 endpoints (met at TT and SS), slew at 10 pins and capacitance at 3 in sign-off's slack and electrical checks (r47t). The clocks check passes on the finished route for the first time (r45s). Run records r45 and r47. The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ The RTL was frozen at 9ed8f04 and changed since only at 346f8f7, for the slot pi
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit (frozen at 9ed8f04, slot picks changed at 346f8f7); the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35); detailed routing to the router's end with no violation left, in one run of the whole flow (r45); drc, lvs and the static drop at sign-off on that routed design (r45); setup at sign-off in every mode and corner on it, with clocks (the tree of d242320), routing, grid, macros, sdc, constrained, exceptions and ir, under the constraints that time each scan input against its chain's clock (r45s).
 
-What is open: a layout of the RTL of 346f8f7 through the ECO stage, and its sign-off with the static drop judged against 2.0% (r51 reached detailed routing); the scheduler's grant pick ranks rays only roughly by age, since a ray whose slot the allocation pointer passes ranks as the youngest, so in a trial of the race run's fetch check without its cap of 15 rays, with 64 rays in flight that competed for freed miss entries, up to 264 node requests went out between one ray's intake and its result (not mended, and whether that wait is bounded was not analysed; the miss table's own pick is circular); hold at FF on one scan link (-4.0 ps) and slew at 14 pins at SS on r50, whose ECO stage read the nets that repair_design made without parasitics (a BUFx2 on a long new net looked fixed) and whose hold fix ended at +5.8 ps on the kit's extraction before the fresh route (r50); the ECO's router from existing wires stopped with DRT-1231 (r47), so the stage now routes again from the guides; setup after global routing (-90.7 ps in r45) without the threshold swaps, from the box testers' logic depth and the tree's insertion; the SRAM tap choice; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. r47, r47t and r50 were run by hand on r45's databases (run records r47 and r50); r51 rebuilt every stage from synthesis. The leakage recovery on r50 made no swap (its first batch undone whole); the hand-off views of r50 pass `views-check` (within 0.73 ps).
+What is open: a layout of the RTL of 346f8f7 through detailed routing and the ECO stage, and its sign-off with the static drop judged against 2.0% (r51's router was in its second pass); the scheduler's grant pick ranks rays only roughly by age, since a ray whose slot the allocation pointer passes ranks as the youngest, so in a trial of the race run's fetch check without its cap of 15 rays, with 64 rays in flight that competed for freed miss entries, up to 264 node requests went out between one ray's intake and its result (not mended, and whether that wait is bounded was not analysed; the miss table's own pick is circular); hold at FF on one scan link (-4.0 ps) and slew at 14 pins at SS on r50, whose ECO stage read the nets that repair_design made without parasitics (a BUFx2 on a long new net looked fixed) and whose hold fix ended at +5.8 ps on the kit's extraction before the fresh route (r50); the ECO's router from existing wires stopped with DRT-1231 (r47), so the stage now routes again from the guides; setup after global routing (-90.7 ps in r45) without the threshold swaps, from the box testers' logic depth and the tree's insertion; the SRAM tap choice; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. r47, r47t and r50 were run by hand on r45's databases (run records r47 and r50); r51 rebuilt every stage from synthesis. The leakage recovery on r50 made no swap (its first batch undone whole); the hand-off views of r50 pass `views-check` (within 0.73 ps).
 
 ## Layout of the repository
 
