@@ -101,8 +101,9 @@ set routing_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 # Detailed routing's first pass needs more than the machine's 47 GB whatever
 # the thread count (r17: 35.0 GB at 20% of it on twelve threads, 34.2 GB on
 # six, and 46.7 GB at 70% on twelve when it was killed), so it runs with a
-# swap file (make swap) on twelve of the fifteen cores.
-set route_threads 12
+# swap file (make swap). It runs alone on the machine, so it takes all
+# fifteen cores (r45 and r50 ran it on twelve: about 2 h 40 min).
+set route_threads 15
 
 # The first three passes rip up every net, and each took over an hour on r22
 # and r23; the later ones reroute only around violations. ROUTE_END_ITER in
