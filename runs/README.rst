@@ -68,6 +68,7 @@ r49     CI from scratch of aa52528      global place     --        --          -
 r50     ECO routed from guides, r45     GDS, sign-off    +8 §      0 §         -4 §     --        0          --
 r51     slot picks, whole flow          detailed route   -78 ***   -60 ***     +15 ***  0         --         --
 r52     CI from scratch of 72edd84      global place     --        --          --       0.10      --         --
+r53     slot picks, whole flow, GDS     GDS, sign-off    +0 ‡      0 ‡         +2 ‡     0         0          --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -241,3 +242,10 @@ r51 is the whole flow of 346f8f7 (the slot picks) from synthesis in an empty bui
 repair, 6,174 delay cells. Its detailed routing was still running when its record was written.
 r52 is a clean clone of 72edd84 run as CI runs it, beside r51's global routing and detailed
 routing. Their records are in ``r51_relayout.rst``.
+
+r53 is the whole flow of c486129 (the RTL of 346f8f7, detailed routing on fifteen threads)
+from synthesis in an empty build folder: every stage before routing equal to r51's, detailed
+routing to the router's end with no violation left (23 passes, 3 h 6 min), the ECO stage's
+threshold swaps alone (setup on the kit's extraction -131.5 ps to +0.1 ps, 9,734 cells to
+SLVT), the final stage, the GDS and sign-off in six ``--only`` runs side by side. Its slack
+columns are the ECO stage's own on the kit's extraction. Its record is in ``r53_relayout.rst``.
