@@ -86,6 +86,7 @@ has no single verdict and runs/signoff.csv was not renewed. The lines as read:
           bench (709 s), gatesim 24 of 24 (1243 s), rtl 7 of 7 (1454 s), goals 3 of 3
     N/A   frozen, antenna
     PASS  lvs          7 of 7, 460 s
+    PASS  drc          3 of 3, 2933 s
     PASS  power        4 of 4, 878 s       power_mw=113.78
     PASS  ir           2 of 2, 1464 s      drop/VDD 1.0027 % (at most 2), 7.02 mV;
                                            drop/VSS 1.2246 % (at most 2), 8.57 mV,
@@ -103,9 +104,8 @@ has no single verdict and runs/signoff.csv was not renewed. The lines as read:
     PASS  corners      11 of 11, 2240 s    setup_slack_ns=8.2e-05
 
 coverage and mutants passed on the same RTL earlier in the session (r53_rtl: bench 16 of 16,
-coverage 3 of 3, mutants 2 of 2 with the survivors of the README's Mutants row). drc (with lvs
-in its run) and clocks, macros, sdc, constrained and exceptions (with grid in theirs) had not
-finished when this record was written at the session's hand-in, so they are not judged on r53.
+coverage 3 of 3, mutants 2 of 2 with the survivors of the README's Mutants row). clocks, macros, sdc,
+constrained and exceptions (with grid in their run) had not finished when this record was written at the session's hand-in, so they are not judged on r53.
 
 The open items are the ones the ECO stage's router exists for: the hold miss is at an input port
 that meets its flop without a port buffer, and the slew and capacitance pins have drivers with

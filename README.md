@@ -4,7 +4,7 @@ Paju-RTU is the ray traversal unit of one GPU shader core. It takes rays from th
 
 ![r53, the RTL of 346f8f7, as streamed to GDS after detailed routing to the router's end with no violation left and the ECO stage's threshold swaps, M2 to M7 filled and M8 and M9 outlined (run r53)](runs/images/r53_gds.png)
 
-The design is not signed off. The RTL changed at 346f8f7: the hit output picks done slots, and the miss table its pending node fetch requests, in circular order from the one after the last taken, and the scheduler's free pool leaves out the slot that the intake has claimed and the one it claims in that cycle, so a finished ray waits for at most 63 other results and at most 65 rays are taken and not yet answered (the bench's race run fails on the RTL before, one check for each fault). Its layout, r53 (c486129: the whole flow from synthesis in an empty build folder, every stage before routing equal to r51's), routed globally with no overflow and in detail to the router's end with **no violation left** (23 passes, 3 h 6 min on fifteen threads); the ECO stage's threshold swaps alone (`ECO_ROUTE=0`, wiring kept) took setup on the kit's extraction from -131.5 ps to +0.1 ps with 9,734 cells to SLVT (8.9%). Sign-off on r53's GDS ran as six `--only` runs side by side, so that checks which one full run audits one at a time could end within the session: lock, design, size, structure, crossings, equiv, placement, bench, gatesim, rtl, goals, lvs, power, routing (every net, no open or short), parasitics, corners and grid pass, and the static drop passes against the block's 2.0% share (1.00% on VDD, 1.22% on VSS); setup passes in every mode and corner (+0.08 ps at SS); open are hold at FF (-2.2 ps on 2 of 46,501 endpoints, at the input port fetch_rsp_data[227]) and electrical (slew at 5 pins at SS, capacitance at 1 pin), which the ECO stage's router (port buffers, repair_design, hold fix) exists for; drc, clocks, macros, sdc, constrained and exceptions had not finished when this was written, so they are not judged on r53 (run record r53). Figures that name r50 or an earlier run are of the RTL before that change (9ed8f04). Of those layouts, the latest routed design, r50 (the ECO stage of 5c3ef49 on r45's placement, routed again from the guides with every wire removed, 2 h 40 min with no violation left), passes 26 sign-off checks, drc, lvs, routing, clocks, ir and capacitance among them; only slack (hold at FF -4.0 ps on one scan link) and electrical (slew at 14 pins at SS) stay open (run record r50). The RTL of 346f8f7 passes every run of its bench against the reference model, and its mutants and coverage meet their bars (bench of 72edd84). r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, the static drop (1.00% on VDD, 1.22% on VSS, against 3%, on the grid designed from the block's current), rtl, equiv, gatesim, structure, crossings, placement, power, parasitics, corners, size, bench, coverage and mutants. Run again in full under the constraints of a9d7447 (r45s, 2 h 46 min), it also passes grid, macros, clocks, routing, sdc, constrained and exceptions, and setup in every mode and corner: r45's one setup miss (-23.1 ps at scan_in[0]) came from timing that scan input against core_clk across the crossing bound while its chain begins on an apb_clk flop, and a9d7447 times each scan input against the clock of the chain that it feeds. Its clocks and routing checks pass on the finished route for the first time, and only slack and electrical stay open: it misses hold at FF by 9.8 ps on 7 endpoints (scan_in[0]'s new hold check, and scan links from flops that the threshold swaps made SLVT), and slew at 92 pins and capacitance at 3 in the stack's logic. The ECO stage's router, which the delay cells and buffers for those misses need, stopped three times on r45's wires with DRT-1231 on scan-enable pins of nets that the ECO had not touched (r47, 3 h 57 min, no database written). Threshold swaps that keep the hold margin and mend slew by threshold (aa52528) leave, with no new wire, setup at +10.1 ps, hold at FF -4.9 ps on 5 endpoints (met at TT and SS), slew at 10 pins and capacitance at 3 in sign-off's slack and electrical checks (r47t). The clocks check passes on the finished route for the first time (r45s). Run records r45 and r47. The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
+The design is not signed off. The RTL changed at 346f8f7: the hit output picks done slots, and the miss table its pending node fetch requests, in circular order from the one after the last taken, and the scheduler's free pool leaves out the slot that the intake has claimed and the one it claims in that cycle, so a finished ray waits for at most 63 other results and at most 65 rays are taken and not yet answered (the bench's race run fails on the RTL before, one check for each fault). Its layout, r53 (c486129: the whole flow from synthesis in an empty build folder, every stage before routing equal to r51's), routed globally with no overflow and in detail to the router's end with **no violation left** (23 passes, 3 h 6 min on fifteen threads); the ECO stage's threshold swaps alone (`ECO_ROUTE=0`, wiring kept) took setup on the kit's extraction from -131.5 ps to +0.1 ps with 9,734 cells to SLVT (8.9%). Sign-off on r53's GDS ran as six `--only` runs side by side, so that checks which one full run audits one at a time could end within the session: lock, design, size, structure, crossings, equiv, placement, bench, gatesim, rtl, goals, drc (every judged rule), lvs, power, routing (every net, no open or short), parasitics, corners and grid pass, and the static drop passes against the block's 2.0% share (1.00% on VDD, 1.22% on VSS); setup passes in every mode and corner (+0.08 ps at SS); open are hold at FF (-2.2 ps on 2 of 46,501 endpoints, at the input port fetch_rsp_data[227]) and electrical (slew at 5 pins at SS, capacitance at 1 pin), which the ECO stage's router (port buffers, repair_design, hold fix) exists for; clocks, macros, sdc, constrained and exceptions had not finished when this was written, so they are not judged on r53 (run record r53). Figures that name r50 or an earlier run are of the RTL before that change (9ed8f04). Of those layouts, the latest routed design, r50 (the ECO stage of 5c3ef49 on r45's placement, routed again from the guides with every wire removed, 2 h 40 min with no violation left), passes 26 sign-off checks, drc, lvs, routing, clocks, ir and capacitance among them; only slack (hold at FF -4.0 ps on one scan link) and electrical (slew at 14 pins at SS) stay open (run record r50). The RTL of 346f8f7 passes every run of its bench against the reference model, and its mutants and coverage meet their bars (bench of 72edd84). r45 took the whole flow of 2dd7551 from synthesis to a routed database in one run of 3 h 52 min on this machine: global routing with no overflow, and detailed routing to the router's end in 26 passes (2 h 36 min, the first three passes 33, 46 and 35 minutes) with **no violation left**. The ECO stage then ran its threshold swaps alone (`ECO_ROUTE=0`, wiring kept): setup at SS on the kit's extraction went from -103.2 ps to -22.5 ps on one endpoint with 11,316 cells to SLVT (9.4% of the cells against the 28% allowed). On that GDS, `signoff run` passes drc (every judged rule, for the first time) and lvs, the static drop (1.00% on VDD, 1.22% on VSS, against 3%, on the grid designed from the block's current), rtl, equiv, gatesim, structure, crossings, placement, power, parasitics, corners, size, bench, coverage and mutants. Run again in full under the constraints of a9d7447 (r45s, 2 h 46 min), it also passes grid, macros, clocks, routing, sdc, constrained and exceptions, and setup in every mode and corner: r45's one setup miss (-23.1 ps at scan_in[0]) came from timing that scan input against core_clk across the crossing bound while its chain begins on an apb_clk flop, and a9d7447 times each scan input against the clock of the chain that it feeds. Its clocks and routing checks pass on the finished route for the first time, and only slack and electrical stay open: it misses hold at FF by 9.8 ps on 7 endpoints (scan_in[0]'s new hold check, and scan links from flops that the threshold swaps made SLVT), and slew at 92 pins and capacitance at 3 in the stack's logic. The ECO stage's router, which the delay cells and buffers for those misses need, stopped three times on r45's wires with DRT-1231 on scan-enable pins of nets that the ECO had not touched (r47, 3 h 57 min, no database written). Threshold swaps that keep the hold margin and mend slew by threshold (aa52528) leave, with no new wire, setup at +10.1 ps, hold at FF -4.9 ps on 5 endpoints (met at TT and SS), slew at 10 pins and capacitance at 3 in sign-off's slack and electrical checks (r47t). The clocks check passes on the finished route for the first time (r45s). Run records r45 and r47. The node test partition, the fallback if the flat flow stops fitting in one run, is weighed in the node test partition review.
 
 ## Targets and results
 
@@ -31,11 +31,11 @@ The RTL was frozen at 9ed8f04 and changed since only at 346f8f7, for the slot pi
 | Coverage | 90% of lines and branches | 100% of lines (1,448 of 1,448), 98.5% of branches (659 of 669) | coverage, 346f8f7 RTL, bench of 72edd84 | met; in CI from RTL freeze on |
 | Scan | 8 balanced chains, lockup between domains | 8 chains of 2,779 flops with one lockup latch (22,232 scan flops), stitched again by clock leaf after the tree (chain 0 with 188 apb_clk flops ahead of its lockup latch, the other seven on core_clk alone); the shift simulation passed on all eight chains of r35's and r36b's routed netlists (3,035 cycles) and failed as it must on the copy with two chains' tails swapped. Until 453000a the second stitch moved a repair buffer shared by the port and logic, so each chain's old last flop's logic was fed by the new one (found by `equiv`, r22) | r35, r22 | met |
 | Logic and gate simulation at sign-off | clean | on r53's routed netlist (the RTL of 346f8f7, threshold swaps alone): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7, `placement` 4 of 4, `power` 4 of 4, `size` 2 of 2. On r45's routed netlist (after the ECO stage's threshold swaps): `rtl` 7 of 7 items, `equiv` 6 of 6, `gatesim` 24 of 24, `structure` 7 of 7, `crossings` 7 of 7, `placement` 4 of 4, `power` 4 of 4; the same on r36b's and r35's; `size` passes with 174,654 cells against the ceiling of 362,000 (twice the corrected planned size) | r53, r45, r36b, r35 | met |
-| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r53's GDS (the RTL of 346f8f7, routed to the router's end with no violation left, threshold swaps alone), in six `--only` runs: `lvs` 7 of 7, `routing` 6 of 6, `grid` 7 of 7, `power`, `ir`, `parasitics` and `corners` pass; `slack` misses hold at FF by 2.2 ps on 2 endpoints and `electrical` slew at 5 pins and capacitance at 1; `drc`, `clocks`, `macros`, `sdc`, `constrained` and `exceptions` were not finished when this was written. On r50's GDS (the ECO stage routed again from the guides, no router violation left): 26 checks pass, drc, lvs, routing, clocks, ir, grid, macros, power and capacitance among them; slack misses hold at FF by 4.0 ps on one endpoint and electrical slew at 14 pins at SS (from 92 on r45s). Before that, on r45's GDS (routed to the router's end, no violation left; threshold swaps alone after it) under a9d7447's constraints (r45s): `drc` passes every judged rule, `lvs` every item (the kit has no LVS deck, so metal and vias are traced to the cells' pins), `grid`, `macros`, `power`, `parasitics` and `corners` pass; `slack` passes setup everywhere and misses hold at FF by 9.8 ps on 7 endpoints, `electrical` slew at 92 pins and capacitance at 3; `clocks` passes every judged item on the finished route for the first time (the tool's one fail is its demand to remove the pending row, which is removed; on r35's tree it had missed clock slew at 129 register pins), and so does `routing` (the router's checker afresh on every tile, with opens, shorts and wires inside the die; on r35's first-pass wiring 38 of 42 items had failed), both pending rows removed; `sdc`, `constrained`, `exceptions`, `ir` (static drop) and `goals` pass; `levels` and `faults` N/A; the verdict was FAIL only for the two pending rows' removal, OPEN on slack and electrical without them; `antenna` N/A (the kit has no rules). On r45 under 2dd7551's constraints `ir` passed at 1.00% on VDD and 1.22% on VSS. On r35's first-pass wiring drc failed 16 of 19 rules and lvs had 3,156 shorts | r53, r50, r45s, r45, r35 | open: hold and electrical, for the ECO stage's router; drc and the late timing checks not judged on r53 |
+| DRC, LVS, routing, antennas, power, IR, timing at sign-off | clean | on r53's GDS (the RTL of 346f8f7, routed to the router's end with no violation left, threshold swaps alone), in six `--only` runs: `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6, `grid` 7 of 7, `power`, `ir`, `parasitics` and `corners` pass; `slack` misses hold at FF by 2.2 ps on 2 endpoints and `electrical` slew at 5 pins and capacitance at 1; `clocks`, `macros`, `sdc`, `constrained` and `exceptions` were not finished when this was written. On r50's GDS (the ECO stage routed again from the guides, no router violation left): 26 checks pass, drc, lvs, routing, clocks, ir, grid, macros, power and capacitance among them; slack misses hold at FF by 4.0 ps on one endpoint and electrical slew at 14 pins at SS (from 92 on r45s). Before that, on r45's GDS (routed to the router's end, no violation left; threshold swaps alone after it) under a9d7447's constraints (r45s): `drc` passes every judged rule, `lvs` every item (the kit has no LVS deck, so metal and vias are traced to the cells' pins), `grid`, `macros`, `power`, `parasitics` and `corners` pass; `slack` passes setup everywhere and misses hold at FF by 9.8 ps on 7 endpoints, `electrical` slew at 92 pins and capacitance at 3; `clocks` passes every judged item on the finished route for the first time (the tool's one fail is its demand to remove the pending row, which is removed; on r35's tree it had missed clock slew at 129 register pins), and so does `routing` (the router's checker afresh on every tile, with opens, shorts and wires inside the die; on r35's first-pass wiring 38 of 42 items had failed), both pending rows removed; `sdc`, `constrained`, `exceptions`, `ir` (static drop) and `goals` pass; `levels` and `faults` N/A; the verdict was FAIL only for the two pending rows' removal, OPEN on slack and electrical without them; `antenna` N/A (the kit has no rules). On r45 under 2dd7551's constraints `ir` passed at 1.00% on VDD and 1.22% on VSS. On r35's first-pass wiring drc failed 16 of 19 rules and lvs had 3,156 shorts | r53, r50, r45s, r45, r35 | open: hold and electrical, for the ECO stage's router; the late timing checks not judged on r53 |
 
 What is closed: the specification, interface and integration documents; the design review with R1 to R12 and S1 to S11; the bit-exact reference model and its scenes; the full-size RTL of every unit (frozen at 9ed8f04, slot picks changed at 346f8f7); the bench with its twelve runs; coverage and mutants; the four-state reset check; the scan swap, stitching and shift simulation, on a routed netlist (r35, r36b); the outline derived from the frozen RTL's synthesis; placement within the interim setup target (r14a, r30); CI with coverage; global routing with no overflow (r17, r20, r28, r33, r35); hold repair in bounded time, met at global-route parasitics (r35); setup at sign-off on the first-pass wiring after the ECO's threshold swaps (r36b); the sign-off checks rtl, equiv, gatesim, structure, crossings, grid, placement, macros, power, sdc, constrained and exceptions on a routed database (r35, r36b); the final stage, the GDS stream and the hand-off views on a routed database (r35); detailed routing to the router's end with no violation left, in one run of the whole flow (r45); drc, lvs and the static drop at sign-off on that routed design (r45); setup at sign-off in every mode and corner on it, with clocks (the tree of d242320), routing, grid, macros, sdc, constrained, exceptions and ir, under the constraints that time each scan input against its chain's clock (r45s).
 
-What is open: on r53, the layout of the RTL of 346f8f7, hold at FF (-2.2 ps on 2 endpoints at an input port) and slew at 5 pins and capacitance at 1, for the ECO stage's router (port buffers, repair_design, hold fix), which r53 did not run so that sign-off could run within the session, and sign-off's drc, clocks, macros, sdc, constrained and exceptions checks on r53, which had not finished; the scheduler's grant pick ranks rays only roughly by age, since a ray whose slot the allocation pointer passes ranks as the youngest, so in a trial of the race run's fetch check without its cap of 15 rays, with 64 rays in flight that competed for freed miss entries, up to 264 node requests went out between one ray's intake and its result (not mended, and whether that wait is bounded was not analysed; the miss table's own pick is circular); hold at FF on one scan link (-4.0 ps) and slew at 14 pins at SS on r50, whose ECO stage read the nets that repair_design made without parasitics (a BUFx2 on a long new net looked fixed) and whose hold fix ended at +5.8 ps on the kit's extraction before the fresh route (r50); the ECO's router from existing wires stopped with DRT-1231 (r47), so the stage now routes again from the guides; setup after global routing (-90.7 ps in r45) without the threshold swaps, from the box testers' logic depth and the tree's insertion; the SRAM tap choice; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. r47, r47t and r50 were run by hand on r45's databases (run records r47 and r50); r51 and r53 rebuilt every stage from synthesis. The leakage recovery on r50 made no swap (its first batch undone whole); the hand-off views of r50 pass `views-check` (within 0.73 ps).
+What is open: on r53, the layout of the RTL of 346f8f7, hold at FF (-2.2 ps on 2 endpoints at an input port) and slew at 5 pins and capacitance at 1, for the ECO stage's router (port buffers, repair_design, hold fix), which r53 did not run so that sign-off could run within the session, and sign-off's clocks, macros, sdc, constrained and exceptions checks on r53, which had not finished; the scheduler's grant pick ranks rays only roughly by age, since a ray whose slot the allocation pointer passes ranks as the youngest, so in a trial of the race run's fetch check without its cap of 15 rays, with 64 rays in flight that competed for freed miss entries, up to 264 node requests went out between one ray's intake and its result (not mended, and whether that wait is bounded was not analysed; the miss table's own pick is circular); hold at FF on one scan link (-4.0 ps) and slew at 14 pins at SS on r50, whose ECO stage read the nets that repair_design made without parasitics (a BUFx2 on a long new net looked fixed) and whose hold fix ended at +5.8 ps on the kit's extraction before the fresh route (r50); the ECO's router from existing wires stopped with DRT-1231 (r47), so the stage now routes again from the guides; setup after global routing (-90.7 ps in r45) without the threshold swaps, from the box testers' logic depth and the tree's insertion; the SRAM tap choice; leakage recovery to the product Vt mix on a closed design; and the comparison of the hand-off views with flat timing. r47, r47t and r50 were run by hand on r45's databases (run records r47 and r50); r51 and r53 rebuilt every stage from synthesis. The leakage recovery on r50 made no swap (its first batch undone whole); the hand-off views of r50 pass `views-check` (within 0.73 ps).
 
 ## Layout of the repository
 
