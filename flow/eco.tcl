@@ -1,18 +1,21 @@
-# Post-route ECO on extracted parasitics: port buffers, slew and hold, then
-# detailed routing again
+# Post-route ECO on extracted parasitics: threshold swaps, then port buffers,
+# slew and hold with only their own nets routed again
 #
 # The routed database is extracted with the kit's rules, and on those
-# parasitics: every input port that meets logic other than one buffer gets
-# one, and every output port that a buffer does not drive alone gets one;
-# repair_design mends slew and capacitance with a margin; the hold fix puts
-# delay cells before the endpoints that miss the post-route hold margin. Only
-# the new and resized cells are legalised (the others are locked around
-# detailed_placement), global routing routes the nets whose pins changed
-# incrementally, and the detailed router then routes the whole design again
-# from the guides (the reason is given where it starts).
+# parasitics: cells on failing setup paths and drivers of slow pins take
+# SLVT, and cells on hold paths under the margin take RVT, all on the same
+# footprints and pins, so no wire changes. Unless ECO_ROUTE=0: every input
+# port that meets logic other than one buffer gets one, and every output port
+# that a buffer does not drive alone gets one; repair_design mends slew and
+# capacitance with a margin; the hold fix puts delay cells before the
+# endpoints still under the hold margin. Only the new and resized cells are
+# legalised (the others are locked around detailed_placement), and only the
+# nets on them are routed again, with every other wire held (the reason is
+# given where it starts).
 source flow/setup.tcl
 source flow/hold_fix.tcl
 source flow/electrical.tcl
+source flow/settings_eco.tcl
 set out $::env(OUT)
 set ::clock_tree_built 1
 load_stage route
@@ -153,16 +156,91 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
           [worst_slack -max] [worst_slack -min]]
 }
 
+# Hold by threshold: every LVT or SLVT logic cell that drives a pin on the
+# worst hold path of an endpoint under the hold margin takes its RVT twin,
+# which is slower at every corner on the same footprint and pins, so no wire
+# changes. A swap is left out where the setup slack at the cell's output is
+# under eco_vt_hold_setup_keep_ps, which covers the slow-corner step of the
+# swap and the setup margin. Registers, clock gates and delay cells keep
+# theirs, since a register's threshold also moves its own setup and hold
+# checks. Paths from input ports take a larger margin: sign-off times hold
+# at FF with that corner alone, where the ports' reference pin (the register
+# clock pin nearest the mean arrival) is chosen at FF, while here, with both
+# corners loaded, it is the pin nearest at both. On r53 the two differed by
+# 16.8 ps at FF (u_fetch/fill_data[340]_reg against
+# u_node_test/u_xform/align_recip[47]_reg), which is exactly what separated
+# this stage's +14.6 ps from sign-off's -2.2 ps at fetch_rsp_data[227], one
+# of the only two hold misses at sign-off, both input ports to
+# u_fetch/fill_data registers through LVT buffers. What is left goes to the
+# hold fix when the ECO routes.
+# The hold rounds time on one thread: on 15 threads the timing update after
+# the first round's swaps stopped with a segmentation fault (r54's first run),
+# as the edits' timing did in r50's first run.
+set_thread_count 1
+proc add_rvt_swap {swapsVar pin} {
+  upvar $swapsVar swaps
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem] || [regexp {^(ICG|HB|SDF|DFF|DHL|DLL)} $master]} {
+    return
+  }
+  set twin [[ord::get_db] findMaster ${stem}R]
+  if {$twin ne "NULL"} {
+    dict set swaps [$inst getName] [list $inst $twin $pin]
+  }
+}
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set swaps [dict create]
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay min \
+                      -slack_max [expr {$eco_hold_margin_ps + $eco_port_hold_extra_ps}] \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property [get_property $path_end endpoint] is_port]} continue
+    if {![get_property [get_property $path_end startpoint] is_port] &&
+        [get_property $path_end slack] >= $eco_hold_margin_ps} continue
+    incr ends
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      add_rvt_swap swaps $pin
+    }
+  }
+  set setup_kept 0
+  dict for {name swap} $swaps {
+    if {[hold_fix_setup [lindex $swap 2]] < $eco_vt_hold_setup_keep_ps} {
+      dict unset swaps $name
+      incr setup_kept
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    puts "ECO hold round $round: $ends endpoints under [format %.1f $eco_hold_margin_ps] ps, no cell to swap ($setup_kept kept for setup)"
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap inst twin
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt_cells -1
+    }
+    $inst swapMaster $twin
+  }
+  puts [format "ECO hold round %d: %d endpoints under %.1f ps, %d cells to RVT, %d kept for setup; worst hold %.1f ps, worst setup %.1f ps" \
+          $round $ends $eco_hold_margin_ps [dict size $swaps] $setup_kept [worst_slack -min] [worst_slack -max]]
+}
+
 # Without ECO_ROUTE the stage ends here: threshold swaps need no new wires,
 # and the routed database keeps its wiring. Port buffers, slew and hold need
 # the router.
+# The placement check runs on the saved database in a session of its own:
+# in r54's runs, check_placement stopped with a segmentation fault
+# (dpl::Opendp::adjustNodesOrient) after the hold rounds in this session,
+# and passed on the same swaps made in a fresh one.
 if {!$eco_route} {
-  check_placement -verbose
   puts "after the threshold swaps alone:"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
   save_stage $out eco
+  exec env BUILD=[file dirname $out] openroad -exit -no_init flow/check_placement.tcl >@stdout 2>@1
   exit
 }
 
@@ -171,7 +249,6 @@ if {!$eco_route} {
 # (GraphDelayCalc::findDriverArcDelays, read with gdb) at the hold fix's
 # first timing update after repair_design; r47 had passed the same point.
 set_thread_count 1
-global_route -start_incremental
 
 # Port buffers: a buffer at the port's pin, the port's loads (or its driver)
 # moved to a new net
@@ -248,44 +325,107 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# Detailed routing starts again from the guides, with every wire removed.
-# Starting from the existing wires gained no time in this version of the
-# router: on r45's wires (r47) its passes took 34 to 36 minutes each, as a
-# fresh route's do (r45: 33 to 46), and DRT-1231 (a pin without an access
-# point) stopped it three times on scan-enable pins of flops that the ECO had
-# not touched, each stop losing the run. The route stage's own router, with
-# pin access on the whole design, finished r45 without such a stop. Global
-# routing first updates the guides of the nets whose pins changed.
+# Only the nets on new or resized cells are routed again; every other wire
+# stays as it is, so the parasitics that the edits were judged on hold for
+# the rest of the design. The detailed router cannot be told to leave routed
+# nets alone: from r45's wires (r47) its passes took 34 to 36 minutes each
+# and DRT-1231 stopped it three times on scan-enable pins that the ECO had
+# not touched; from the guides with every wire removed (r50) it took 2 h 50
+# min and its new wiring brought new hold and slew misses. So the open nets
+# are routed in a scratch copy of the database in which every other wire is
+# a fixed shape (flow/patch_route.tcl), and their wires are copied back here.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+      dict set touched [$net getName] $net
     }
   }
 }
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+set names [open $out/patch_nets.txt w]
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr cleared
+  }
+  $net clearGuides
+  puts $names $name
+}
+close $names
+puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets, routed again with every other wire held"
+write_db $out/edits.odb
+if {[dict size $touched] > 0} {
+  exec env EDITS=$out/edits.odb NETS=$out/patch_nets.txt OUT=$out/patch.odb \
+    openroad -exit -no_init -threads $route_threads flow/patch_route.tcl > $out/patch_route.log 2>@1
+  if {![regexp {patch route: 0 violations left} [exec cat $out/patch_route.log]]} {
+    error "ECO: the patch route left violations (see $out/patch_route.log)"
   }
 }
-puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets; wires of all $cleared routed nets removed, guides kept"
-write_db $out/edits.odb
-set_thread_count $route_threads
-detailed_route \
-  -output_drc $out/route_drc.rpt \
-  -droute_end_iter $route_end_iter \
-  -save_guide_updates \
-  -verbose 1
+
+# Copies a routed net's wire from the scratch database, path by path, with
+# layers, vias and pins found by name here.
+proc copy_wire {source target} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$source getWire]
+  set wire [odb::dbWire_create $target]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH} {
+      $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      $encoder newPath [dict get $ids [$decoder getJunctionValue]] [$decoder getWireType]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y ext
+      dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y $ext]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$tech findVia [[$decoder getTechVia] getName]]
+      if {$via eq "NULL"} {
+        error "ECO: no via [[$decoder getTechVia] getName] for [$target getName]"
+      }
+      dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lassign [$decoder getRect] x0 y0 x1 y1
+      $encoder addRect $x0 $y0 $x1 $y1
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      set iterm [$decoder getITerm]
+      set pin [$block findITerm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        error "ECO: no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for [$target getName]"
+      }
+      $encoder addITerm $pin
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+    } else {
+      error "ECO: wire opcode $op of [$target getName] is not copied"
+    }
+  }
+  $encoder end
+}
+if {[dict size $touched] > 0} {
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch $out/patch.odb
+  set scratch_block [[$scratch getChip] getBlock]
+  dict for {name net} $touched {
+    set source [$scratch_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+      error "ECO: $name has no wire in the patch route"
+    }
+    copy_wire $source $net
+  }
+  odb::dbDatabase_destroy $scratch
+}
 set antennas [check_antennas -report_file $out/antennas.rpt]
 puts "antenna violations: $antennas"
-puts "detailed route violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
