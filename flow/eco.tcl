@@ -213,7 +213,7 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
     }
   }
   if {[dict size $swaps] == 0} {
-    puts "ECO hold round $round: $ends endpoints under [format %.1f $eco_hold_margin_ps] ps, no cell to swap ($setup_kept kept for setup)"
+    puts "ECO hold round $round: $ends endpoints under the margin, no cell to swap ($setup_kept kept for setup)"
     break
   }
   dict for {name swap} $swaps {
@@ -223,8 +223,9 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
     }
     $inst swapMaster $twin
   }
-  puts [format "ECO hold round %d: %d endpoints under %.1f ps, %d cells to RVT, %d kept for setup; worst hold %.1f ps, worst setup %.1f ps" \
-          $round $ends $eco_hold_margin_ps [dict size $swaps] $setup_kept [worst_slack -min] [worst_slack -max]]
+  puts [format "ECO hold round %d: %d endpoints under the margin (%.1f ps, %.1f ps from input ports), %d cells to RVT, %d kept for setup; worst hold %.1f ps, worst setup %.1f ps" \
+          $round $ends $eco_hold_margin_ps [expr {$eco_hold_margin_ps + $eco_port_hold_extra_ps}] \
+          [dict size $swaps] $setup_kept [worst_slack -min] [worst_slack -max]]
 }
 
 # Without ECO_ROUTE the stage ends here: threshold swaps need no new wires,
@@ -394,8 +395,9 @@ proc copy_wire {source target} {
       }
       dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] x0 y0 x1 y1
-      $encoder addRect $x0 $y0 $x1 $y1
+      # dbWireDecoder::getRect returns through references that neither the
+      # Tcl nor the Python binding maps, so a patch cannot be read here
+      error "ECO: [$target getName] has a patch (RECT) that cannot be copied"
     } elseif {$op == $odb::dbWireDecoder_ITERM} {
       set iterm [$decoder getITerm]
       set pin [$block findITerm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -12,6 +12,19 @@
 # special net, which the router treats as fixed. The router then routes only
 # the open nets, against the real shapes around them. The scratch database
 # with their wires is written to OUT; flow/eco.tcl copies the wires back.
+#
+# A prototype, not yet in the flow (ECO_ROUTE is 0 by default). Tried on
+# r53's ECO database with the wires of two nets removed
+# (u_stack/_2447_ and u_node_test/u_xform/_04681_, the capacitance and slew
+# misses): the shapes of 214,210 nets were held in 58 s, but the router's
+# first pass took 22 min 54 s on fifteen threads and left 25 violations
+# (15 shorts, 6 end-of-line keep-outs), whose cause was not read. Two gaps
+# are known: the wire path iterator gives segments and vias but not the
+# router's patches (RECT), 337,708 of them in r53's DEF, so the held shapes
+# lack them; and a patch on a rerouted net cannot be copied back (see
+# copy_wire in flow/eco.tcl). Nets marked special with their wires kept
+# instead are not read as obstacles by the router, which then stopped with
+# a segmentation fault while writing access points.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/settings_eco.tcl
