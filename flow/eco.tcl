@@ -357,7 +357,8 @@ close $names
 puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets, routed again with every other wire held"
 write_db $out/edits.odb
 if {[dict size $touched] > 0} {
-  exec env EDITS=$out/edits.odb NETS=$out/patch_nets.txt OUT=$out/patch.odb \
+  write_def $out/edits.def
+  exec env EDITS=$out/edits.odb EDITS_DEF=$out/edits.def NETS=$out/patch_nets.txt OUT=$out/patch.odb \
     openroad -exit -no_init -threads $route_threads flow/patch_route.tcl > $out/patch_route.log 2>@1
   if {![regexp {patch route: 0 violations left} [exec cat $out/patch_route.log]]} {
     error "ECO: the patch route left violations (see $out/patch_route.log)"
@@ -365,8 +366,10 @@ if {[dict size $touched] > 0} {
 }
 
 # Copies a routed net's wire from the scratch database, path by path, with
-# layers, vias and pins found by name here.
-proc copy_wire {source target} {
+# layers, vias and pins found by name here; its patches, which the binding
+# cannot read from the wire, come in order from the list that the scratch
+# route wrote from its DEF.
+proc copy_wire {source target patches} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set decoder [odb::dbWireDecoder]
@@ -375,13 +378,40 @@ proc copy_wire {source target} {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set ids [dict create]
+  set pending ""
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} break
+    # A path's rule (a clock net's wide wires) follows it as an opcode of its
+    # own, so the path starts on the opcode after it.
+    if {$op == $odb::dbWireDecoder_RULE} {
+      if {$pending eq ""} {
+        error "ECO: rule without a path in [$target getName]"
+      }
+      set rule [$decoder getRule]
+      set ndr_name [[$rule getNonDefaultRule] getName]
+      set ndr [$block findNonDefaultRule $ndr_name]
+      if {$ndr eq "NULL"} {
+        set ndr [$tech findNonDefaultRule $ndr_name]
+      }
+      if {$ndr eq "NULL"} {
+        error "ECO: no rule $ndr_name for [$target getName]"
+      }
+      lassign $pending kind first type
+      set layer_rule [$ndr getLayerRule [expr {$kind eq "layer" ? $first : [$tech findLayer [[$rule getLayer] getName]]}]]
+      $encoder newPath $first $type $layer_rule
+      set pending ""
+      continue
+    }
+    if {$pending ne ""} {
+      lassign $pending kind first type
+      $encoder newPath $first $type
+      set pending ""
+    }
     if {$op == $odb::dbWireDecoder_PATH} {
-      $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      set pending [list layer [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
     } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-      $encoder newPath [dict get $ids [$decoder getJunctionValue]] [$decoder getWireType]
+      set pending [list junction [dict get $ids [$decoder getJunctionValue]] [$decoder getWireType]]
     } elseif {$op == $odb::dbWireDecoder_POINT} {
       lassign [$decoder getPoint] x y
       dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y]
@@ -395,12 +425,16 @@ proc copy_wire {source target} {
       }
       dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      # dbWireDecoder::getRect returns through references that neither the
-      # Tcl nor the Python binding maps, so a patch cannot be read here
-      error "ECO: [$target getName] has a patch (RECT) that cannot be copied"
+      if {[llength $patches] == 0} {
+        error "ECO: [$target getName] has more patches in its wire than in the scratch DEF"
+      }
+      lassign [lindex $patches 0] x0 y0 x1 y1
+      set patches [lrange $patches 1 end]
+      $encoder addRect $x0 $y0 $x1 $y1
     } elseif {$op == $odb::dbWireDecoder_ITERM} {
       set iterm [$decoder getITerm]
-      set pin [$block findITerm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set inst [$block findInst [[$iterm getInst] getName]]
+      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [[$iterm getMTerm] getName]]}]
       if {$pin eq "NULL"} {
         error "ECO: no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for [$target getName]"
       }
@@ -412,8 +446,20 @@ proc copy_wire {source target} {
     }
   }
   $encoder end
+  if {[llength $patches] > 0} {
+    error "ECO: [$target getName] has fewer patches in its wire than in the scratch DEF"
+  }
 }
 if {[dict size $touched] > 0} {
+  set patches [dict create]
+  set file [open $out/patch.odb.rects]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name x0 y0 x1 y1]} {
+      error "ECO: unread line in $out/patch.odb.rects: $line"
+    }
+    dict lappend patches $name [list $x0 $y0 $x1 $y1]
+  }
+  close $file
   set scratch [odb::dbDatabase_create]
   odb::read_db $scratch $out/patch.odb
   set scratch_block [[$scratch getChip] getBlock]
@@ -422,7 +468,7 @@ if {[dict size $touched] > 0} {
     if {$source eq "NULL" || [$source getWire] eq "NULL"} {
       error "ECO: $name has no wire in the patch route"
     }
-    copy_wire $source $net
+    copy_wire $source $net [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
   }
   odb::dbDatabase_destroy $scratch
 }

@@ -6,30 +6,47 @@
 # the existing wires its passes took 34 to 36 minutes each (r47), and started
 # from the guides it routes everything again (r50, 2 h 50 min), which moves
 # every parasitic. Here the database with the ECO's edits (EDITS, the open
-# nets' wires removed) is cut down to windows around the nets in NETS (one
-# name a line): cells outside every window are removed, and every other
-# signal net gives its pins and its wire shapes inside the windows to one
-# special net, which the router treats as fixed. The router then routes only
-# the open nets, against the real shapes around them. The scratch database
-# with their wires is written to OUT; flow/eco.tcl copies the wires back.
+# nets' wires removed; EDITS_DEF, the same as DEF) is cut down to windows
+# around the nets in NETS (one name a line): cells and supply shapes outside
+# every window are removed, and every other signal net keeps its pins but
+# becomes a special net whose wire, inside the windows, is turned into
+# special shapes, which the router holds fixed. The router then routes only
+# the open nets against the real shapes around them. The scratch database is
+# written to OUT, and the open nets' patches (RECT), which the database's
+# Tcl binding cannot read, to OUT.rects from the scratch DEF, for
+# flow/eco.tcl to copy the wires back.
 #
-# A prototype, not yet in the flow (ECO_ROUTE is 0 by default). Tried on
-# r53's ECO database with the wires of two nets removed
-# (u_stack/_2447_ and u_node_test/u_xform/_04681_, the capacitance and slew
-# misses): the shapes of 214,210 nets were held in 58 s, but the router's
-# first pass took 22 min 54 s on fifteen threads and left 25 violations
-# (15 shorts, 6 end-of-line keep-outs), whose cause was not read. Two gaps
-# are known: the wire path iterator gives segments and vias but not the
-# router's patches (RECT), 337,708 of them in r53's DEF, so the held shapes
-# lack them; and a patch on a rerouted net cannot be copied back (see
-# copy_wire in flow/eco.tcl). Nets marked special with their wires kept
-# instead are not read as obstacles by the router, which then stopped with
-# a segmentation fault while writing access points.
+# A prototype, off by default (ECO_ROUTE=0 in the Makefile). What was seen
+# while it was built (r53's ECO database with the wires of
+# u_stack/_2447_ and u_node_test/u_xform/_04681_ removed, four threads):
+# - with all held shapes on one special net that owned every held pin, the
+#   router's first pass took 22 min 54 s (4 h 12 min of CPU) and left 25
+#   violations; with a special net for each held net, 1 to 1.5 minutes, and the
+#   second pass ended with none;
+# - held pins left without a net let the router run over them (24 shorts
+#   left after three passes);
+# - the router's own pin access skips pins on special nets, and its writer
+#   then stops with DRT-0300 (no preferred access point) without writing a
+#   wire; so pin access runs first, while the nets are still regular, and
+#   the router reads its access points from the database (-no_pin_access);
+# - nets marked special with their regular wires kept are not read as
+#   obstacles at all;
+# - DEF patches may carry TAPER before their point.
+# Not yet finished inside the ECO stage: on r54's ECO database (r55 trial,
+# by hand) the edits made 93 new or resized cells on 180 nets, among them
+# the port buffers of scan_en and test_mode, whose nets reach across the
+# die, so the windows kept 155,571 of 219,471 cells (2.9 million held
+# shapes); the router's first pass reached 10% in 4 minutes at 40 GB
+# resident beside a sign-off run and was stopped. Windows around each
+# pin's short stretch rather than a net's whole box, or long nets left to
+# a run of their own, are the next step. The copy back (copy_wire in
+# flow/eco.tcl) has not run yet.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/settings_eco.tcl
 read_db $::env(EDITS)
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set margin [expr {int($patch_window_um * [$block getDbUnitsPerMicron])}]
 
 set open [dict create]
@@ -63,6 +80,48 @@ proc in_windows {x0 y0 x1 y1} {
   return 0
 }
 
+# Finds a net named as in a DEF, whose escapes the database may not keep
+proc def_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "patch route: DEF net $name not in the database"
+  }
+  return $net
+}
+
+# The router's patches of each net in a DEF's NETS section, in order, as
+# name {layer x y dx0 dy0 dx1 dy1 ...}
+proc def_patches {file} {
+  set patches [dict create]
+  set in_nets 0
+  set name ""
+  set def [open $file]
+  while {[gets $def line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} continue
+    if {[string first RECT $line] < 0} continue
+    if {![regexp {(\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+            -> layer x y dx0 dy0 dx1 dy1] || [[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+      error "patch route: unread patch in $file: $line"
+    }
+    dict lappend patches $name [list $layer $x $y $dx0 $dy0 $dx1 $dy1]
+  }
+  close $def
+  if {!$in_nets} {
+    error "patch route: no NETS section in $file"
+  }
+  return $patches
+}
+
 # Cells and supply shapes outside every window go: the router's every
 # worker reads what lies in its region, whatever it has to route there.
 set removed 0
@@ -86,18 +145,24 @@ foreach net [$block getNets] {
   }
 }
 
-# The held net: pins, port shapes and wire shapes of every other signal net
-set keep [odb::dbNet_create $block ECO_HELD]
-$keep setSpecial
-$keep setSigType SIGNAL
-set swire [odb::dbSWire_create $keep ROUTED]
+# Access points for every pin left, while every net is still regular
+set_thread_count $route_threads
+pin_access
+puts "patch route: pin access done"
+
+# Every other signal net is held: its wire inside the windows, with the
+# router's patches from the DEF, becomes special shapes of its own.
+set patches [def_patches $::env(EDITS_DEF)]
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set pshape [odb::dbWirePathShape]
 set held 0
 set shapes 0
+set swires [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $open [$net getId]]} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  dict set swires [$net getId] $swire
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     $itr begin $wire
@@ -120,36 +185,54 @@ foreach net [$block getNets] {
         incr shapes
       }
     }
+    odb::dbWire_destroy $wire
   }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[in_windows [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          incr shapes
-        }
-      }
-    }
-  }
-  set iterms [$net getITerms]
-  odb::dbNet_destroy $net
-  foreach iterm $iterms {
-    $iterm connect $keep
-  }
+  $net clearGuides
+  $net setSpecial
   incr held
 }
+set held_patches 0
+dict for {name list} $patches {
+  set net [def_net $name]
+  if {[dict exists $open [$net getId]]} {
+    error "patch route: open net $name has patches in $::env(EDITS_DEF)"
+  }
+  if {![dict exists $swires [$net getId]]} continue
+  foreach patch $list {
+    lassign $patch layer x y dx0 dy0 dx1 dy1
+    set x0 [expr {$x + $dx0}]
+    set y0 [expr {$y + $dy0}]
+    set x1 [expr {$x + $dx1}]
+    set y1 [expr {$y + $dy1}]
+    if {![in_windows $x0 $y0 $x1 $y1]} continue
+    odb::dbSBox_create [dict get $swires [$net getId]] [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    incr held_patches
+  }
+}
 puts "patch route: [dict size $open] nets in [llength $windows] windows of $patch_window_um um;\
-  $removed cells and $supply_removed supply shapes outside removed; $held nets held with $shapes shapes"
+  $removed cells and $supply_removed supply shapes outside removed; $held nets held with\
+  $shapes shapes and $held_patches patches"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_thread_count $route_threads
 global_route -congestion_report_file $::env(OUT).congestion.rpt
 detailed_route \
+  -no_pin_access \
   -output_drc $::env(OUT).drc.rpt \
   -droute_end_iter $route_end_iter \
   -verbose 1
 puts "patch route: [detailed_route_num_drvs] violations left"
 write_db $::env(OUT)
+
+# The open nets' patches, for the copy back
+write_def $::env(OUT).def
+set out [open $::env(OUT).rects w]
+dict for {name list} [def_patches $::env(OUT).def] {
+  set net [def_net $name]
+  foreach patch $list {
+    puts $out "[$net getName] [lrange $patch 3 6]"
+  }
+}
+close $out
