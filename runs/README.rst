@@ -69,6 +69,7 @@ r50     ECO routed from guides, r45     GDS, sign-off    +8 §      0 §        
 r51     slot picks, whole flow          detailed route   -78 ***   -60 ***     +15 ***  0         --         --
 r52     CI from scratch of 72edd84      global place     --        --          --       0.10      --         --
 r53     slot picks, whole flow, GDS     GDS, sign-off    +0 ‡      0 ‡         +2 ‡     0         0          --
+r54     ECO hold by threshold, r53      GDS, sign-off    +0 §      0 §         +2 §     --        0          --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -249,3 +250,11 @@ routing to the router's end with no violation left (23 passes, 3 h 6 min), the E
 threshold swaps alone (setup on the kit's extraction -131.5 ps to +0.1 ps, 9,734 cells to
 SLVT), the final stage, the GDS and sign-off in six ``--only`` runs side by side. Its slack
 columns are the ECO stage's own on the kit's extraction. Its record is in ``r53_relayout.rst``.
+
+r54 is the ECO stage of 5ced884 on r53's routed database, which the build folder kept (every
+stage before it had the same inputs), then the final stage, the GDS and a full sign-off run:
+the ECO stage adds a hold round by threshold (LVT and SLVT cells on hold paths under the margin
+take RVT where setup allows, with 20 ps more margin on input-port paths, whose reference pin
+sign-off chooses at FF alone: 16.8 ps later in the flow's two-corner session on r53). Sign-off's
+slack check passes every item (setup +0.08 ps, hold at FF +1.95 ps); electrical keeps r53's 5
+slew pins and 1 capacitance pin. Its record is in ``r54_eco_hold.rst``.

@@ -1,19 +1,19 @@
 name,figure,value
-paju_rtu,bench_cycles,16774
+paju_rtu,bench_cycles,16757
 paju_rtu,bench_node_interval_cycles,2
 paju_rtu,bench_node_visit_cycles,15.958
-paju_rtu,bench_workload_end_ns,14557.4
+paju_rtu,bench_workload_end_ns,14555.2
 paju_rtu,bench_workload_start_ns,7464.8
-paju_rtu,cell_area_um2,26878
+paju_rtu,cell_area_um2,26947.2
 paju_rtu,core_area_um2,93778.6
 paju_rtu,die_area_um2,95187.6
-paju_rtu,excepted_endpoints,2216
+paju_rtu,excepted_endpoints,2236
 paju_rtu,exceptions,14
-paju_rtu,hold_slack_ns,-0.003984
+paju_rtu,hold_slack_ns,0.001953
 paju_rtu,max_delays_ns,11.111
 paju_rtu,period_ns,1.111
-paju_rtu,power_mw,113.653
-paju_rtu,setup_slack_ns,0.0076
-paju_rtu,synth_cells,185053
-paju_rtu,timed_endpoints,93548
-paju_rtu,wire_length_um,1.62832e+06
+paju_rtu,power_mw,113.784
+paju_rtu,setup_slack_ns,8.2e-05
+paju_rtu,synth_cells,185485
+paju_rtu,timed_endpoints,93586
+paju_rtu,wire_length_um,1.6344e+06
