@@ -106,13 +106,14 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
 	$(call stage,route,OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/route.tcl)
 
 # Post-route ECO on extracted parasitics (flow/eco.tcl): threshold swaps for
-# setup, slew and hold, which keep every wire. ECO_ROUTE=1 adds port buffers,
-# repair_design and delay cells, with only their nets routed again in a
-# scratch copy where every other wire is held (flow/patch_route.tcl); that
-# path has not yet finished a run, so the flow runs the swaps alone.
-ECO_ROUTE ?= 0
+# setup, slew and hold, which keep every wire, then the named edits of
+# flow/eco_edits.tcl (buffers for slew and capacitance, clock leaf buffers
+# moved to their registers), with only their nets routed again in a scratch
+# copy where every other wire is held (flow/patch_route.tcl). ECO_ROUTE=0
+# makes the swaps alone and keeps every wire.
+ECO_ROUTE ?= 1
 export ECO_ROUTE
-$(eval $(call hashed,eco,flow/eco.tcl flow/patch_route.tcl flow/settings_eco.tcl flow/check_placement.tcl flow/extract.tcl flow/hold_fix.tcl flow/electrical.tcl $(BACKEND),$(BUILD)/route/route.odb))
+$(eval $(call hashed,eco,flow/eco.tcl flow/eco_edits.tcl flow/patch_route.tcl flow/settings_eco.tcl flow/check_placement.tcl flow/extract.tcl flow/hold_fix.tcl flow/electrical.tcl $(BACKEND),$(BUILD)/route/route.odb))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha | swap
 	$(call stage,eco,(OUT=$(@D) STAGE=route SPEF=$(@D)/before.spef $(OPENROAD) flow/extract.tcl && \
 	  OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/eco.tcl))

@@ -1,17 +1,15 @@
-# Post-route ECO on extracted parasitics: threshold swaps, then port buffers,
-# slew and hold with only their own nets routed again
+# Post-route ECO on extracted parasitics: threshold swaps, then named edits
+# for slew, capacitance and clock slew with only their own nets routed again
 #
 # The routed database is extracted with the kit's rules, and on those
 # parasitics: cells on failing setup paths and drivers of slow pins take
 # SLVT, and cells on hold paths under the margin take RVT, all on the same
-# footprints and pins, so no wire changes. Unless ECO_ROUTE=0: every input
-# port that meets logic other than one buffer gets one, and every output port
-# that a buffer does not drive alone gets one; repair_design mends slew and
-# capacitance with a margin; the hold fix puts delay cells before the
-# endpoints still under the hold margin. Only the new and resized cells are
-# legalised (the others are locked around detailed_placement), and only the
-# nets on them are routed again, with every other wire held (the reason is
-# given where it starts).
+# footprints and pins, so no wire changes. Unless ECO_ROUTE=0: the named
+# edits of flow/eco_edits.tcl follow (buffers on the nets over the slew and
+# capacitance limits, clock leaf buffers moved to their registers). Only the
+# new and moved cells are legalised (the others are locked around
+# detailed_placement), and only the nets on them are routed again, with
+# every other wire held (the reason is given where it starts).
 source flow/setup.tcl
 source flow/hold_fix.tcl
 source flow/electrical.tcl
@@ -129,9 +127,9 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
 
 # Slew by threshold: the driver of each pin over the slew limit takes its
 # SLVT twin, whose output is stronger on the same footprint and pins, so no
-# wire changes; rounds stop when no driver is left to swap. What stays goes
-# to repair_design when the ECO routes. Capacitance is the driver's own limit
-# and needs a buffer or a larger cell.
+# wire changes; rounds stop when no driver is left to swap. What stays is
+# for the named edits (flow/eco_edits.tcl), which need the router.
+# Capacitance is the driver's own limit and needs a buffer or a larger cell.
 for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
   set swaps [dict create]
   set violators [slew_violators]
@@ -171,8 +169,8 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
 # u_node_test/u_xform/align_recip[47]_reg), which is exactly what separated
 # this stage's +14.6 ps from sign-off's -2.2 ps at fetch_rsp_data[227], one
 # of the only two hold misses at sign-off, both input ports to
-# u_fetch/fill_data registers through LVT buffers. What is left goes to the
-# hold fix when the ECO routes.
+# u_fetch/fill_data registers through LVT buffers. What is left stays: the
+# named edits add no delay cell.
 # The hold rounds time on one thread: on 15 threads the timing update after
 # the first round's swaps stopped with a segmentation fault (r54's first run),
 # as the edits' timing did in r50's first run.
@@ -229,8 +227,7 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
 }
 
 # Without ECO_ROUTE the stage ends here: threshold swaps need no new wires,
-# and the routed database keeps its wiring. Port buffers, slew and hold need
-# the router.
+# and the routed database keeps its wiring. The named edits need the router.
 # The placement check runs on the saved database in a session of its own:
 # in r54's runs, check_placement stopped with a segmentation fault
 # (dpl::Opendp::adjustNodesOrient) after the hold rounds in this session,
@@ -245,66 +242,133 @@ if {!$eco_route} {
   exit
 }
 
-# The edits' timing runs on one thread. r50's first run stopped with a
-# segmentation fault in the delay calculation's worker threads
-# (GraphDelayCalc::findDriverArcDelays, read with gdb) at the hold fix's
-# first timing update after repair_design; r47 had passed the same point.
-set_thread_count 1
 
-# Port buffers: a buffer at the port's pin, the port's loads (or its driver)
-# moved to a new net
-proc port_buffer {term kind} {
-  set block [ord::get_db_block]
-  set net [$term getNet]
-  set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set name [regsub -all {[^A-Za-z0-9_]} [$term getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_port_buffer] "eco_port_$name"]
-  if {$buffer eq "NULL"} {
-    error "ECO: no port buffer made for [$term getName]"
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block "eco_port_${name}_net"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {$kind eq "input"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-}
-set port_buffers 0
-foreach term [$block getBTerms] {
-  if {[$term getSigType] in {POWER GROUND}} continue
-  set net [$term getNet]
-  if {$net eq "NULL"} continue
-  # buffered: every cell pin on the port's net is a buffer's or a delay
-  # cell's, or a tie cell drives an output that is constant by definition
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![string match BUF* $master] && ![string match HB* $master] && ![string match TIE* $master]} {
-      set buffered 0
+# Named edits (flow/eco_edits.tcl). Names are matched without the escapes
+# that the database may keep.
+source flow/eco_edits.tcl
+proc eco_inst {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
     }
   }
-  if {!$buffered} {
-    puts "ECO: port buffer on [$term getName]"
-    port_buffer $term [string tolower [$term getIoType]]
-    incr port_buffers
+  error "ECO: no cell $name"
+}
+proc eco_net {name} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string map {\\ {}} [$net getName]] eq $name} {
+      return $net
+    }
+  }
+  error "ECO: no net $name"
+}
+proc eco_pin {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst pin]} {
+    error "ECO: no pin $name"
+  }
+  set iterm [[eco_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: no pin $name"
+  }
+  return $iterm
+}
+# Places a cell with its centre at x y (database units); legalised later
+proc eco_place {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+# Centre of the box of some pins' cells, in database units
+proc eco_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+# A new cell with input A on a net and output Y on a new net that takes the
+# given loads
+proc eco_split {master name from loads x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no cell $name made"
+  }
+  eco_place $inst $x $y
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $from} {
+      error "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on [$from getName]"
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $from
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+set edited {}
+set edit_nets [dict create]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach edit $eco_edits {
+  set kind [lindex $edit 0]
+  incr count
+  if {$kind eq "buffer"} {
+    lassign $edit kind net_name load_names cell x y
+    set net [eco_net $net_name]
+    set loads [lmap name $load_names {eco_pin $name}]
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      error "ECO: no cell type $cell"
+    }
+    set inst [eco_split $master eco_buffer_$count $net $loads [expr {$x * $dbu}] [expr {$y * $dbu}]]
+    lappend edited $inst
+    puts "ECO edit $count: $cell [$inst getName] on [$net getName] for [llength $loads] loads at $x $y um"
+  } elseif {$kind eq "centre"} {
+    lassign $edit kind name
+    set inst [eco_inst $name]
+    set net [[$inst findITerm Y] getNet]
+    set registers {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        lappend registers $iterm
+      }
+    }
+    lassign [eco_centre $registers] x y
+    eco_place $inst $x $y
+    lappend edited $inst
+    foreach dummy $dummies {
+      eco_place $dummy $x $y
+      lappend edited $dummy
+    }
+    puts [format "ECO edit %d: %s to %.1f %.1f um, centre of %d registers, with %d dummy loads" \
+            $count $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $registers] [llength $dummies]]
+  } elseif {$kind eq "clone"} {
+    lassign $edit kind name load_names
+    set inst [eco_inst $name]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads [lmap name $load_names {eco_pin $name}]
+    lassign [eco_centre $loads] x y
+    set copy [eco_split [$inst getMaster] eco_clock_$count $out_net $loads $x $y]
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    dict set edit_nets [$out_net getName] $out_net
+    lappend edited $copy
+    puts [format "ECO edit %d: %s copied as %s at %.1f %.1f um for %d loads" \
+            $count $name [$copy getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads]]
+  } else {
+    error "ECO: unknown edit $kind"
   }
 }
-puts "ECO: $port_buffers port buffers"
-
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-
-hold_fix $eco_hold_margin_ps $hold_fix_setup_keep_ps 1 $out/hold_fix.rpt eco {} {}
-
 # Cells that are new or took another size or function are legalised; the
 # others stay where they are.
 set changed {}
@@ -312,7 +376,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set stem [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
-  if {![dict exists $masters $name] || [regsub {_(R|L|SL)$} [dict get $masters $name] {}] ne $stem} {
+  if {![dict exists $masters $name] || [regsub {_(R|L|SL)$} [dict get $masters $name] {}] ne $stem ||
+      $inst in $edited} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -324,9 +389,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
-check_placement -verbose
 
-# Only the nets on new or resized cells are routed again; every other wire
+# Only the nets on new, moved or resized cells are routed again; every other wire
 # stays as it is, so the parasitics that the edits were judged on hold for
 # the rest of the design. The detailed router cannot be told to leave routed
 # nets alone: from r45's wires (r47) its passes took 34 to 36 minutes each
@@ -335,7 +399,7 @@ check_placement -verbose
 # min and its new wiring brought new hold and slew misses. So the open nets
 # are routed in a scratch copy of the database in which every other wire is
 # a fixed shape (flow/patch_route.tcl), and their wires are copied back here.
-set touched [dict create]
+set touched $edit_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -354,7 +418,14 @@ dict for {name net} $touched {
   puts $names $name
 }
 close $names
-puts "ECO: [llength $changed] new or resized cells on [dict size $touched] nets, routed again with every other wire held"
+puts "ECO: [llength $changed] new, moved or resized cells on [dict size $touched] nets, routed again with every other wire held"
+# Access points for the new and moved cells' pins, found here with every
+# shape of the design in place; the scratch route reads them from the
+# database. Run there instead, on the cut-down design, pin access left the
+# router's first pass with 338,000 violations at half way on r56's edits
+# (and on the two nets of the trial on r53), against 102 with it run here.
+set_thread_count $route_threads
+pin_access
 write_db $out/edits.odb
 if {[dict size $touched] > 0} {
   write_def $out/edits.def
@@ -479,3 +550,4 @@ if {![design_is_routed]} {
 }
 
 save_stage $out eco
+exec env BUILD=[file dirname $out] openroad -exit -no_init flow/check_placement.tcl >@stdout 2>@1

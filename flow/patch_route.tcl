@@ -16,9 +16,10 @@
 # Tcl binding cannot read, to OUT.rects from the scratch DEF, for
 # flow/eco.tcl to copy the wires back.
 #
-# A prototype, off by default (ECO_ROUTE=0 in the Makefile). What was seen
-# while it was built (r53's ECO database with the wires of
-# u_stack/_2447_ and u_node_test/u_xform/_04681_ removed, four threads):
+# Used by the ECO stage's routed path (ECO_ROUTE=1, the Makefile's
+# default). What was seen while it was built (r53's ECO database with the
+# wires of u_stack/_2447_ and u_node_test/u_xform/_04681_ removed, four
+# threads):
 # - with all held shapes on one special net that owned every held pin, the
 #   router's first pass took 22 min 54 s (4 h 12 min of CPU) and left 25
 #   violations; with a special net for each held net, 1 to 1.5 minutes, and the
@@ -27,20 +28,17 @@
 #   left after three passes);
 # - the router's own pin access skips pins on special nets, and its writer
 #   then stops with DRT-0300 (no preferred access point) without writing a
-#   wire; so pin access runs first, while the nets are still regular, and
-#   the router reads its access points from the database (-no_pin_access);
+#   wire; and pin_access run here on the cut-down design, before the nets
+#   turn special, left the first pass with hundreds of thousands of
+#   violations (r56's edits: 338,000 at half way). So the ECO stage runs
+#   pin access on the whole design before it writes EDITS, and the router
+#   reads the access points from the database (-no_pin_access);
 # - nets marked special with their regular wires kept are not read as
 #   obstacles at all;
 # - DEF patches may carry TAPER before their point.
-# Not yet finished inside the ECO stage: on r54's ECO database (r55 trial,
-# by hand) the edits made 93 new or resized cells on 180 nets, among them
-# the port buffers of scan_en and test_mode, whose nets reach across the
-# die, so the windows kept 155,571 of 219,471 cells (2.9 million held
-# shapes); the router's first pass reached 10% in 4 minutes at 40 GB
-# resident beside a sign-off run and was stopped. Windows around each
-# pin's short stretch rather than a net's whole box, or long nets left to
-# a run of their own, are the next step. The copy back (copy_wire in
-# flow/eco.tcl) has not run yet.
+# On r56's edits (8 new or moved cells on 14 nets, the windows keeping
+# 30,600 of 219,000 cells), the first pass ended with about 100 violations
+# and the route with none.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/settings_eco.tcl
@@ -145,10 +143,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Access points for every pin left, while every net is still regular
 set_thread_count $route_threads
-pin_access
-puts "patch route: pin access done"
 
 # Every other signal net is held: its wire inside the windows, with the
 # router's patches from the DEF, becomes special shapes of its own.
