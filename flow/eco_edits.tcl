@@ -16,7 +16,10 @@
 #
 # Capacitance: u_stack/_6849_ (AOI21x1, the largest AOI21) drives one load,
 # u_stack/_6850_/B, 57 um away; 24.4 to 24.6 fF against 23.04, almost all
-# wire. A buffer halfway.
+# wire. A buffer halfway. Its sibling u_stack/_6834_ (AOI21x1 to the buffer
+# u_stack/place48935 before u_stack/_6835_, 89 um) was just under the limit
+# on r54 and read 23.07 to 23.15 fF on r56, after the first buffer's new
+# wire ran beside it: a buffer halfway too.
 # Slew: u_node_test/u_xform/align_sum[59]_reg/QN (SDFHx1) drives three loads
 # 57 um to the right and its scan successor 33 um up (27.1 fF of wire); 0.335
 # ns at SS against 0.32 at the three loads, 0.322 at the flop's own pin and
@@ -32,6 +35,7 @@
 # 11 um from it).
 set eco_edits {
   {buffer u_stack/_2447_ {u_stack/_6850_/B} BUFx4_ASAP7_75t_R 36.8 57.6}
+  {buffer u_stack/_2435_ {u_stack/place48935/A} BUFx4_ASAP7_75t_R 46.2 58.3}
   {buffer u_node_test/u_xform/_04681_
     {u_node_test/u_xform/_08128_/A u_node_test/u_xform/_08653_/A u_node_test/u_xform/_08726_/A1}
     BUFx4_ASAP7_75t_R 211.0 126.0}

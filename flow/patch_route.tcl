@@ -166,13 +166,23 @@ foreach net [$block getNets] {
         set shape [$pshape cget -shape]
         if {![in_windows [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
         if {[$shape isVia]} {
+          # A via is held as the rectangles of its layers. This was tried
+          # for r56's two M3.S.6 markers at sign-off (each between a
+          # rerouted net's M3 end and a held VIA23's M3 enclosure) and did
+          # not mend them: r57 still has two, one at the same place, so the
+          # router keeps no corner-to-corner spacing to held shapes either
+          # way. Kept so that the stage makes r57 again.
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
           set bbox [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$bbox xMin]}] \
-            [expr {[$shape yMin] - [$bbox yMin]}] NONE
+          set dx [expr {[$shape xMin] - [$bbox xMin]}]
+          set dy [expr {[$shape yMin] - [$bbox yMin]}]
+          foreach box [$via getBoxes] {
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] \
+              [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] NONE
+          }
         } else {
           odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
             [$shape xMax] [$shape yMax] NONE
