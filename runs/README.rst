@@ -70,6 +70,8 @@ r51     slot picks, whole flow          detailed route   -78 ***   -60 ***     +
 r52     CI from scratch of 72edd84      global place     --        --          --       0.10      --         --
 r53     slot picks, whole flow, GDS     GDS, sign-off    +0 ‡      0 ‡         +2 ‡     0         0          --
 r54     ECO hold by threshold, r53      GDS, sign-off    +0 §      0 §         +2 §     --        0          --
+r56     ECO edits routed, r53           GDS, sign-off    +0 §      0 §         +2 §     --        2 ¶        --
+r57     r56 with two mends              GDS, drc alone   --        --          --       --        2 ¶        --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -79,7 +81,7 @@ stopped repair stood. \*\*\* At global-route parasitics after its repair. \*\* G
 adjustment of 0.25 after five extra passes; none at 0.10. † Violations after the detailed router's first pass,
 which was as far as r22, r23, r27 and r35 went, and r36b kept r35's wires. ‡ At the kit's extraction of
 r35's wires (r36) or r45's (r45e, r47) after the ECO's edits, with the new nets unextracted; the router did not finish. § At sign-off
-(func at SS, FF for hold).
+(func at SS, FF for hold). ¶ Markers of sign-off's drc deck, which runs on 194 of the die's 968 windows.
 
 The first runs used the working tree while the RTL and the scripts were still being written, so
 each names the nearest commit. r01 ran the synthesis of 47de782 on the RTL as it stood near
@@ -258,3 +260,12 @@ take RVT where setup allows, with 20 ps more margin on input-port paths, whose r
 sign-off chooses at FF alone: 16.8 ps later in the flow's two-corner session on r53). Sign-off's
 slack check passes every item (setup +0.08 ps, hold at FF +1.95 ps); electrical keeps r53's 5
 slew pins and 1 capacitance pin. Its record is in ``r54_eco_hold.rst``.
+
+r56 is the ECO stage of 73862c9 on r53's routed database: r54's threshold rounds, then the
+named edits of ``flow/eco_edits.tcl`` (two buffers for r54's slew and capacitance pins, four
+clock leaf buffers moved to their registers and a copy of a fifth for its far register), their
+14 nets routed in a scratch copy with every other wire held and copied back, then the final
+stage, the GDS and a full sign-off run. Sign-off passes 25 checks, slack (setup +0.10 ps, hold +1.90 ps at FF) and clocks among them, and fails drc (2 corner-spacing markers on M3), routing (8 pairs of the same kind) and electrical (1 capacitance pin). r57 is r56's ECO stage with two
+mends (a buffer on u_stack/_2435_, held vias as layer rectangles in the patch route) in a build
+folder of its own, with sign-off's drc and electrical checks alone: electrical passes, drc still has 2 markers. Their record
+is in ``r56_eco_route.rst``.
