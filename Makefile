@@ -109,14 +109,18 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha | swap
 # setup, slew and hold, which keep every wire, then the named edits of
 # flow/eco_edits.tcl (buffers for slew and capacitance, clock leaf buffers
 # moved to their registers), with only their nets routed again in a scratch
-# copy where every other wire is held (flow/patch_route.tcl). ECO_ROUTE=0
-# makes the swaps alone and keeps every wire.
+# copy where every other wire is held (flow/patch_route.tcl), in rounds until
+# the router's check on the whole design around them is clean
+# (flow/eco_drc.tcl). ECO_ROUTE=0 makes the swaps alone and keeps every wire.
+# The stage runs with the system's allocator: with jemalloc preloaded it
+# stopped with segmentation faults in three of six runs (r56, r57), and its
+# memory stays far under the router's.
 ECO_ROUTE ?= 1
 export ECO_ROUTE
-$(eval $(call hashed,eco,flow/eco.tcl flow/eco_edits.tcl flow/patch_route.tcl flow/settings_eco.tcl flow/check_placement.tcl flow/extract.tcl flow/hold_fix.tcl flow/electrical.tcl $(BACKEND),$(BUILD)/route/route.odb))
+$(eval $(call hashed,eco,flow/eco.tcl flow/eco_edits.tcl flow/patch_route.tcl flow/eco_drc.tcl flow/settings_eco.tcl flow/check_placement.tcl flow/extract.tcl flow/hold_fix.tcl flow/electrical.tcl $(BACKEND),$(BUILD)/route/route.odb))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha | swap
 	$(call stage,eco,(OUT=$(@D) STAGE=route SPEF=$(@D)/before.spef $(OPENROAD) flow/extract.tcl && \
-	  OUT=$(@D) $(if $(ROUTE_MALLOC),LD_PRELOAD=$(ROUTE_MALLOC)) $(OPENROAD) flow/eco.tcl))
+	  OUT=$(@D) $(OPENROAD) flow/eco.tcl))
 
 $(eval $(call hashed,final,flow/final.tcl $(BACKEND),$(BUILD)/eco/eco.odb))
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha

@@ -408,34 +408,6 @@ foreach inst $changed {
     }
   }
 }
-set names [open $out/patch_nets.txt w]
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  $net clearGuides
-  puts $names $name
-}
-close $names
-puts "ECO: [llength $changed] new, moved or resized cells on [dict size $touched] nets, routed again with every other wire held"
-# Access points for the new and moved cells' pins, found here with every
-# shape of the design in place; the scratch route reads them from the
-# database. Run there instead, on the cut-down design, pin access left the
-# router's first pass with 338,000 violations at half way on r56's edits
-# (and on the two nets of the trial on r53), against 102 with it run here.
-set_thread_count $route_threads
-pin_access
-write_db $out/edits.odb
-if {[dict size $touched] > 0} {
-  write_def $out/edits.def
-  exec env EDITS=$out/edits.odb EDITS_DEF=$out/edits.def NETS=$out/patch_nets.txt OUT=$out/patch.odb \
-    openroad -exit -no_init -threads $route_threads flow/patch_route.tcl > $out/patch_route.log 2>@1
-  if {![regexp {patch route: 0 violations left} [exec cat $out/patch_route.log]]} {
-    error "ECO: the patch route left violations (see $out/patch_route.log)"
-  }
-}
-
 # Copies a routed net's wire from the scratch database, path by path, with
 # layers, vias and pins found by name here; its patches, which the binding
 # cannot read from the wire, come in order from the list that the scratch
@@ -521,7 +493,128 @@ proc copy_wire {source target patches} {
     error "ECO: [$target getName] has fewer patches in its wire than in the scratch DEF"
   }
 }
-if {[dict size $touched] > 0} {
+
+if {[dict size $touched] == 0} {
+  error "ECO: the named edits touch no net"
+}
+puts "ECO: [llength $changed] new, moved or resized cells on [dict size $touched] nets, routed again with every other wire held"
+
+# The bounding box of a net's wire in database units, widened by margin
+proc wire_box {net margin} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set box {}
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      set r [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$box eq {}} {
+        set box $r
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
+                   [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
+      }
+    }
+  }
+  if {$box eq {}} {
+    error "ECO: [$net getName] has no wire shape"
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Reads the detailed router's marker report (flow/eco_drc.tcl) into a list of
+# {type {net ...} layer x0 y0 x1 y1}, in database units. A line that is not
+# read stops the stage.
+proc read_markers {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  set chan [open $file]
+  set type ""
+  set nets {}
+  while {[gets $chan line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> srcs]} {
+      # Names keep their escapes (a clock net's \/): split on blanks, not as a list
+      foreach src [regexp -all -inline {\S+} $srcs] {
+        if {[regexp {^net:(.+)$} $src -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {$type ne "" && [regexp {^\s+bbox = \( *(-?[\d.]+), *(-?[\d.]+)\) - \( *(-?[\d.]+), *(-?[\d.]+)\) on Layer (\S+)$} \
+                                $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $type $nets $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      set type ""
+    } else {
+      error "ECO: unread line in $file: $line"
+    }
+  }
+  close $chan
+  if {$type ne ""} {
+    error "ECO: marker without a box in $file"
+  }
+  return $markers
+}
+
+# The open nets are routed in rounds. After each, their wires are copied
+# back, and the detailed router's own check runs on the whole design around
+# them, in a session of its own (flow/eco_drc.tcl). r56 and r57 showed why:
+# the scratch route ended with no violation, yet on the whole design the same
+# check found corner-to-corner spacing (M3, 20 nm) between rerouted line ends
+# and held nets' VIA23 enclosures, and sign-off's drc and routing checks
+# failed on them (held as special shapes, as rectangles of each via's layers
+# or as the vias themselves, the router in the scratch copy does not see that
+# rule against them; the check on the scratch database of r57 found nothing
+# where the whole design had both markers). Each marker between an open net
+# and a held one becomes a shape of the held net in the next round's scratch
+# copy, filling the gap that broke the rule, so that the router keeps its
+# ordinary spacing from it; the held wire itself is not changed. A marker
+# that this cannot mend (between open nets alone) stops the stage, as does
+# one left after the last round. Markers between held wires alone are counted
+# and left: the stage did not change those wires, and the same check in boxes
+# of this size reports such markers where r54's sign-off routing check found
+# none (on r57's ECO database, 282 markers in the boxes of its 16 nets, 11 of
+# them on those nets).
+set gaps {}
+for {set round 1} {1} {incr round} {
+  set names [open $out/patch_nets.txt w]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    puts $names $name
+  }
+  close $names
+  set file [open $out/patch_gaps.txt w]
+  foreach gap $gaps {
+    puts $file $gap
+  }
+  close $file
+  if {$round == 1} {
+    # Access points for the new and moved cells' pins, found here with every
+    # shape of the design in place; the scratch route reads them from the
+    # database. Run there instead, on the cut-down design, pin access left
+    # the router's first pass with 338,000 violations at half way on r56's
+    # edits (and on the two nets of the trial on r53), against 102 with it
+    # run here.
+    set_thread_count $route_threads
+    pin_access
+  }
+  write_db $out/edits.odb
+  write_def $out/edits.def
+  exec env EDITS=$out/edits.odb EDITS_DEF=$out/edits.def NETS=$out/patch_nets.txt GAPS=$out/patch_gaps.txt \
+    OUT=$out/patch.odb openroad -exit -no_init -threads $route_threads flow/patch_route.tcl > $out/patch_route_$round.log 2>@1
+  if {![regexp {patch route: 0 violations left} [exec cat $out/patch_route_$round.log]]} {
+    error "ECO: the patch route of round $round left violations (see $out/patch_route_$round.log)"
+  }
+
   set patches [dict create]
   set file [open $out/patch.odb.rects]
   while {[gets $file line] >= 0} {
@@ -542,7 +635,79 @@ if {[dict size $touched] > 0} {
     copy_wire $source $net [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
   }
   odb::dbDatabase_destroy $scratch
+
+  # The router's check around every open net's wire, on the whole design
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $out/drc_boxes.txt w]
+  dict for {name net} $touched {
+    puts $file [wire_box $net $margin]
+  }
+  close $file
+  write_db $out/patched.odb
+  exec env ODB=$out/patched.odb BOXES=$out/drc_boxes.txt OUT=$out/drc_$round.rpt \
+    openroad -exit -no_init -threads $route_threads flow/eco_drc.tcl > $out/drc_$round.log 2>@1
+  file delete $out/patched.odb
+  set markers [read_markers $out/drc_$round.rpt]
+  set new 0
+  set outside 0
+  set mended 0
+  foreach marker $markers {
+    lassign $marker type nets layer x0 y0 x1 y1
+    set open_nets {}
+    set held_nets {}
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "ECO: marker net $name not in the database"
+      }
+      if {[dict exists $touched [$net getName]]} {
+        lappend open_nets [$net getName]
+      } else {
+        lappend held_nets [$net getName]
+      }
+    }
+    if {[llength $open_nets] == 0} {
+      # Between held wires only, which this stage did not change
+      incr outside
+      continue
+    }
+    if {[llength $held_nets] == 0} {
+      error "ECO: round $round left a marker that a held shape cannot mend: $marker"
+    }
+    # A marker of no width or height (shapes that touch) gets one unit
+    if {$x1 == $x0} {
+      incr x0 -1
+      incr x1
+    }
+    if {$y1 == $y0} {
+      incr y0 -1
+      incr y1
+    }
+    puts "ECO:   $type on $layer ($x0 $y0) ($x1 $y1): $nets"
+    incr mended
+    foreach name $held_nets {
+      set gap [list $name $layer $x0 $y0 $x1 $y1]
+      if {$gap ni $gaps} {
+        lappend gaps $gap
+        incr new
+      }
+    }
+  }
+  puts "ECO: round $round: [llength $markers] markers of the router's check around the open nets,\
+    $mended of them on open nets and $outside between held wires only"
+  if {$mended == 0} break
+  if {$new == 0} {
+    error "ECO: round $round left markers at gaps already held"
+  }
+  if {$round >= $eco_patch_rounds} {
+    error "ECO: markers left after $round rounds of the patch route"
+  }
 }
+puts "ECO: the patch route ended clean in round $round with [llength $gaps] gaps held"
+
 set antennas [check_antennas -report_file $out/antennas.rpt]
 puts "antenna violations: $antennas"
 if {![design_is_routed]} {

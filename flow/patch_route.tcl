@@ -11,7 +11,9 @@
 # every window are removed, and every other signal net keeps its pins but
 # becomes a special net whose wire, inside the windows, is turned into
 # special shapes, which the router holds fixed. The router then routes only
-# the open nets against the real shapes around them. The scratch database is
+# the open nets against the real shapes around them; GAPS, when given, adds
+# the shapes that the ECO stage holds where an earlier round broke a rule
+# that the router does not see against held shapes. The scratch database is
 # written to OUT, and the open nets' patches (RECT), which the database's
 # Tcl binding cannot read, to OUT.rects from the scratch DEF, for
 # flow/eco.tcl to copy the wires back.
@@ -214,9 +216,43 @@ dict for {name list} $patches {
     incr held_patches
   }
 }
+# Gaps that the ECO stage's check found between an open net's earlier route
+# and a held net (flow/eco.tcl), one a line as net layer x0 y0 x1 y1: each
+# becomes a shape of the held net, so that the router keeps its spacing from
+# the place where the rule was broken.
+set gaps 0
+if {[info exists ::env(GAPS)]} {
+  set file [open $::env(GAPS)]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 6} {
+      error "patch route: unread gap in $::env(GAPS): $line"
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set net [def_net $name]
+    if {[dict exists $open [$net getId]]} {
+      error "patch route: gap on open net $name"
+    }
+    if {![$net isSpecial]} {
+      error "patch route: gap on net $name, which is not held"
+    }
+    if {[dict exists $swires [$net getId]]} {
+      set swire [dict get $swires [$net getId]]
+    } else {
+      set swire [odb::dbSWire_create $net ROUTED]
+      dict set swires [$net getId] $swire
+    }
+    if {[$tech findLayer $layer] eq "NULL"} {
+      error "patch route: gap on unknown layer $layer"
+    }
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    incr gaps
+  }
+  close $file
+}
 puts "patch route: [dict size $open] nets in [llength $windows] windows of $patch_window_um um;\
   $removed cells and $supply_removed supply shapes outside removed; $held nets held with\
-  $shapes shapes and $held_patches patches"
+  $shapes shapes, $held_patches patches and $gaps gaps"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {

@@ -15,3 +15,8 @@ set patch_window_um 8
 # flow/eco.tcl): the reference pin of the ports' input delays is chosen
 # differently with one corner loaded than with two (16.8 ps at FF on r53).
 set eco_port_hold_extra_ps 20.0
+
+# Rounds of the patch route: after each, the router's check on the whole
+# design around the rerouted nets turns its markers into held shapes for the
+# next (see flow/eco.tcl); markers left after the last stop the stage.
+set eco_patch_rounds 5
