@@ -72,6 +72,7 @@ r53     slot picks, whole flow, GDS     GDS, sign-off    +0 ‡      0 ‡      
 r54     ECO hold by threshold, r53      GDS, sign-off    +0 §      0 §         +2 §     --        0          --
 r56     ECO edits routed, r53           GDS, sign-off    +0 §      0 §         +2 §     --        2 ¶        --
 r57     r56 with two mends              GDS, drc alone   --        --          --       --        2 ¶        --
+r58     ECO patch route in rounds, r53  GDS, sign-off    +0 §      0 §         +2 §     --        0          --
 ======  ==============================  ===============  ========  ==========  =======  ========  =========  ========
 
 \* With propagated clocks after the tree, at placement parasitics; r08 without setup repair, and
@@ -269,3 +270,10 @@ stage, the GDS and a full sign-off run. Sign-off passes 25 checks, slack (setup 
 mends (a buffer on u_stack/_2435_, held vias as layer rectangles in the patch route) in a build
 folder of its own, with sign-off's drc and electrical checks alone: electrical passes, drc still has 2 markers. Their record
 is in ``r56_eco_route.rst``.
+
+r58 is the ECO stage of 705a352 on r53's routed database: r57's threshold rounds and named edits,
+with the 16 nets routed in rounds, each round's wires copied back and checked by the router's own
+rules on the whole design, and each marker between a rerouted and a held net held as a shape in
+the next round's scratch copy (four rounds, 14 gaps held). A full sign-off run reports SIGNOFF
+PASS: 28 checks pass, drc, routing, electrical, slack (setup +0.10 ps, hold +1.93 ps at FF) and
+clocks among them. Its record is in ``r58_eco_rounds.rst``.
